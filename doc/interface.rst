@@ -1,0 +1,483 @@
+Lauter-CTC interface specification
+==================================
+
+Lauter-CTC takes metadata requests from four L2 client ports, looks up each
+request's surface descriptor, forms the compression-tag (metadata) address,
+hashes the request to one of four controller channels and delivers it to the
+slice that owns that channel. Each slice caches metadata lines and sends one
+command per request (two for a partial write to a compressed line) to its
+controller. This document gives what is seen at the ports and registers of
+``ctc_top`` and ``ctc_slice``. All ports are synchronous to ``clk`` except the
+APB ports, which are synchronous to ``pclk``. Bit 0 is the least significant
+bit of every field.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz; every port but APB is sampled on its rising edge
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous at the pin; must stay low for at
+       least 3 ``clk`` cycles
+   * - ``pclk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous at the pin; must stay low for at
+       least 3 ``pclk`` cycles
+   * - ``scan_en``, ``test_mode``
+     - in
+     - scan shift enable and test mode; both must be 0 in functional operation
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - scan chains; ``scan_out`` carries no function
+
+Client ports
+------------
+
+Each client port N (0 to 3) is a valid/ready port. A request transfers on a
+rising edge of ``clk`` at which ``clN_valid`` and ``clN_ready`` are both 1.
+``clN_req`` must stay stable while ``clN_valid`` is 1 and ``clN_ready`` is 0.
+``clN_ready`` does not depend combinationally on ``clN_valid``.
+
+.. list-table:: Client request ``clN_req[79:0]``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [39:0]
+     - ``addr``
+     - byte address of the 128-byte data line; bits [6:0] are carried but not used
+   * - [47:40]
+     - ``surface``
+     - surface ID, selects the descriptor
+   * - [51:48]
+     - ``sectors``
+     - mask of the 32-byte sectors written or read
+   * - [55:52]
+     - ``opcode``
+     - see the table of request opcodes
+   * - [79:56]
+     - ``txn``
+     - transaction ID, returned unchanged in the command
+
+.. list-table:: Request opcodes
+   :header-rows: 1
+
+   * - code
+     - name
+     - handling at the port
+   * - 0
+     - read
+     - as is
+   * - 1
+     - write
+     - as is; uncompressed data, any sector mask
+   * - 2 to 5
+     - reserved
+     - forwarded as a read (opcode 0, other fields unchanged); sets ``STATUS.ERR_OPCODE``
+   * - 6
+     - clear
+     - maintenance code, never accepted from a client: handled as a reserved code
+   * - 7
+     - flush
+     - maintenance code, never accepted from a client: handled as a reserved code
+   * - 8 to 15
+     - compressed write
+     - full line in the compression format given by the code; ``sectors`` is
+       taken as 4'b1111 whatever the port carries
+
+``clN_ready`` is 0 while the core is in reset and during descriptor
+initialization after it (see Reset and initialization).
+
+Address arithmetic
+------------------
+
+For a request with address ``addr`` and descriptor ``D`` (the entry at index
+``surface``):
+
+* The line address is ``L = addr[39:7]`` (33 bits).
+* The channel is ``c = {c[1], c[0]}`` with ``c[k] = XOR over i of (L[i] AND M[k][i])``,
+  where ``M[k]`` is the hash mask of layout ``D.layout`` for channel bit k, with
+  bit k of ``M[k]`` forced to 1 and bit 1-k forced to 0. So ``c[0]`` always
+  contains ``addr[7]`` and never ``addr[8]``, and ``c[1]`` the reverse. The
+  request goes to slice c.
+* The metadata line is ``mline = (D.comptag_offset + addr[39:14]) mod 2^36``, a
+  16-byte line address in the channel's memory.
+* The nibble is ``nibble = addr[13:9]``: the data line's 4-bit state is bits
+  ``[4*nibble+3 : 4*nibble]`` of the 128-bit metadata line.
+
+Within one channel, ``addr[39:9]`` identifies the data line uniquely (the
+channel and ``addr[39:9]`` give back ``addr[8:7]``). Two requests are to the
+same data line at a slice when their ``mline`` and ``nibble`` are equal.
+
+Surface descriptors
+-------------------
+
+Each port holds its own copy of the 256-entry descriptor table; APB writes go
+to all four copies in the same cycle.
+
+.. list-table:: Descriptor entry (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [35:0]
+     - ``comptag_offset``
+     - metadata line of the surface's first line, less ``addr[39:14]`` of
+       the surface base (software folds the base in)
+   * - [37:36]
+     - ``layout``
+     - selects one of four pairs of hash masks
+   * - [38]
+     - ``compressible``
+     - 1 when the surface keeps compression state
+   * - [63:39]
+     - reserved
+     - stored and read back, no effect
+
+A request to a surface whose ``compressible`` bit is 0 is not looked up. The
+slice sends it as a read or write with state 0 (a compressed write to such a
+surface is sent as a write of all four sectors with state 0, and sets
+``STATUS.ERR_NONCOMP``). It still keeps its place in the order of its data line.
+
+Slice request
+-------------
+
+The top delivers requests to slice c on ``xb_valid``, ``xb_ready`` and
+``xb_data[121:0]``, a valid/ready port like the client ports.
+
+.. list-table:: ``xb_data[121:0]``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [79:0]
+     - the client request after the port's opcode handling
+   * - [115:80]
+     - ``mline``
+   * - [120:116]
+     - ``nibble``
+   * - [121]
+     - ``compressible`` from the descriptor
+
+A flush (opcode 7) and, in the fast-clear revision, a clear (opcode 6) come
+only from the top's own path. For a flush only the opcode is defined.
+
+Controller ports
+----------------
+
+Each slice has its own controller port (``mcN_`` at the top, ``mc_`` at the
+slice).
+
+Commands
+~~~~~~~~
+
+A command is sent in each cycle in which ``mc_cmd_valid`` is 1; there is no
+ready. The slice holds ``CMD_CREDITS`` = 16 credits after reset, spends one for
+each command and gains one for each cycle in which ``mc_cmd_credit`` is 1. It
+never sends a command without a credit. The controller must not return more
+credits than it was sent commands. ``mc_cmd_credit`` is ignored while the slice
+is in reset.
+
+.. list-table:: Command ``mc_cmd[83:0]``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [39:0]
+     - ``addr``
+     - the request's address
+   * - [47:40]
+     - ``surface``
+     - the request's surface
+   * - [51:48]
+     - ``sectors``
+     - the request's sector mask (4'b1111 for decompress and compressed write)
+   * - [55:52]
+     - ``opcode``
+     - 0 read, 1 write, 2 compressed write, 3 decompress
+   * - [59:56]
+     - ``state``
+     - compression state the controller applies
+   * - [83:60]
+     - ``txn``
+     - the request's transaction ID
+
+Compression states: 0 is uncompressed, 8 to 15 are compressed formats and 1 to
+7 are reserved (the fast-clear revision takes one of them). The slice treats
+every nonzero state as compressed.
+
+.. list-table:: Commands for a request to a compressible surface
+   :header-rows: 1
+
+   * - request
+     - state s of the data line
+     - commands, in order
+     - new state
+   * - read
+     - any
+     - read with state s
+     - s
+   * - write, sectors 4'b1111
+     - 0
+     - write with state 0
+     - 0
+   * - write, sectors 4'b1111
+     - nonzero
+     - write with state 0
+     - 0
+   * - write, other sectors
+     - 0
+     - write with state 0
+     - 0
+   * - write, other sectors
+     - nonzero
+     - decompress with state s, then write with state 0
+     - 0
+   * - compressed write, code f
+     - any
+     - compressed write with state f
+     - f
+
+The two commands of a decompress go out in consecutive command slots of that
+slice with nothing between them, and carry the same ``addr``, ``surface`` and
+``txn``. A line becomes dirty when one of its nibbles changes value; a request
+that writes the value a nibble already holds does not make the line dirty.
+
+Fills
+~~~~~
+
+A miss requests the metadata line on ``mc_fill_req_valid``, ``mc_fill_req_ready``
+and ``mc_fill_req_addr[35:0]`` (the ``mline``), a valid/ready port. The
+controller returns the 128-bit line on ``mc_fill_valid``, ``mc_fill_ready`` and
+``mc_fill_data[127:0]``, one transfer a fill request, in the order of the fill
+requests. The slice may hold ``mc_fill_ready`` at 0 for many cycles while it
+installs a fill and replays the requests that waited for it.
+
+Write-backs
+~~~~~~~~~~~
+
+A dirty line that is evicted or flushed goes out on ``mc_wb_valid``,
+``mc_wb_ready``, ``mc_wb_addr[35:0]`` and ``mc_wb_data[127:0]``, a valid/ready
+port. The controller must complete an accepted write-back ahead of any fill
+request for the same address that it accepts later. The slice never requests a
+line whose write-back it has not yet handed over.
+
+Slice status
+~~~~~~~~~~~~
+
+``idle`` (slice port, read through ``STATUS.IDLE`` at the top) is 1 when the
+slice holds no request, miss, write-back, command or flush work. It is 0 from
+the cycle after the slice accepts a request on ``xb_*`` until that work is done.
+
+Cache behaviour
+---------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+Each slice caches metadata lines in 128 sets of 4 ways, indexed by
+``mline[6:0]``. A request that hits is answered from the cache with its
+commands; the hit latency from the client port transfer to the command is 9
+cycles when nothing contends (the ``clk`` edge at which ``mcN_cmd_valid`` is
+first sampled 1 is the ninth after the edge at which the request transferred
+at the client port).
+
+A request that misses allocates one of 8 miss entries (one per metadata line),
+which sends one fill request. The request, and every later request whose line
+has a miss outstanding, waits in one of the slice's pending entries. When the
+fill returns, the line is placed in the set's lowest-numbered invalid way, or
+else in the way that the tree pseudo-LRU names (bit 0 chooses the pair {0, 1}
+when 0 and {2, 3} when 1; bit 1 chooses way 0 or 1, bit 2 way 2 or 3; each hit
+or fill points the bits away from the way it used). A dirty victim is written
+back. The waiting requests of that line then replay in arrival order before
+the next fill is accepted.
+
+Order and meeting points
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two requests to one data line from one client port
+     - commands in port order; the second sees the state the first left
+   * - two requests to one data line from two client ports
+     - order between ports is free; the commands follow the order in which
+       the slice accepted them on ``xb_*``, and each sees the state that the
+       one before it in that order left
+   * - two data lines of one metadata line (or word)
+     - independent; each state change is kept, so a read of either returns the
+       last state written to it
+   * - a request to a line whose fill is outstanding
+     - waits for the fill, then replays in arrival order
+   * - a request to a line whose write-back is not yet accepted
+     - misses; its fill request waits until the write-back is accepted
+   * - a request while the pending or miss entries are full
+     - the slice stops accepting on ``xb_*`` until entries free; nothing is
+       dropped
+   * - credits at zero
+     - commands wait in the slice; the slice stops accepting on ``xb_*`` once
+       its command queue cannot take every request in flight; nothing is dropped
+   * - APB write of a descriptor during traffic
+     - a request transferred at a client port after the APB write has
+       completed uses the new entry; one transferred before may use either
+   * - APB write of a hash mask during traffic
+     - not allowed: software changes masks only while ``STATUS.IDLE`` is 1;
+       otherwise the routing of requests in flight, and with it the metadata,
+       is undefined
+   * - flush during traffic
+     - each slice takes the flush between two requests; which requests come
+       before it is free; every line dirty when its walk starts is written
+       back, and requests taken after it are handled after the walk (they
+       miss)
+   * - a second flush while one is busy
+     - no effect
+
+Flush
+~~~~~
+
+Writing 1 to ``CTRL.FLUSH`` sends a flush command to each slice. A slice
+completes the requests it accepted before the flush, stops accepting, writes
+back every dirty line, invalidates every line and then accepts requests again.
+``STATUS.FLUSH_BUSY`` is 1 from the write until every slice has finished its
+walk and has been idle once after it.
+
+APB port
+--------
+
+The APB4 slave has ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``,
+``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]`` (ignored), ``pready``,
+``prdata[31:0]`` and ``pslverr``. Accesses are 32 bits wide at word addresses
+(``paddr[1:0]`` ignored). Every access crosses to the core clock, so ``pready``
+stays 0 for several ``pclk`` cycles. An access completes with ``pslverr`` = 1
+and no effect when:
+
+* the address is not in the register map;
+* a write has ``pstrb`` other than 4'b1111;
+* the core is in reset or initializing its descriptor tables when the access
+  reaches it (``STATUS.READY`` = 0).
+
+A read that completes with ``pslverr`` = 1 returns 0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``CTRL``
+     - W, reads 0
+     - 0
+     - bit 0 ``FLUSH``: writing 1 starts a flush of every slice
+   * - 0x004
+     - ``STATUS``
+     - R, W1C
+     - see bits
+     - bit 0 ``IDLE`` (R): no request, fill, write-back or flush anywhere in
+       the block; bit 1 ``READY`` (R): descriptor tables initialized; bit 2
+       ``FLUSH_BUSY`` (R); bit 8 ``ERR_OPCODE`` (W1C, sticky): a client sent
+       a reserved, flush or clear opcode; bit 9 ``ERR_NONCOMP`` (W1C, sticky):
+       a compressed write to a surface that is not compressible
+   * - 0x008
+     - ``VERSION``
+     - R
+     - 0x00000001
+     - 1 in the base revision, 2 in the fast-clear revision
+   * - 0x040 to 0x07C
+     - fast-clear registers
+     - R, W
+     - 0
+     - kept for the fast-clear revision; in the base they read 0 and writes
+       have no effect (``pslverr`` = 0)
+   * - 0x100 + 8l + 4k
+     - ``HASH_MASK_l_k``
+     - R, W
+     - 0
+     - bits [30:0]: bits [32:2] of mask ``M[k]`` of layout l (l = 0 to 3,
+       k = 0 or 1); bit i applies to ``addr[i+9]``; bit 31 reads 0
+   * - 0x800 + 8e
+     - ``DESC_LO_e``
+     - R, W
+     - 0
+     - descriptor e bits [31:0]; a write is held in a staging register
+   * - 0x804 + 8e
+     - ``DESC_HI_e``
+     - R, W
+     - 0
+     - descriptor e bits [63:32]; a write stores ``{pwdata, staging}`` into
+       entry e of all four tables
+
+Reads of ``DESC_LO_e`` and ``DESC_HI_e`` return the stored entry (from port 0's
+table), not the staging register. ``STATUS`` bits 31 to 10 and 7 to 3 read 0.
+All status bits but the error bits reset to the state of the block.
+
+Reset and initialization
+------------------------
+
+Core reset (``rst_n`` alone)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is synchronized to ``clk`` (2 cycles) and then resets every core
+flip-flop synchronously. While it is low, every ``clN_ready``, ``xb_ready``,
+``mc_cmd_valid``, ``mc_fill_req_valid``, ``mc_fill_ready`` and ``mc_wb_valid``
+is 0 within 3 cycles. Cached metadata, dirty lines included, is discarded;
+write-backs not yet accepted are lost. Credits restart at 16, so the
+controller must be reset with the core. Hash masks and the sticky error bits
+return to 0.
+
+After ``rst_n`` rises the top writes zeros into every entry of the four
+descriptor tables (256 cycles) and then sets ``STATUS.READY``; each
+``clN_ready`` rises in the same cycle. A request presented in the first cycle
+after reset ends is held by its port until then. The slices accept requests
+from the second cycle after their reset ends.
+
+An APB access that reaches the core while it is in reset or initializing
+completes with ``pslverr`` = 1 and no effect. An APB access is held
+(``pready`` = 0) while the core is in reset and completes once the core
+answers. An access whose acknowledge had reached the APB side before the
+reset completes normally, with the read data that the core had returned.
+
+APB reset (``presetn`` alone)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``presetn`` returns the APB side to idle. Core state (descriptors, masks,
+cache, traffic) is not touched. An access interrupted by ``presetn`` takes
+effect once or not at all. After ``presetn`` rises the slave takes the next
+access; ``pready`` stays 0 until any interrupted handshake with the core has
+finished.
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - hit latency, client port to controller port, no contention
+     - 9 cycles (limit 11)
+   * - peak rate per slice, all hits
+     - one request per cycle (128 GB/s of 128-byte lines at 1.0 GHz)
+   * - peak rate per client port
+     - one request per cycle
