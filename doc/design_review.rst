@@ -1,0 +1,122 @@
+Lauter-CTC design review
+========================
+
+The review was made on the plan before design work by reviewers who had only
+the requirements and the plan. Each finding below gives the case that fails,
+and each fix is now part of the design plan. Bench runs are named by their
+``+test`` argument, the Murphi models in ``model/`` run with ``make model``,
+and placed timing runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A tag word holds both ways of a set and has no write mask. A fill
+       reads {X clean, Y dirty}, a partial write then hits X and makes it
+       dirty, and the fill writes back {X clean, Z}. X is later evicted
+       clean, so its new state is lost and a refetch returns the old one.
+     - high
+     - Valid, dirty and LRU bits are flops and only fills write tag words. A
+       fill locks its set from tag read to tag write, and a victim read
+       takes in the write buffer's changes.
+     - Murphi models, ``+test=race``
+   * - DR2
+     - With 15 of 16 pending entries used, one request takes the last entry
+       in L while the next is already in A. That one misses with no entry
+       and blocks L, and the fill that would free an entry cannot pass. The
+       miss table and the command queue fail in the same way.
+     - high
+     - A grants a new request only while every table has room for it and for
+       every operation in T and L.
+     - Murphi models, ``+test=tables``
+   * - DR3
+     - Every SRAM was read each cycle, so a state change needed the next slot
+       for its write. All-hit compressed writes ran at half rate (64 GB/s).
+     - high
+     - Tags are read in A and only the hit way's data word in T. A two-entry
+       write buffer merges and forwards changes and writes in free cycles.
+       The latency grows by one stage.
+     - ``+test=workload``, ``+test=latency``
+   * - DR4
+     - With a single register per port in front of the crossbar, a port
+       waiting for a busy slice holds its next request for an idle one. Four
+       full-rate ports with uniform traffic reach about 0.66 requests per
+       cycle per slice.
+     - medium
+     - A two-entry queue for each port and slice (16 queues) beside the
+       crossbar, with round robin per slice over its four queues.
+     - ``+test=hol``, ``+test=workload``
+   * - DR5
+     - Port 0 sends a write to a line while its slice stalls, port 1 then
+       sends a read of the same line, and round robin delivers the read
+       first. The expected order was not stated.
+     - medium
+     - Order to one line is kept within a port and is free between ports.
+       The interface specification states it, and the bench checks order
+       per port.
+     - ``+test=ports``
+   * - DR6
+     - A clock gate opened only by its functional enable stays closed in
+       reset, so gated valid and LRU flops keep their power-up values (X in
+       simulation, phantom entries in silicon).
+     - high
+     - Every clock gate is open while its domain is in reset, and reset is
+       held for the synchronizer latency plus one cycle.
+     - four-state reset simulation
+   * - DR7
+     - A core reset during an APB read clears the read-data register while
+       the acknowledge is already on its way through the synchronizer. The
+       access completes without error and with wrong data.
+     - medium
+     - Only the request, the acknowledge and the two state machines are
+       reset, and an acknowledged access completes normally.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - DR8
+     - A client sends the flush code. A slice is invalidated and the
+       client's transaction never completes. With fast clear, the clear code
+       would overwrite other surfaces' metadata.
+     - medium
+     - P1 decodes the opcode. Maintenance codes come only from the top's own
+       path, a reserved code goes on as a read with a sticky error bit, and
+       a compressed write is taken as a full line.
+     - ``+test=opcodes``
+   * - DR9
+     - The top outline followed the slice width. At a pending depth of 8 the
+       slice narrows to about 93 um and slice 3 ends 6.6 um below the notch,
+       and a smaller slice falls inside it.
+     - medium
+     - The die is sized from the notch, 0.6H >= 5 + slice height + 20 um,
+       and spare width goes to the west margin.
+     - floorplan check script
+   * - DR10
+     - The crossbar's grant to client port 0 made a 450 um round trip in one
+       cycle, about 613 ps of logic and 225 to 360 ps of wire.
+     - medium
+     - Credit-based queues beside the crossbar make every long wire a
+       registered one-way path, at the cost of one latency stage.
+     - placed timing of the top at SS, ``+test=latency``
+   * - DR11
+     - The L stage ran from tag SRAMs at the north end to command registers
+       at the south edge, about 960 ps with SRAM, compare, way select, issue,
+       fan-out, 125 um of wire, setup and margins.
+     - medium
+     - Tag SRAMs sit at the south end of each column beside the decision
+       logic and tables. With tags read before data, L holds only the nibble
+       select and the issue decision.
+     - placed timing of the slice at SS
+   * - DR12
+     - The kit's 256x64 model ORs each write into the old word, so a zero
+       write leaves X, and the 128x64 has no model.
+     - note
+     - The project's own models of both SRAMs, named in the sign-off
+       configuration.
+     - SRAM models in ``rtl/models/``, used by every bench run
+
+Architecture changes, the fast-clear arbiter among them, are reviewed in the
+same way before their design work starts.

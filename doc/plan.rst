@@ -1,0 +1,670 @@
+Lauter-CTC design plan
+======================
+
+Lauter-CTC is the address hash and compression-tag cache of one GPU memory
+partition. Four L2 client ports send requests into it. Each request gets its
+surface descriptor, a metadata line address and a channel from a programmable
+XOR hash, and then crosses a 4x4 crossbar to the slice that serves that
+channel. A slice caches metadata lines (4-bit compression state for 32 data
+lines each) and sends one or two commands per request to its GDDR7
+controller. We implement it in ASAP7 for 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C). What is seen at the ports and registers is defined in the
+interface specification, and this plan refers to it by section.
+
+Block and levels
+----------------
+
+The block has two levels. ``ctc_slice`` is hardened once and placed four
+times in ``ctc_top`` as ``u_slice0`` to ``u_slice3``, where slice N serves
+channel N and sits above controller N's ports. Everything else is the top's
+own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - cells (first estimate)
+     - SRAMs
+     - signal layers
+   * - ``ctc_slice``
+     - tag pipeline, pending and miss tables, command queue, write buffer,
+       write-back buffer, flush walk
+     - about 25,000
+     - 2 tag, 4 data
+     - M1 to M5
+   * - ``ctc_top``
+     - four client pipelines with their descriptor tables, hash, crossbar,
+       APB slave and registers, reset synchronizers, scan ports
+     - about 17,000 of its own
+     - 4 descriptor
+     - M1 to M7
+
+M8 and M9 carry only the top's power grid. A chip carries three ``ctc_top``
+instances, as described in the integration notes.
+
+Clocks, modes and resets
+------------------------
+
+There are two clock domains. The core domain (``clk``) holds the slices and
+all of the top except the APB slave, which is the only logic on ``pclk``.
+The two clocks are asynchronous in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - setup uncertainty 30 ps, hold 10 ps in both modes
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``
+   * - ``scan_en``
+     - 0
+     - 1
+     - set by case analysis
+   * - ``test_mode``
+     - 0
+     - 1
+     - set by case analysis, bypasses both reset synchronizers
+   * - ``rst_n``
+     - core reset
+     - from the pin
+     - asynchronous at the top pin, two flops on ``clk``, synchronous
+       everywhere after that
+   * - ``presetn``
+     - APB reset
+     - from the pin
+     - asynchronous at the top pin, two flops on ``pclk``
+
+The slices receive the top's synchronized core reset on their ``rst_n`` pin
+and treat it as a synchronous input. Every flop in the block is reset
+synchronously (or not at all), because the kit's scan flops have no
+asynchronous reset. Timing is signed off in both modes at the slow and fast
+corners with 5% OCV.
+
+Units and pipeline
+------------------
+
+Each client port has a three-stage pipeline at the top. The crossbar adds
+two stages and the slice four.
+
+* ``P1`` is the input skid buffer at the client pins. The opcode is decoded
+  here, as the interface specification gives under Client ports.
+* ``P2`` reads the port's copy of the descriptor table at index
+  ``surface``. A hold register keeps the read word while the port stalls,
+  because the SRAM output is not held when it is not enabled.
+* ``P3`` forms the metadata line and the channel in parallel and registers
+  both. It keeps one credit counter for each of its four crossbar queues, so
+  no ready signal travels back from the crossbar.
+* ``P4`` is a two-entry queue for each pair of port and slice (16 queues),
+  placed beside the crossbar. A port blocked on one slice keeps sending to
+  the others.
+* ``P5`` is one round-robin arbiter per slice over its four queues, the 4:1
+  payload mux and a skid register that drives ``xb_*``.
+* ``X`` is the slice's input skid register.
+* ``A`` is the arbiter of the tag pipeline. The winner reads both tag SRAMs
+  and the valid and dirty flops, and its metadata line is compared with every
+  pending and miss entry.
+* ``T`` compares the tags, finds the hit way and reads one word from that
+  way's data SRAM.
+* ``L`` selects the nibble (with forwarding from the write buffer), checks
+  hazards against operations still in flight and makes the issue decision.
+  The result is registered straight into the command output register (or the
+  command queue when credits are short), a pending entry or a miss entry.
+
+A hit with no contention passes nine registers between the client pins and
+the controller pins. The cycle count is defined in the interface
+specification, section Cache behaviour.
+
+.. list-table:: Hit latency budget
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - level
+     - work
+   * - 1
+     - P1
+     - top
+     - skid register, opcode decode
+   * - 2
+     - P2
+     - top
+     - descriptor SRAM read
+   * - 3
+     - P3
+     - top
+     - metadata add, channel hash, queue credits
+   * - 4
+     - P4
+     - top
+     - crossbar queue
+   * - 5
+     - P5
+     - top
+     - round robin, 4:1 mux, skid register to ``xb_*``
+   * - 6
+     - X
+     - slice
+     - input skid register
+   * - 7
+     - A
+     - slice
+     - arbitration, tag read, same-line compare
+   * - 8
+     - T
+     - slice
+     - tag compare, data word read
+   * - 9
+     - L
+     - slice
+     - nibble select, hazard check, issue into the command register
+   * - 10, 11
+     - none
+     - none
+     - reserve against the limit of 11
+
+Two stages of the original reserve were spent on the crossbar queues (finding
+DR10 of the design review) and on reading tags before data (DR3). Every skid
+buffer on this path passes a request through its output register without
+using its spare entry, so a skid costs no cycle unless the stage behind it
+stalls.
+
+Address, metadata and hash
+--------------------------
+
+We take the data line address ``L = addr[39:7]``. The hash forms channel bit
+k as the parity of ``L`` under mask ``M[k]``, and the hardware forces bit k
+of ``M[k]`` to 1 and bit 1-k to 0. Writing ``g0`` and ``g1`` for the
+parities of ``addr[39:9]`` under the upper mask bits, this gives::
+
+   c[0] = addr[7] XOR g0(addr[39:9])
+   c[1] = addr[8] XOR g1(addr[39:9])
+
+Given the channel and ``addr[39:9]``, both ``g`` values are known, so
+``addr[7] = c[0] XOR g0`` and ``addr[8] = c[1] XOR g1``. The map from
+``addr[39:7]`` to the pair (channel, ``addr[39:9]``) therefore has an
+inverse, and within one channel the 31-bit index ``addr[39:9]`` names
+one data line. The same equations show that the four lines of an aligned
+512-byte block always go to four different channels, whatever the masks. The
+upper mask bits only decide how larger strides, such as tile rows, are
+spread.
+
+A 16-byte metadata line holds 32 nibbles, so 32 consecutive channel-local
+indices share one metadata line. The line is ``addr[39:14]`` (the index over
+32) plus the surface's offset, and the nibble is ``addr[13:9]`` (the index
+modulo 32). A surface whose data starts at byte address ``B`` and whose
+metadata starts at line ``Mb`` would need ``Mb + addr[39:14] - B[39:14]``.
+Software stores ``comptag_offset = (Mb - B[39:14]) mod 2^36`` instead. Because
+P3 adds modulo 2^36, the stored offset gives the same sum even when it wraps
+below zero, so one add of a 26-bit value into 36 bits is enough and no
+subtractor is needed. The upper ten bits of that add are an incrementer,
+which is short next to the hash running beside it (a five-level XOR tree over
+up to 32 inputs).
+
+Memories
+--------
+
+The block has 28 single-port SRAMs from the kit, with sizes taken from the
+kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - macro
+     - count
+     - words x bits
+     - size (um)
+     - contents
+   * - descriptor table
+     - ``fakeram_256x64``
+     - 4 at the top
+     - 256 x 64
+     - 16.72 x 42.0
+     - one entry per surface, one copy per client port
+   * - tag
+     - ``fakeram7_128x64``
+     - 2 per slice
+     - 128 x 64
+     - 16.72 x 21.6
+     - tags of ways 2t and 2t+1 in SRAM t, one word per set
+   * - data
+     - ``fakeram_256x64``
+     - 4 per slice
+     - 256 x 64
+     - 16.72 x 42.0
+     - way w in SRAM w, two words per line
+
+One ``fakeram_256x64`` is 702.2 um2 and one ``fakeram7_128x64`` is
+361.2 um2, which gives 3,531 um2 of SRAM per slice and 2,809 um2 at the top.
+A slice holds 128 sets of 4 ways of 16-byte lines (8 KB of metadata), which
+covers 16,384 data lines or 2 MB of its channel. The set is ``mline[6:0]``
+and the tag is ``mline[35:7]`` (29 bits).
+
+.. list-table:: Tag word (tag SRAM t, address = set)
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - [28:0]
+     - tag of way 2t
+   * - [31:29]
+     - 0
+   * - [60:32]
+     - tag of way 2t+1
+   * - [63:61]
+     - 0
+
+A data word is addressed by ``{set, half}``, where ``half`` is ``nibble[4]``.
+Word 0 holds nibbles 0 to 15 (line bits [63:0]) and word 1 holds nibbles 16
+to 31. The valid bits (512), the dirty bits (512) and the tree pseudo-LRU (3
+bits a set, 384) are flops.
+
+.. list-table:: Readers and writers
+   :header-rows: 1
+
+   * - array
+     - written by
+     - read by
+   * - descriptor table
+     - the zero walk after core reset, ``DESC_HI_e`` writes (all four copies
+       in one cycle)
+     - P2 of its port, register reads (port 0's copy)
+   * - tag
+     - fills only
+     - A, by each operation
+   * - data
+     - fills (two words), the write buffer
+     - T (one word of the hit way), victim reads and the flush walk (two
+       words)
+
+The SRAMs have no write mask, so a tag write replaces both ways of a set. A
+fill therefore writes back the partner way's tag exactly as it read it in A.
+Keeping valid, dirty and LRU state in flops means that no other operation
+ever needs to write a tag word (finding DR1).
+
+Slice tag pipeline
+------------------
+
+The arbiter in A serves, from the highest priority down: the fill in progress
+(its tag read, victim reads, data and tag writes), replays, the flush walk,
+and the new request in X. One operation enters the pipeline per cycle. The
+ordering seen at the ports is defined in the interface specification,
+section Cache behaviour. The rules below are how the slice keeps it.
+
+* Tables are reserved at the arbiter. A new request is granted only if the
+  pending table, the miss table and the command queue still have room for it
+  and for each operation in T and L that may need an entry. A request counts
+  as one pending entry, one miss entry and two command slots until L has
+  decided. A full table therefore stalls X, never L (DR2).
+* A request that misses takes a miss entry (one per metadata line, 8 in all)
+  and parks in a pending entry. A request whose data line already has a
+  parked request, or whose metadata line is being filled, parks behind it.
+  Parked requests of one data line replay in arrival order, and a replay
+  hits because its line cannot be evicted before its waiters have replayed.
+* A state change sets the line's dirty flop in L and puts the changed 64-bit
+  word into the two-entry write buffer. The buffer merges later changes to
+  the same word, forwards the merged word to later reads in L, and writes an
+  entry into its SRAM in a cycle when T does not read that SRAM. The buffer
+  is reserved at A like the tables, so a request that may change a word
+  waits in X while the buffer is full. T then leaves the SRAM free and the
+  buffer drains, which costs cycles only when one way takes every access.
+* A fill locks its set from its tag read to its tag write, and A grants no
+  other operation on that set meanwhile. The victim is the lowest invalid
+  way, or else the way that the pseudo-LRU names.
+* A dirty victim is read (two words, with the write buffer's changes merged
+  in) into the write-back buffer before the fill writes its two data words
+  and the tag word. A write buffer entry of the victim's line is dropped once
+  it is merged, because it would otherwise land on the line that replaces
+  the victim. The fill then replays its waiters, and ``mc_fill_ready`` stays
+  low until they have passed A.
+* A fill request for a line whose write-back has not yet been accepted waits
+  until it is.
+* A flush waits for the requests accepted before it, stops accepting, walks
+  the sets and writes back each dirty line through the victim read path,
+  clears all valid flops and then accepts again.
+
+``PENDING_DEPTH`` is planned at 16 entries. The slice is synthesized first
+at 16, and the depth is then set to the value from 8 to 24 that brings the
+slice's cell count nearest the estimate of 25,000 cells, counting each
+pending entry at its measured size. The outline limit derived under
+Floorplan (about 4,200 um2 of cells) bounds that choice.
+Peak throughput does not depend on the depth, and miss tolerance grows with
+it.
+
+Reset and initialization
+------------------------
+
+Core reset clears the control flops of the top and the slices. The slices'
+valid flops clear in reset. No SRAM word that has not been written reaches
+a decision in a slice, because a hit is formed as valid AND tag match and a
+data word is used only for a valid line. After reset the top writes zeros
+into all 256 entries of the four descriptor tables (256 cycles), then sets
+``STATUS.READY`` and opens the client ports. Hash
+masks and the sticky error bits return to 0. The slices ignore
+``mc_cmd_credit`` while in reset and restart at 16 credits. The outcome of
+each reset alone is given in the interface specification, section Reset and
+initialization.
+
+An APB reset returns the APB state machine and its request flop to idle and
+touches no core state. The core reset must stay low for at least three
+``clk`` cycles (two synchronizer stages and one edge with the clock gates
+open), and the APB reset for three ``pclk`` cycles.
+
+APB crossing
+------------
+
+Every APB access crosses to the core over a four-phase handshake. The APB
+side captures the word address, the direction, the write data and whether
+the strobe is full in holding registers, and raises ``request``. The core
+sees it through a two-flop synchronizer, performs the access, places the
+read data and error flag in holding registers on its side and raises
+``acknowledge``. The APB side sees that through a second synchronizer,
+completes the transfer and drops ``request``, and the core then drops
+``acknowledge``. The holding registers are stable whenever the other
+side samples them, so they cross without synchronizers, and a maximum delay
+of 1.0 ns bounds those paths.
+
+Only ``request``, ``acknowledge`` and the two state machines are reset. The
+holding registers and the synchronizer stages are not. A reset on one side
+must not change a word that the other side may be sampling under a handshake
+already in flight (DR7), and the holding registers are not read before they
+are loaded. A new access starts only after the previous acknowledge has
+fallen, also after an APB reset.
+
+Clock gating
+------------
+
+Register banks that share one write enable (pending and miss entries, queue
+entries, hash masks, the core's copies of the APB holding registers) are
+clocked through the ``ctc_clock_gate`` wrapper around the kit's ``ICGx1``
+cell. The wrapper ORs the enable with the domain's reset, so a gate in front
+of reset flops is open in reset and the synchronous reset reaches the flops
+behind it (DR6). Its ``SE`` input is ``scan_en``, so the gates are open
+while shifting.
+
+Scan
+----
+
+Every flop is on a scan chain. A slice has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``). The top has 17.
+
+* Top chain N (0 to 15) passes through a share of the top's ``clk`` flops
+  and then through slice N/4, chain N%4, whose ``scan_out`` drives the
+  top's ``scan_out[N]``.
+* Top chain 16 holds the ``pclk`` flops.
+
+Each chain holds at most about 1,600 flops, so one load takes about 16 us at
+the 100 MHz shift rate. A chain holds a quarter of one slice's flops and
+about a sixteenth of the top's ``clk`` flops, and the stitching balances
+both shares. Each synchronizer's first stage is stitched straight into its
+second stage, so no chain ends on a first stage. A ``scan_out`` pin there
+would be a second load on a node that can go metastable.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+Utilization is the standard-cell area over the core area less the macro
+area, and it is 51% at freeze on the base netlist. The first estimate is
+about 4,000 um2 of cells (25,000 cells at about 0.16 um2 each).
+
+* Cells need 4,000 / 0.51 = 7,843 um2, and with 3,531 um2 of SRAM the core is
+  about 11,374 um2.
+* A column of two data SRAMs and one tag SRAM is 42.0 + 42.0 + 21.6 =
+  105.6 um tall. With about 3 um of rows above and below, the core is 112 um
+  tall.
+* The width is 11,374 / 112 = 101.6 um, rounded to 102 um. The core is then
+  11,424 um2, of which 7,893 um2 is outside the SRAMs, and 4,000 um2 of cells
+  fill 50.7% of it.
+* Between the two columns 102 - 2 x 16.72 = 68.6 um of width is left for the
+  logic.
+* The fast-clear revision adds about 8% of logic. In the same outline that
+  gives 4,320 / 7,893 = 54.7%, which is the expected 55%.
+
+The west column holds data SRAMs 0 and 1 and tag SRAM 0, and the east column
+holds data SRAMs 2 and 3 and tag SRAM 1, so each tag SRAM sits in the column
+of the two ways it describes. The kit's SRAMs have their signal pins on their
+west edge, so the west column is placed MY and the east column R0, and both
+face the logic between them. Data SRAMs fill the north part of each column
+and the tag SRAMs sit at the south end, next to the decision logic, the
+pending and miss tables and the command queue along the south edge. This
+keeps the L stage short (DR11).
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``xb_valid``, ``xb_ready``, ``xb_data[121:0]``, ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``idle``
+   * - south
+     - all ``mc_`` ports
+   * - west, east
+     - none
+
+The pin list and positions are fixed from the first layout and are shared by
+both revisions.
+
+Top
+~~~
+
+The top's outline is an L. Its bounding box is W x H with W = 2H, and the
+north-east notch (x above 2W/3, y above 0.6H) holds the copy-engine tile.
+The slices sit in a row 5 um above the south edge, in channel order, with
+slice 3 under the notch. The die is sized from the notch (DR9). Slice 3 must
+end at least 20 um below the notch to leave a route to its north pins, so
+0.6H >= 5 + 112 + 20 = 137 um.
+
+.. list-table:: Top outline with a 102 x 112 um slice
+   :header-rows: 1
+
+   * - item
+     - value (um)
+     - derivation
+   * - H
+     - 228.5
+     - 137 / 0.6 = 228.3, rounded up
+   * - W
+     - 457
+     - 2H
+   * - notch
+     - 152.3 x 91.4, from x = 304.7 and y = 137.1
+     - W/3 wide from 2W/3, 0.4H tall from 0.6H
+   * - slice row
+     - x = 14 to 452, y = 5 to 117
+     - 4 x 102 + 3 x 10 = 438 wide, 5 east margin
+   * - slice west edges
+     - 14, 126, 238, 350
+     - channels of 10
+   * - clearance under the notch
+     - 20.1
+     - 137.1 - 117
+   * - west margin
+     - 14
+     - 457 - 438 - 5
+   * - die area
+     - about 90,500 um2
+     - 457 x 228.5 less the notch
+
+Slice 3's west edge (350 um) is well east of the notch's west edge (304.7
+um). The 20 um corridor under the notch holds over 700 horizontal tracks on
+M4 and M6 for slice 3's north pins. Channels are planned at 10 um against a
+limit of 12 um and carry only routing and the top's supply straps.
+
+The notch sets W as long as the slice row fits, that is while 4w + 35 um
+plus a west margin of a few microns stays within 457 um. That holds for a
+slice width w up to 105 um, which at 51% is a slice of about
+0.51 x (105 x 112 - 3,531) = 4,200 um2 of cells. A wider slice widens the die
+to fit the row, and H follows as W/2, which only adds clearance. The slice
+height is set by the SRAM column, not by the pending depth, so the depth
+moves only the slice width and the west margin. The outline joins the limits
+at RTL freeze.
+
+The top's logic is placed by data flow.
+
+* Each client port's P1 to P3 and its descriptor SRAM stand under its pins on
+  the north edge, west of the notch, about 76 um per port with ``cl0`` at the
+  west.
+* The crossbar queues, arbiters and output registers sit in the middle above
+  slices 1 and 2 (x near 233 um). Every wire between a port and the crossbar
+  and between the crossbar and a slice then starts at a register and runs one
+  way.
+* APB, register, reset and test logic sit by the west edge.
+* Port buffers for the ``mcN_`` pins stand in the 5 um strip under each
+  slice.
+
+About 2,800 um2 of SRAM and 2,700 um2 of cells (17,000 at the slice's
+average) fill only a small part of the 44,800 um2 outside the slices,
+because the outline is set by the notch rather than by the area.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north, west of the notch
+     - ``cl0_*`` to ``cl3_*``, ``cl0`` westmost
+   * - south
+     - ``mcN_*`` under slice N
+   * - west
+     - APB, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+   * - east and notch edges
+     - none
+
+Port budgets
+------------
+
+The specification gives the top's ports outside delays of 500 ps for the
+client ports, 400 ps for the controller ports and 4 ns for APB. The client
+ports and APB end in the top's logic next to their pins (P1 and the APB
+slave), which leaves the top 470 ps and 5.97 ns for them. The
+slice's budgets follow from what the top's logic and wires take in front of
+and behind each slice pin. Each slice keeps the rest of the 1,000 ps cycle
+less 30 ps of setup uncertainty.
+
+.. list-table:: Slice port budgets in ``func``
+   :header-rows: 1
+
+   * - slice ports
+     - outside the slice
+     - taken by
+     - left in the slice
+   * - ``xb_valid``, ``xb_data``
+     - 300 ps
+     - P5 register clock to output 70 ps, up to 220 um of buffered wire
+       160 ps, margin 70 ps
+     - 670 ps
+   * - ``xb_ready``, ``idle``
+     - 500 ps
+     - the same wire back and the top's logic behind it
+     - 470 ps
+   * - ``mc_`` inputs
+     - 450 ps
+     - the controller's 400 ps, port buffer and strip wire 50 ps
+     - 520 ps
+   * - ``mc_`` outputs
+     - 450 ps
+     - as for the inputs
+     - 520 ps
+   * - ``rst_n``
+     - 400 ps
+     - the route from the reset synchronizer on the west edge, up to 450 um
+     - 570 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 500 ps
+     - as for the top's scan ports
+     - 470 ps
+
+In ``shift`` each slice port takes the top's 4 ns, which leaves 5.97 ns of
+the 10 ns period. The slice is planned with a register behind each input
+and in front of each output, except for ``rst_n`` and ``scan_en``. The
+slice constraints carry these figures. The SRAMs' timing views are
+characterized at the typical corner only, so their arcs carry twice the
+cells' derate (10%) and paths through the SRAMs are estimates.
+
+Power grid and IR drop
+----------------------
+
+The slice's grid:
+
+* M1 and M2 rails along the cell rows.
+* M5 straps across the whole core, also over the SRAMs, where they join the
+  SRAMs' M4 power pins.
+* M6 straps across the M5 straps. These are the slice's power pins.
+
+The top's grid:
+
+* M1 and M2 rails and M5 and M6 straps in the top's own rows, outside the
+  slices.
+* M8 and M9 over the whole die, joined to the top's M6 and to the slices' M6
+  pins. M6 and M8 both run horizontally, so the M8 straps over a slice follow
+  the slice's M6 pitch and offset and reach them through via stacks.
+
+The limit of 3% static IR drop per rail is shared between the levels because
+the drops add. The slice takes 1% from its M6 pins to its cells, and the top
+takes 2% from the bumps to the slices' M6 pins and to its cells. For the
+top's analysis the chip grid is taken to join M9 at bump sites on a 50 um
+grid, and those points are the voltage sources. Each SRAM is taken at
+2.5 mW (15 mW per slice, 10 mW at the top, 70 mW in the block), and the
+logic's power comes from the activity of the sustained workload. The SRAM
+power is an assumption, so the IR figures are estimates.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - where measured
+   * - core clock at SS, 30 ps setup and 10 ps hold uncertainty
+     - 1.0 GHz
+     - sign-off timing of each level and flat timing across the hierarchy
+       (estimate on SRAM paths)
+   * - port budgets
+     - client 500 ps, controller 400 ps, APB 4 ns
+     - sign-off timing of the top, slice budgets above
+   * - scan shift
+     - 100 MHz, about 1,600 flops per chain
+     - scan shift simulation through every chain
+   * - hit latency, no contention
+     - 11 cycles (9 planned)
+     - bench figure ``hit_latency_cycles`` (``+test=latency``)
+   * - sustained hits per slice
+     - 128 GB/s
+     - bench figure ``slice_gbps`` (``+test=workload``)
+   * - slice utilization
+     - 51% at freeze, about 55% with fast clear
+     - floorplan check script
+   * - channels between slices
+     - 12 um (10 planned)
+     - floorplan check script
+   * - clearance under the notch
+     - 20 um
+     - floorplan check script
+   * - SLVT cells
+     - 25% of the cells of each level
+     - floorplan check script
+   * - static IR drop per rail
+     - 1% slice, 2% top, each SRAM at 2.5 mW
+     - sign-off IR analysis (estimate)
+   * - signal layers
+     - slice M1 to M5, top M1 to M7
+     - sign-off routing checks
+   * - cells
+     - about 25,000 per slice, 17,000 at the top
+     - synthesis, then ``PENDING_DEPTH``
