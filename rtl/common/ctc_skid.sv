@@ -41,7 +41,8 @@ module ctc_skid #(
     if (out_fire || !out_valid) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (in_fire && out_valid && !out_fire) begin
+    // Load while empty, which keeps the input valid off the enable of this register
+    if (!spare_valid) begin
       spare_data <= in_data;
     end
   end
