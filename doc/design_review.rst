@@ -25,7 +25,7 @@ and placed timing runs are recorded in ``runs/``.
      - Valid, dirty and LRU bits are flops and only fills write tag words. A
        fill locks its set from tag read to tag write, and a victim read
        takes in the write buffer's changes.
-     - Murphi models, ``+test=race``
+     - Murphi models, ``+test=evict``
    * - DR2
      - With 15 of 16 pending entries used, one request takes the last entry
        in L while the next is already in A. That one misses with no entry
@@ -51,7 +51,7 @@ and placed timing runs are recorded in ``runs/``.
      - medium
      - A two-entry queue for each port and slice (16 queues) beside the
        crossbar, with round robin per slice over its four queues.
-     - ``+test=hol``, ``+test=workload``
+     - ``+test=crossbar``, ``+test=workload``
    * - DR5
      - Port 0 sends a write to a line while its slice stalls, port 1 then
        sends a read of the same line, and round robin delivers the read
@@ -60,7 +60,7 @@ and placed timing runs are recorded in ``runs/``.
      - Order to one line is kept within a port and is free between ports.
        The interface specification states it, and the bench checks order
        per port.
-     - ``+test=ports``
+     - ``+test=crossbar``
    * - DR6
      - A clock gate opened only by its functional enable stays closed in
        reset, so gated valid and LRU flops keep their power-up values (X in

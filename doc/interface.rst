@@ -478,6 +478,7 @@ Performance
    * - hit latency, client port to controller port, no contention
      - 9 cycles (limit 11)
    * - peak rate per slice, all hits
-     - one request per cycle (128 GB/s of 128-byte lines at 1.0 GHz)
+     - one request per cycle (128 GB/s of 128-byte lines at 1.0 GHz), unless
+       state-changing hits all fall in one way, which can halve it
    * - peak rate per client port
      - one request per cycle

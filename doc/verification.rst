@@ -1,0 +1,240 @@
+Lauter-CTC verification
+=======================
+
+The block is verified at the top level by one self-checking testbench,
+``tb/ctc_tb.sv``, which instantiates ``ctc_top`` once as ``dut`` and works
+only through its ports. Every expected value comes from the reference model
+``tb/ctc_ref_model.sv``, which we wrote from the interface specification and
+not from the RTL. The bench runs in Verilator (``--binary --timing``), the way
+the sign-off command runs it, and in the four-state simulator listed in
+``tools/``.
+
+Bench structure
+---------------
+
+``clk`` takes its period from ``+period_ns`` (1 ns when absent) and ``pclk``
+runs at 10 ns with a phase that never lines up with ``clk``. The bench drives
+its inputs on falling edges and samples the design on rising edges, so a
+netlist with zero delays sees no races.
+
+* Four client drivers, one per port, send requests from their own queues with
+  a random gap after each transfer. Transaction IDs carry the port number in
+  bits [23:22] and a scrambled sequence number below, so they never repeat
+  and every bit toggles.
+* A controller model per channel keeps the metadata memory, returns command
+  credits after a random delay (one per cycle at most, never more than it
+  was sent commands), stalls ``fill_req_ready`` and ``wb_ready`` at random,
+  and answers fills in request order after a random delay. A fill returns
+  the memory as it stood when the fill request was taken. Memory that was
+  never written holds a fixed function of channel and line address, with
+  states 0 and 8 to 15.
+* One APB4 master process performs every access, with random ``pprot`` and
+  the timeout of 400 ``pclk`` cycles.
+* The monitor checks every rising edge and feeds the scoreboard.
+
+The bench uses its own random generator, seeded from the run name (and
+``+seed=N`` when given), so a reseeded ``$urandom`` or a random start state
+does not move the traffic. Every bench variable has an initial value, and no
+output is judged before core reset has acted, so the bench can start the
+design from random and all-ones states.
+
+Reference model
+---------------
+
+The model is a package with one class. It holds the descriptor tables, the
+staging register, the hash masks, the sticky error bits, the controllers'
+memories and the architectural state of every data line touched. For each
+request it gives the port's opcode handling, the channel, the metadata line
+and nibble, and the commands the request must produce from the state its
+data line holds when the slice reaches it, together with the new state and
+whether the line changed. It predicts every register read and the
+``pslverr`` of every access. It also keeps the tags, valid and dirty bits and
+the pseudo-LRU bits of every slice, which the bench uses only where requests
+run one at a time and the replacement is therefore exact.
+
+Scoreboard
+----------
+
+The scoreboard matches each command to its request by ``txn``. Commands are
+checked in the order they appear at a channel, and the model updates a data
+line's state at its command, so two ports on one line are checked against
+whatever order the slice chose. The checks are made in every run:
+
+* every command is for a request in flight, arrives on the request's
+  channel, and has exactly the fields, opcode and state the model gives;
+* no request to a data line gets its command before an earlier request of
+  the same port to that line;
+* a decompress is followed in the next cycle by its write, with the same
+  ``addr``, ``surface`` and ``txn``;
+* no command is sent without a credit, counting 16 after reset and a credit
+  returned at an edge as usable from the next cycle;
+* a fill request names a line that a request in flight needs, no line is
+  requested twice before its fill returns, at most 8 fills are outstanding,
+  and no line is requested while its write-back is offered and not taken;
+* a write-back is for a line the slice filled, its data equals the model's
+  state in every nibble with no request in flight, and a line no request
+  changed is never written back;
+* fill requests and write-backs hold their valid and payload until taken;
+* ``clN_ready`` never changes between clock edges, and all four rise in the
+  same cycle, 258 or 259 cycles after ``rst_n`` is first sampled high;
+* from the fourth edge of a core reset, ``clN_ready``, ``mc_cmd_valid``,
+  ``mc_fill_req_valid``, ``mc_fill_ready`` and ``mc_wb_valid`` are 0;
+* no valid, ready or payload of a valid transfer is unknown.
+
+Every run ends with a flush, waits until ``STATUS.FLUSH_BUSY`` is 0 and
+``STATUS.IDLE`` is 1, checks that the memory holds the model's state of every
+data line touched, and then prints ``BENCH PASS`` as its last line. A failed
+check prints ``BENCH FAIL`` with the reason, the run and the cycle, and calls
+``$fatal``. Each run has a watchdog on its cycle count.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - run
+     - what it does and checks
+     - review finding
+   * - ``workload``
+     - Warms every metadata line of four tiled surfaces, one per port, then
+       all four ports walk their surface line by line at full rate with
+       reads, full writes, partial writes and compressed writes (a decompress
+       in about one request of 200). Over a window of 4,000 cycles no fill is
+       requested, each port moves at least 0.97 requests a cycle, and the
+       slices must reach 126.7 GB/s.
+     - DR3, DR4
+   * - ``latency``
+     - 96 single hits, one at a time, from every port to every slice, with
+       every opcode class. Each must take exactly 9 cycles.
+     - DR10
+   * - ``misses``
+     - Fill requests held back, then fills held back: the requests wait and
+       ``STATUS.IDLE`` reads 0. A dirty victim held in the write-back port
+       while its line is requested again. Credits held at zero: 16 commands,
+       then exactly 3 more for 3 credits. Then misses and evictions on two
+       sets with every controller port stalling at random.
+     -
+   * - ``tables``
+     - Fills held back while twelve lines miss back to back and 48 more
+       requests wait on them: exactly 8 fill requests. Two lines with 64
+       waiters, so the pending entries run out. The command queue filled with
+       decompress pairs and replays while credits are held. Nothing is lost.
+     - DR2
+   * - ``evict``
+     - Two sets filled and driven one request at a time through 40 random
+       steps, with every victim and write-back predicted. Then nine trials of
+       a partial write to a clean compressed line racing a fill into its set,
+       at offsets from 7 cycles before to 1 after the fill, each followed by
+       eviction and refetch of the line.
+     - DR1
+   * - ``crossbar``
+     - Slice 0 out of credits with port 1 stuck behind it; port 0 then sends
+       one request to slice 0 and 48 to the others, which must all complete
+       while slice 0 stays stalled. Then three ports, with random gaps and
+       credit delays, on one data line and its neighbours in the same word
+       and line, cold and warm.
+     - DR4, DR5
+   * - ``opcodes``
+     - Reserved, clear and flush codes from every port go on as reads and
+       flush nothing. Compressed writes with partial masks, and reads, writes
+       and compressed writes to surfaces that are not compressible. Sticky
+       error bits set, held and cleared one at a time.
+     - DR8
+   * - ``registers``
+     - Reset values, read back of every register kind, unmapped addresses,
+       partial strobes, ``paddr[1:0]``, the descriptor staging register,
+       read-only and reserved registers. Then random addresses on the
+       descriptor entries just written, so every port's table is checked.
+     -
+   * - ``flush``
+     - Writing 0 to ``CTRL`` starts nothing. A flush with write-backs held
+       reads ``FLUSH_BUSY`` and not ``IDLE``; a second flush during it has no
+       effect; lines changed after the walk stay cached, and every line
+       flushed misses afterwards. Then flushes in the middle of traffic.
+     -
+   * - ``core_reset``
+     - Five core resets in mid-traffic, each during an APB read of a hash
+       mask at a different phase, with credit pulses during reset and a
+       request on every port in the first cycle after it. An APB write during
+       initialization fails with no effect. An access started in a long reset
+       completes only after it. After reset, exactly 16 commands go out on
+       held credits.
+     - DR6, DR7
+   * - ``apb_reset``
+     - Six APB resets in mid-traffic, each cutting a descriptor write at a
+       different phase, followed by a read in the first ``pclk`` cycle after
+       it. The entry holds the old or the new value, the same in all four
+       tables. Then an APB reset while idle, and every register read back.
+     - DR7
+   * - ``random``
+     - 2,000 requests from four ports on two sets of every channel, with
+       more lines than ways, four nibbles in two words, random opcodes and
+       surfaces, random stalls on every controller port, credits held at
+       random, and a flush among them.
+     -
+
+The review findings are those of the design review. DR6 is covered here
+only through runs from random start states.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - measured
+     - limit
+   * - ``slice_gbps``
+     - ``workload``
+     - 127.44
+     - at least 126.7
+   * - ``hit_latency_cycles``
+     - ``latency``
+     - 9
+     - at most 11
+
+``slice_gbps`` counts requests, not decompress commands, over the window at
+each slice, takes the mean over the four slices and scales by 128 bytes a
+cycle at 1.0 GHz.
+
+Running
+-------
+
+``make bench`` builds the bench under ``build/bench/`` and runs all twelve
+runs. Each log is kept as ``build/bench/RUN.log``. The twelve runs take
+about 15 seconds together in Verilator on the project's machine.
+
+Interpretations
+---------------
+
+Where the interface specification leaves a choice, the bench takes these
+readings:
+
+* The two commands of a decompress take two consecutive cycles, so a slice
+  with one credit left may wait for a second before it starts the pair. A
+  stall on held credits may therefore stop one command short when a pair is
+  next, and the bench then requires that pair to be the next command.
+* A write to a read-only register (``VERSION``, ``STATUS`` bits other than
+  the error bits) completes with ``pslverr`` = 0 and no effect.
+* The descriptor staging register is written before every high half, so the
+  bench never depends on its value after a reset.
+
+What is not checked
+-------------------
+
+* Values of payload outputs while their valid is 0, and ``prdata`` outside
+  the completing cycle.
+* ``scan_out`` and scan shift (``scan_en`` and ``test_mode`` stay 0).
+* A descriptor write to a surface in use, and a hash mask change during
+  traffic (the specification leaves both open).
+* The order between ports, beyond each port's own order and the consistency
+  of states in the order the slice chose.
+* Fairness of the crossbar arbiters, except that each port keeps up in the
+  workload.
+* Exact replacement when requests to one set overlap with a fill; only the
+  states are checked then.
+* The fast-clear revision.

@@ -1,0 +1,2174 @@
+`timescale 1ns/1ps
+
+module ctc_tb;
+
+  import ctc_ref_model::*;
+
+  // RANDOM NUMBERS
+  // Own generator, so that a reseeded $urandom does not move the traffic
+  class bench_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 64'd0) state = 64'd1;
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32] ^ state[31:0];
+    endfunction
+
+    function int below(int count);
+      bit [31:0] value;
+      value = next();
+      return int'(value % 32'(count));
+    endfunction
+
+    function int between(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // DESIGN
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [16:0] scan_in = 17'd0;
+  wire  [16:0] scan_out;
+
+  logic [3:0]  cl_valid = 4'd0;
+  wire  [3:0]  cl_ready;
+  logic [79:0] cl_req [4];
+
+  wire  [3:0]   mc_cmd_valid;
+  wire  [83:0]  mc_cmd [4];
+  logic [3:0]   mc_cmd_credit = 4'd0;
+  wire  [3:0]   mc_fill_req_valid;
+  logic [3:0]   mc_fill_req_ready = 4'd0;
+  wire  [35:0]  mc_fill_req_addr [4];
+  logic [3:0]   mc_fill_valid = 4'd0;
+  wire  [3:0]   mc_fill_ready;
+  logic [127:0] mc_fill_data [4];
+  wire  [3:0]   mc_wb_valid;
+  logic [3:0]   mc_wb_ready = 4'd0;
+  wire  [35:0]  mc_wb_addr [4];
+  wire  [127:0] mc_wb_data [4];
+
+  logic [11:0] paddr = 12'd0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [31:0] pwdata = 32'd0;
+  logic [3:0]  pstrb = 4'd0;
+  logic [2:0]  pprot = 3'd0;
+  wire         pready;
+  wire  [31:0] prdata;
+  wire         pslverr;
+
+  ctc_top dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .cl0_valid           (cl_valid[0]),
+    .cl0_ready           (cl_ready[0]),
+    .cl0_req             (cl_req[0]),
+    .cl1_valid           (cl_valid[1]),
+    .cl1_ready           (cl_ready[1]),
+    .cl1_req             (cl_req[1]),
+    .cl2_valid           (cl_valid[2]),
+    .cl2_ready           (cl_ready[2]),
+    .cl2_req             (cl_req[2]),
+    .cl3_valid           (cl_valid[3]),
+    .cl3_ready           (cl_ready[3]),
+    .cl3_req             (cl_req[3]),
+    .mc0_cmd_valid       (mc_cmd_valid[0]),
+    .mc0_cmd             (mc_cmd[0]),
+    .mc0_cmd_credit      (mc_cmd_credit[0]),
+    .mc0_fill_req_valid  (mc_fill_req_valid[0]),
+    .mc0_fill_req_ready  (mc_fill_req_ready[0]),
+    .mc0_fill_req_addr   (mc_fill_req_addr[0]),
+    .mc0_fill_valid      (mc_fill_valid[0]),
+    .mc0_fill_ready      (mc_fill_ready[0]),
+    .mc0_fill_data       (mc_fill_data[0]),
+    .mc0_wb_valid        (mc_wb_valid[0]),
+    .mc0_wb_ready        (mc_wb_ready[0]),
+    .mc0_wb_addr         (mc_wb_addr[0]),
+    .mc0_wb_data         (mc_wb_data[0]),
+    .mc1_cmd_valid       (mc_cmd_valid[1]),
+    .mc1_cmd             (mc_cmd[1]),
+    .mc1_cmd_credit      (mc_cmd_credit[1]),
+    .mc1_fill_req_valid  (mc_fill_req_valid[1]),
+    .mc1_fill_req_ready  (mc_fill_req_ready[1]),
+    .mc1_fill_req_addr   (mc_fill_req_addr[1]),
+    .mc1_fill_valid      (mc_fill_valid[1]),
+    .mc1_fill_ready      (mc_fill_ready[1]),
+    .mc1_fill_data       (mc_fill_data[1]),
+    .mc1_wb_valid        (mc_wb_valid[1]),
+    .mc1_wb_ready        (mc_wb_ready[1]),
+    .mc1_wb_addr         (mc_wb_addr[1]),
+    .mc1_wb_data         (mc_wb_data[1]),
+    .mc2_cmd_valid       (mc_cmd_valid[2]),
+    .mc2_cmd             (mc_cmd[2]),
+    .mc2_cmd_credit      (mc_cmd_credit[2]),
+    .mc2_fill_req_valid  (mc_fill_req_valid[2]),
+    .mc2_fill_req_ready  (mc_fill_req_ready[2]),
+    .mc2_fill_req_addr   (mc_fill_req_addr[2]),
+    .mc2_fill_valid      (mc_fill_valid[2]),
+    .mc2_fill_ready      (mc_fill_ready[2]),
+    .mc2_fill_data       (mc_fill_data[2]),
+    .mc2_wb_valid        (mc_wb_valid[2]),
+    .mc2_wb_ready        (mc_wb_ready[2]),
+    .mc2_wb_addr         (mc_wb_addr[2]),
+    .mc2_wb_data         (mc_wb_data[2]),
+    .mc3_cmd_valid       (mc_cmd_valid[3]),
+    .mc3_cmd             (mc_cmd[3]),
+    .mc3_cmd_credit      (mc_cmd_credit[3]),
+    .mc3_fill_req_valid  (mc_fill_req_valid[3]),
+    .mc3_fill_req_ready  (mc_fill_req_ready[3]),
+    .mc3_fill_req_addr   (mc_fill_req_addr[3]),
+    .mc3_fill_valid      (mc_fill_valid[3]),
+    .mc3_fill_ready      (mc_fill_ready[3]),
+    .mc3_fill_data       (mc_fill_data[3]),
+    .mc3_wb_valid        (mc_wb_valid[3]),
+    .mc3_wb_ready        (mc_wb_ready[3]),
+    .mc3_wb_addr         (mc_wb_addr[3]),
+    .mc3_wb_data         (mc_wb_data[3]),
+    .paddr               (paddr),
+    .psel                (psel),
+    .penable             (penable),
+    .pwrite              (pwrite),
+    .pwdata              (pwdata),
+    .pstrb               (pstrb),
+    .pprot               (pprot),
+    .pready              (pready),
+    .prdata              (prdata),
+    .pslverr             (pslverr)
+  );
+
+  // SURFACES
+  localparam int SURFACES = 9;
+  localparam int S_WIDE = 4;      // compressible, metadata high in the channel's space
+  localparam int S_PLAIN = 5;     // not compressible
+  localparam int S_TOP = 6;       // compressible
+  localparam int S_ZERO = 7;      // entry 0, left at its reset value
+  localparam int S_LOW = 8;       // compressible
+
+  localparam logic [7:0] SURFACE_ID [SURFACES] = '{
+    8'h11, 8'h22, 8'h44, 8'h88, 8'ha5, 8'h5a, 8'hff, 8'h00, 8'h01};
+  localparam logic [1:0] SURFACE_LAYOUT [SURFACES] = '{
+    2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd0, 2'd0};
+  localparam bit SURFACE_COMPRESSIBLE [SURFACES] = '{
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+  localparam logic [35:0] SURFACE_MLINE [SURFACES] = '{
+    36'h0_0000_0000, 36'h0_0000_0040, 36'h0_0000_0080, 36'h0_0000_00c0, 36'h9_8765_4300,
+    36'h0_0000_0200, 36'h5_a5a5_a500, 36'h0_0000_0000, 36'h0_0000_1000};
+  localparam logic [25:0] SURFACE_HIGH [SURFACES] = '{
+    26'h3e0_0000, 26'h155_5000, 26'h0aa_a000, 26'h000_0100, 26'h012_3400,
+    26'h123_4000, 26'h2c0_0000, 26'h000_0000, 26'h000_0001};
+  localparam logic [24:0] SURFACE_RESERVED [SURFACES] = '{
+    25'h155_5555, 25'h0aa_aaaa, 25'h000_0000, 25'h1ff_ffff, 25'h123_4567,
+    25'h0f0_f0f0, 25'h1e1_e1e1, 25'h000_0000, 25'h000_0001};
+
+  // Hash masks of layouts 0 to 3, bits [32:2] of M[0] and M[1]
+  localparam logic [30:0] HASH_MASK [8] = '{
+    31'h2c6b_1f39, 31'h51d0_a6e5, 31'h0f0f_3c3c, 31'h7a11_96d2,
+    31'h4b3d_22c1, 31'h1c9e_74a3, 31'h3333_5555, 31'h6666_0f0f};
+
+  function automatic logic [63:0] surface_descriptor(int index);
+    logic [35:0] offset;
+    offset = SURFACE_MLINE[index] - {10'd0, SURFACE_HIGH[index]};
+    return {SURFACE_RESERVED[index], SURFACE_COMPRESSIBLE[index], SURFACE_LAYOUT[index], offset};
+  endfunction
+
+  // Metadata line k of a surface in the given set
+  function automatic logic [35:0] mline_in_set(int index, int set, int k);
+    logic [35:0] base;
+    logic [6:0]  step;
+    base = SURFACE_MLINE[index];
+    step = 7'(set) - base[6:0];
+    return base + {29'd0, step} + 36'(128 * k);
+  endfunction
+
+  // BENCH STATE
+  ctc_model    model;
+  bench_random rnd;
+  string       test_name = "workload";
+  longint      cycle = 0;
+  longint      watchdog_limit = 100000;
+  int          apb_timeout = 400;
+
+  typedef struct {
+    route_t      route;
+    int          port;
+    longint      transfer_cycle;
+    bit          has_previous;
+    logic [23:0] previous;
+    bit          measure;
+  } flight_t;
+
+  flight_t flight [bit [23:0]];
+  bit [23:0] last_txn [bit [44:0]];
+  int inflight_line [line_key_t];
+  int inflight_data [data_line_key_t];
+  int outstanding = 0;
+  int transfers [4] = '{0, 0, 0, 0};
+  int txn_sequence [4] = '{0, 0, 0, 0};
+
+  // client drivers
+  request_t send_queue [4][$];
+  bit [3:0] fired = 4'd0;
+  bit [3:0] ready_at_negedge = 4'd0;
+  bit       reset_at_negedge = 1'b0;
+  int       gap_percent = 0;
+
+  // controller models
+  typedef struct packed {
+    logic [35:0]  mline;
+    logic [127:0] data;
+    logic [63:0]  due;
+  } fill_t;
+
+  fill_t  fill_queue [4][$];
+  longint credit_due [4][$];
+  int     credits [4] = '{16, 16, 16, 16};
+  bit [3:0] credit_hold = 4'd0;
+  int     credit_allow [4] = '{0, 0, 0, 0};
+  int     credit_delay_min = 1;
+  int     credit_delay_max = 4;
+  bit [3:0] fill_hold = 4'd0;
+  bit [3:0] fill_req_hold = 4'd0;
+  bit [3:0] wb_hold = 4'd0;
+  bit [3:0] fill_taken = 4'd0;
+  int     fill_delay_min = 2;
+  int     fill_delay_max = 10;
+  int     fill_req_ready_percent = 100;
+  int     wb_ready_percent = 100;
+  bit     controller_reset = 1'b1;
+
+  bit fill_open [line_key_t];
+  bit cached [line_key_t];
+  bit changed_line [line_key_t];
+  bit expected_wb [line_key_t];
+  bit track_cache = 1'b0;
+
+  bit [3:0]     fill_req_waiting = 4'd0;
+  logic [35:0]  fill_req_held [4];
+  bit [3:0]     wb_waiting = 4'd0;
+  logic [35:0]  wb_addr_held [4];
+  logic [127:0] wb_data_held [4];
+
+  bit [3:0]  second_pending = 4'd0;
+  command_t  second_expected [4];
+  bit [3:0]  pair_next = 4'd0;              // the stall left a decompress pair waiting
+
+  // counts
+  int commands_sent [4] = '{0, 0, 0, 0};
+  int fill_requests [4] = '{0, 0, 0, 0};
+  int max_fills_open [4] = '{0, 0, 0, 0};
+  int writebacks [4] = '{0, 0, 0, 0};
+  bit measure_latency = 1'b0;
+  int worst_latency = 0;
+  int latency_samples = 0;
+  longint window_start = 0;
+  longint window_end = 0;
+  int window_count [4] = '{0, 0, 0, 0};
+  int window_transfers [4] = '{0, 0, 0, 0};
+
+  // reset tracking
+  int     reset_edges = 0;
+  bit     judging = 1'b0;
+  bit     scoreboard_cleared = 1'b0;
+  longint reset_rise_cycle = 0;
+  bit     ready_seen = 1'b0;
+  int     init_cycles_seen = 0;
+
+  // FAILURE
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (test %s, cycle %0d, time %0t)", reason, test_name, cycle, $time);
+    $fatal(1, "%s", reason);
+  endfunction
+
+  function automatic string show_command(command_t cmd);
+    return $sformatf("opcode %0d state %0d sectors %b addr %h surface %h txn %h",
+                     cmd.opcode, cmd.state, cmd.sectors, cmd.addr, cmd.surface, cmd.txn);
+  endfunction
+
+  // SCOREBOARD
+  function automatic void on_transfer(int port, request_t raw);
+    flight_t   record;
+    bit [44:0] order_key;
+    if ($isunknown(raw)) fail($sformatf("port %0d transferred an unknown request", port));
+    record.route = model.route(raw);
+    model.accept(record.route);
+    record.port = port;
+    record.transfer_cycle = cycle;
+    record.measure = measure_latency;
+    record.has_previous = 1'b0;
+    record.previous = 24'd0;
+    order_key = {2'(port), data_line_key(record.route)};
+    if (last_txn.exists(order_key) && flight.exists(last_txn[order_key])) begin
+      record.has_previous = 1'b1;
+      record.previous = last_txn[order_key];
+    end
+    last_txn[order_key] = raw.txn;
+    if (flight.exists(raw.txn)) fail($sformatf("txn %h reused while in flight", raw.txn));
+    flight[raw.txn] = record;
+    if (record.route.compressible) begin
+      inflight_line[line_key(record.route.channel, record.route.mline)] += 1;
+      inflight_data[data_line_key(record.route)] += 1;
+    end
+    outstanding++;
+    transfers[port]++;
+    if (cycle >= window_start && cycle < window_end) window_transfers[port]++;
+  endfunction
+
+  function automatic void complete(bit [23:0] txn);
+    flight_t record;
+    line_key_t key;
+    data_line_key_t data_key;
+    record = flight[txn];
+    if (record.route.compressible) begin
+      key = line_key(record.route.channel, record.route.mline);
+      data_key = data_line_key(record.route);
+      inflight_line[key] -= 1;
+      if (inflight_line[key] == 0) inflight_line.delete(key);
+      inflight_data[data_key] -= 1;
+      if (inflight_data[data_key] == 0) inflight_data.delete(data_key);
+    end
+    flight.delete(txn);
+    outstanding--;
+  endfunction
+
+  function automatic void on_command(int channel, command_t cmd);
+    flight_t  record;
+    command_t first;
+    command_t second;
+    bit       changed;
+    int       count;
+    int       latency;
+    int       way;
+    int       set;
+
+    if ($isunknown(cmd)) fail($sformatf("channel %0d sent a command with unknown bits", channel));
+    if (credits[channel] <= 0) fail($sformatf("channel %0d sent a command without a credit", channel));
+    credits[channel]--;
+    credit_due[channel].push_back(cycle + rnd.between(credit_delay_min, credit_delay_max));
+    commands_sent[channel]++;
+    if (cycle >= window_start && cycle < window_end && cmd.opcode != CMD_DECOMPRESS) begin
+      window_count[channel]++;
+    end
+
+    if (second_pending[channel]) begin
+      if (cmd !== second_expected[channel]) begin
+        fail($sformatf("channel %0d: after a decompress expected %s, got %s", channel,
+                       show_command(second_expected[channel]), show_command(cmd)));
+      end
+      second_pending[channel] = 1'b0;
+      complete(cmd.txn);
+      return;
+    end
+
+    if (!flight.exists(cmd.txn)) begin
+      fail($sformatf("channel %0d sent a command for no request in flight: %s", channel, show_command(cmd)));
+    end
+    if (pair_next[channel] && cmd.opcode != CMD_DECOMPRESS) begin
+      fail($sformatf("channel %0d stopped one credit short of %0d without a decompress pair waiting", channel,
+                     CMD_CREDITS));
+    end
+    pair_next[channel] = 1'b0;
+    record = flight[cmd.txn];
+    if (record.route.channel != 2'(channel)) begin
+      fail($sformatf("txn %h went to channel %0d, expected %0d", cmd.txn, channel, record.route.channel));
+    end
+    if (record.has_previous && flight.exists(record.previous)) begin
+      fail($sformatf("txn %h of port %0d passed the earlier txn %h to the same data line",
+                     cmd.txn, record.port, record.previous));
+    end
+
+    count = model.issue(record.route, first, second, changed);
+    if (cmd !== first) begin
+      fail($sformatf("channel %0d: expected %s, got %s", channel, show_command(first), show_command(cmd)));
+    end
+
+    latency = int'(cycle - record.transfer_cycle);
+    if (record.measure) begin
+      latency_samples++;
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency != HIT_LATENCY) begin
+        fail($sformatf("hit latency of txn %h was %0d cycles, expected %0d", cmd.txn, latency, HIT_LATENCY));
+      end
+    end
+
+    if (record.route.compressible) begin
+      if (changed) changed_line[line_key(channel[1:0], record.route.mline)] = 1'b1;
+      if (track_cache) begin
+        way = model.find_way(channel[1:0], record.route.mline);
+        set = int'(record.route.mline[6:0]);
+        if (way < 0) begin
+          fail($sformatf("channel %0d answered txn %h from line %h, which it cannot hold", channel, cmd.txn,
+                         record.route.mline));
+        end
+        model.touch(channel[1:0], set, way);
+        if (changed) model.way_dirty[channel][set][way] = 1'b1;
+      end
+    end
+
+    if (count == 2) begin
+      second_pending[channel] = 1'b1;
+      second_expected[channel] = second;
+    end else begin
+      complete(cmd.txn);
+    end
+  endfunction
+
+  function automatic void on_fill_request(int channel, logic [35:0] mline);
+    line_key_t key;
+    fill_t     entry;
+    longint    due;
+    key = line_key(channel[1:0], mline);
+    if (!inflight_line.exists(key)) begin
+      fail($sformatf("channel %0d requested line %h, which no request in flight needs", channel, mline));
+    end
+    if (fill_open.exists(key)) begin
+      fail($sformatf("channel %0d requested line %h again before its fill", channel, mline));
+    end
+    if (fill_queue[channel].size() >= MISS_ENTRIES) begin
+      fail($sformatf("channel %0d has more than %0d fills outstanding", channel, MISS_ENTRIES));
+    end
+    if (track_cache && model.find_way(channel[1:0], mline) >= 0) begin
+      fail($sformatf("channel %0d missed on line %h, which it holds", channel, mline));
+    end
+    due = cycle + rnd.between(fill_delay_min, fill_delay_max);
+    if (fill_queue[channel].size() != 0 && 64'(due) < fill_queue[channel][$].due) begin
+      due = longint'(fill_queue[channel][$].due);
+    end
+    entry.mline = mline;
+    entry.data = model.memory_line(channel[1:0], mline);
+    entry.due = 64'(due);
+    fill_queue[channel].push_back(entry);
+    fill_open[key] = 1'b1;
+    fill_requests[channel]++;
+    if (fill_queue[channel].size() > max_fills_open[channel]) max_fills_open[channel] = fill_queue[channel].size();
+  endfunction
+
+  function automatic void on_fill_accept(int channel);
+    fill_t     entry;
+    line_key_t key;
+    bit        victim_valid;
+    bit        victim_dirty;
+    bit [35:0] victim_line;
+    if (fill_queue[channel].size() == 0) fail($sformatf("channel %0d took a fill that was not offered", channel));
+    entry = fill_queue[channel].pop_front();
+    key = line_key(channel[1:0], entry.mline);
+    fill_open.delete(key);
+    cached[key] = 1'b1;
+    changed_line[key] = 1'b0;
+    fill_taken[channel] = 1'b1;
+    if (track_cache) begin
+      void'(model.install(channel[1:0], entry.mline, victim_valid, victim_dirty, victim_line));
+      if (victim_dirty) expected_wb[line_key(channel[1:0], victim_line)] = 1'b1;
+    end
+  endfunction
+
+  function automatic void on_writeback(int channel, logic [35:0] mline, logic [127:0] data);
+    line_key_t      key;
+    data_line_key_t data_key;
+    bit [127:0]     expected;
+    key = line_key(channel[1:0], mline);
+    if (!cached.exists(key)) begin
+      fail($sformatf("channel %0d wrote back line %h, which it never filled", channel, mline));
+    end
+    if (!inflight_line.exists(key) && !changed_line[key]) begin
+      fail($sformatf("channel %0d wrote back line %h, which no request changed", channel, mline));
+    end
+    expected = model.line(channel[1:0], mline);
+    for (int n = 0; n < 32; n++) begin
+      data_key = {channel[1:0], mline, 5'(n)};
+      if (inflight_data.exists(data_key)) continue;
+      if (data[4*n +: 4] !== expected[4*n +: 4]) begin
+        fail($sformatf("channel %0d wrote back line %h with nibble %0d = %h, expected %h", channel, mline, n,
+                       data[4*n +: 4], expected[4*n +: 4]));
+      end
+    end
+    if (track_cache) begin
+      if (!expected_wb.exists(key)) fail($sformatf("channel %0d wrote back line %h out of turn", channel, mline));
+      expected_wb.delete(key);
+    end
+    model.memory_write(channel[1:0], mline, data);
+    cached.delete(key);
+    changed_line.delete(key);
+    writebacks[channel]++;
+  endfunction
+
+  // Core reset has acted: traffic in flight is lost and dirty lines with it
+  function automatic void clear_scoreboard();
+    flight.delete();
+    last_txn.delete();
+    inflight_line.delete();
+    inflight_data.delete();
+    outstanding = 0;
+    for (int c = 0; c < 4; c++) begin
+      credits[c] = CMD_CREDITS;
+      credit_due[c].delete();
+      fill_queue[c].delete();
+    end
+    second_pending = 4'd0;
+    pair_next = 4'd0;
+    fill_req_waiting = 4'd0;
+    wb_waiting = 4'd0;
+    fill_open.delete();
+    cached.delete();
+    changed_line.delete();
+    expected_wb.delete();
+    model.reset_core();
+  endfunction
+
+  // MONITOR
+  function automatic void observe_channel(int c);
+    bit wb_fire;
+    if ($isunknown({mc_cmd_valid[c], mc_fill_req_valid[c], mc_fill_ready[c], mc_wb_valid[c]})) begin
+      fail($sformatf("channel %0d has an unknown valid or ready", c));
+    end
+
+    if (rst_n && second_pending[c] && !mc_cmd_valid[c]) begin
+      fail($sformatf("channel %0d left the slot after a decompress empty", c));
+    end
+    if (mc_cmd_valid[c]) on_command(c, mc_cmd[c]);
+    if (mc_cmd_credit[c] && rst_n) credits[c]++;
+
+    wb_fire = mc_wb_valid[c] && mc_wb_ready[c];
+    if (mc_wb_valid[c] && $isunknown({mc_wb_addr[c], mc_wb_data[c]})) begin
+      fail($sformatf("channel %0d offers a write-back with unknown bits", c));
+    end
+    if (wb_fire) on_writeback(c, mc_wb_addr[c], mc_wb_data[c]);
+
+    if (mc_fill_req_valid[c]) begin
+      if ($isunknown(mc_fill_req_addr[c])) fail($sformatf("channel %0d requests an unknown line", c));
+      if (mc_wb_valid[c] && !wb_fire && mc_wb_addr[c] == mc_fill_req_addr[c]) begin
+        fail($sformatf("channel %0d requested line %h before handing over its write-back", c, mc_fill_req_addr[c]));
+      end
+      if (mc_fill_req_ready[c]) on_fill_request(c, mc_fill_req_addr[c]);
+    end
+
+    if (mc_fill_valid[c] && mc_fill_ready[c]) on_fill_accept(c);
+
+    // a valid/ready source holds its transfer until it is taken
+    if (rst_n) begin
+      if (fill_req_waiting[c] && (mc_fill_req_valid[c] !== 1'b1 || mc_fill_req_addr[c] !== fill_req_held[c])) begin
+        fail($sformatf("channel %0d dropped or changed a fill request before it was taken", c));
+      end
+      if (wb_waiting[c] && (mc_wb_valid[c] !== 1'b1 || mc_wb_addr[c] !== wb_addr_held[c]
+                            || mc_wb_data[c] !== wb_data_held[c])) begin
+        fail($sformatf("channel %0d dropped or changed a write-back before it was taken", c));
+      end
+    end
+    fill_req_waiting[c] = rst_n && mc_fill_req_valid[c] && !mc_fill_req_ready[c];
+    fill_req_held[c] = mc_fill_req_addr[c];
+    wb_waiting[c] = rst_n && mc_wb_valid[c] && !mc_wb_ready[c];
+    wb_addr_held[c] = mc_wb_addr[c];
+    wb_data_held[c] = mc_wb_data[c];
+  endfunction
+
+  function automatic void observe_port(int p);
+    if ($isunknown(cl_ready[p])) fail($sformatf("cl%0d_ready is unknown", p));
+    if (rst_n && reset_at_negedge && cl_ready[p] !== ready_at_negedge[p]) begin
+      fail($sformatf("cl%0d_ready changed between clock edges", p));
+    end
+    if (cl_valid[p] && cl_ready[p]) begin
+      on_transfer(p, request_t'(cl_req[p]));
+      fired[p] = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (cl_ready !== 4'd0 || mc_cmd_valid !== 4'd0 || mc_fill_req_valid !== 4'd0 || mc_fill_ready !== 4'd0
+        || mc_wb_valid !== 4'd0) begin
+      fail($sformatf("outputs active %0d cycles into core reset: ready %b cmd %b fill_req %b fill_ready %b wb %b",
+                     reset_edges - 1, cl_ready, mc_cmd_valid, mc_fill_req_valid, mc_fill_ready, mc_wb_valid));
+    end
+  endfunction
+
+  function automatic void check_ready_rise();
+    if (ready_seen) return;
+    if (cl_ready === 4'd0) return;
+    if (cl_ready !== 4'b1111) fail($sformatf("client ports became ready apart: %b", cl_ready));
+    init_cycles_seen = int'(cycle - reset_rise_cycle);
+    if (init_cycles_seen < INIT_CYCLES + 2 || init_cycles_seen > INIT_CYCLES + 3) begin
+      fail($sformatf("client ports became ready %0d cycles after core reset", init_cycles_seen));
+    end
+    ready_seen = 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > watchdog_limit) fail("watchdog: the run did not finish in time");
+    if (!rst_n) begin
+      reset_edges = reset_edges + 1;
+      ready_seen = 1'b0;
+      if (reset_edges >= 4) begin
+        if (!scoreboard_cleared) begin
+          clear_scoreboard();
+          scoreboard_cleared = 1'b1;
+          judging = 1'b1;
+        end
+        check_reset_outputs();
+      end else if (judging) begin
+        for (int c = 0; c < 4; c++) observe_channel(c);
+        for (int p = 0; p < 4; p++) observe_port(p);
+      end
+    end else begin
+      if (reset_edges != 0) begin
+        reset_rise_cycle = cycle;
+        reset_edges = 0;
+        scoreboard_cleared = 1'b0;
+      end
+      if (judging) begin
+        for (int c = 0; c < 4; c++) observe_channel(c);
+        for (int p = 0; p < 4; p++) observe_port(p);
+        if (!ready_seen && cl_ready === 4'd0 && mc_cmd_valid !== 4'd0) fail("command before initialization ended");
+        check_ready_rise();
+      end
+    end
+  end
+
+  // DRIVERS
+  function automatic void drive_port(int p);
+    ready_at_negedge[p] = cl_ready[p];
+    if (cl_valid[p] && !fired[p]) return;
+    fired[p] = 1'b0;
+    if (send_queue[p].size() != 0 && !rnd.chance(gap_percent)) begin
+      cl_req[p] = send_queue[p].pop_front();
+      cl_valid[p] = 1'b1;
+    end else begin
+      cl_valid[p] = 1'b0;
+      cl_req[p] = {rnd.next(), rnd.next(), rnd.next()};
+    end
+  endfunction
+
+  function automatic void drive_controller(int c);
+    if (controller_reset) return;
+
+    mc_cmd_credit[c] = 1'b0;
+    if (credit_due[c].size() != 0 && credit_due[c][0] <= cycle && (!credit_hold[c] || credit_allow[c] > 0)) begin
+      mc_cmd_credit[c] = 1'b1;
+      void'(credit_due[c].pop_front());
+      if (credit_hold[c]) credit_allow[c]--;
+    end
+
+    mc_fill_req_ready[c] = !fill_req_hold[c] && rnd.chance(fill_req_ready_percent);
+
+    if (!mc_fill_valid[c] || fill_taken[c]) begin
+      fill_taken[c] = 1'b0;
+      if (!fill_hold[c] && fill_queue[c].size() != 0 && fill_queue[c][0].due <= 64'(cycle)) begin
+        mc_fill_valid[c] = 1'b1;
+        mc_fill_data[c] = fill_queue[c][0].data;
+      end else begin
+        mc_fill_valid[c] = 1'b0;
+        mc_fill_data[c] = {rnd.next(), rnd.next(), rnd.next(), rnd.next()};
+      end
+    end
+
+    mc_wb_ready[c] = !wb_hold[c] && rnd.chance(wb_ready_percent);
+  endfunction
+
+  always @(negedge clk) begin
+    reset_at_negedge = rst_n;
+    for (int p = 0; p < 4; p++) drive_port(p);
+    for (int c = 0; c < 4; c++) drive_controller(c);
+  end
+
+  // APB MASTER
+  // One process drives the bus and the tasks below hand it one access at a time
+  bit          apb_start = 1'b0;
+  bit          apb_at_once = 1'b0;
+  bit          apb_write_access = 1'b0;
+  logic [11:0] apb_address = 12'd0;
+  logic [31:0] apb_data = 32'd0;
+  logic [3:0]  apb_strobe = 4'd0;
+  logic [31:0] apb_read_data = 32'd0;
+  logic        apb_error = 1'b0;
+  bit          apb_aborted = 1'b0;
+
+  // An access starts at a falling pclk edge, at once when the caller stands on one
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_start);
+      if (!apb_at_once) @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_write_access;
+      paddr = apb_address;
+      pwdata = apb_write_access ? apb_data : rnd.next();
+      pstrb = apb_write_access ? apb_strobe : 4'b0000;
+      pprot = 3'(rnd.below(8));
+      @(negedge pclk);
+      penable = 1'b1;
+      waited = 0;
+      apb_aborted = 1'b0;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          apb_aborted = 1'b1;
+          break;
+        end
+        if ($isunknown(pready)) fail("pready is unknown during an access");
+        if (pready) break;
+        waited++;
+        if (waited > apb_timeout) fail($sformatf("APB access to %h did not complete", apb_address));
+      end
+      apb_read_data = prdata;
+      apb_error = pslverr;
+      if (!apb_aborted) begin
+        if ($isunknown(pslverr)) fail("pslverr is unknown");
+        if (!apb_write_access && $isunknown(prdata)) fail($sformatf("read of %h returned unknown bits", apb_address));
+        if (!apb_write_access && pslverr && prdata !== 32'd0) begin
+          fail($sformatf("failed read of %h returned %h", apb_address, prdata));
+        end
+      end
+      @(negedge pclk);
+      psel = 1'b0;
+      penable = 1'b0;
+      apb_start = 1'b0;
+    end
+  end
+
+  // SEQUENCES
+  // The run sequences live in a class so that the simulator keeps one copy of each task
+  class bench_sequence;
+
+    // TRAFFIC HELPERS
+    function logic [23:0] next_txn(int port);
+      logic [21:0] scrambled;
+      scrambled = 22'(txn_sequence[port]) * 22'h2c_b3a5 ^ 22'h15_5a3c;
+      txn_sequence[port]++;
+      return {2'(port), scrambled};
+    endfunction
+
+    function logic [3:0] partial_sectors();
+      logic [3:0] sectors;
+      sectors = 4'(rnd.below(15));
+      return sectors;
+    endfunction
+
+    function request_t make_request(int surface, logic [1:0] channel, logic [35:0] mline,
+                                              logic [4:0] nibble, logic [3:0] opcode, logic [3:0] sectors);
+      request_t req;
+      if (!model.fits(SURFACE_ID[surface], mline)) fail($sformatf("line %h is outside surface %0d", mline, surface));
+      req.addr = model.address_for(SURFACE_ID[surface], channel, mline, nibble, 7'(rnd.next()));
+      req.surface = SURFACE_ID[surface];
+      req.sectors = sectors;
+      req.opcode = opcode;
+      req.txn = 24'd0;
+      return req;
+    endfunction
+
+    function void send(int port, request_t req);
+      req.txn = next_txn(port);
+      send_queue[port].push_back(req);
+    endfunction
+
+    function void send_line(int port, int surface, logic [1:0] channel, logic [35:0] mline,
+                                      logic [4:0] nibble, logic [3:0] opcode, logic [3:0] sectors);
+      send(port, make_request(surface, channel, mline, nibble, opcode, sectors));
+    endfunction
+
+    // A compressed write format that differs from the state s
+    function logic [3:0] other_format(logic [3:0] s);
+      logic [3:0] format;
+      format = 4'(8 + rnd.below(8));
+      if (format == s) format = {1'b1, format[2:0] + 3'd1};
+      return format;
+    endfunction
+
+    // Random operation: opcode and sectors
+    function void random_operation(int reserved_percent, output logic [3:0] opcode,
+                                             output logic [3:0] sectors);
+      int pick;
+      sectors = 4'(rnd.below(16));
+      pick = rnd.below(100);
+      if (pick < reserved_percent) begin
+        opcode = 4'(rnd.between(2, 7));
+      end else begin
+        case (rnd.below(6))
+          0, 1: opcode = REQ_READ;
+          2: begin
+            opcode = REQ_WRITE;
+            sectors = 4'b1111;
+          end
+          3, 4: begin
+            opcode = REQ_WRITE;
+            sectors = partial_sectors();
+          end
+          default: opcode = 4'(8 + rnd.below(8));
+        endcase
+      end
+    endfunction
+
+    // WAITING
+    task cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    function bit traffic_done();
+      for (int p = 0; p < 4; p++) begin
+        if (send_queue[p].size() != 0) return 1'b0;
+      end
+      if (cl_valid != 4'd0 || outstanding != 0 || second_pending != 4'd0) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit controllers_done();
+      for (int c = 0; c < 4; c++) begin
+        if (fill_queue[c].size() != 0 || credit_due[c].size() != 0) return 1'b0;
+      end
+      if (mc_wb_valid != 4'd0 || mc_fill_req_valid != 4'd0 || mc_cmd_valid != 4'd0) return 1'b0;
+      if (track_cache && expected_wb.size() != 0) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    task wait_quiet(int limit = 30000);
+      int waited;
+      int calm;
+      waited = 0;
+      calm = 0;
+      while (calm < 24) begin
+        @(negedge clk);
+        if (traffic_done() && controllers_done()) calm++;
+        else calm = 0;
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("no quiet after %0d cycles: %0d requests outstanding, %0d predicted write-backs missing",
+                         limit, outstanding, expected_wb.size()));
+        end
+      end
+    endtask
+
+    task wait_sent(int limit = 20000);
+      int waited;
+      waited = 0;
+      while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
+               && send_queue[3].size() == 0 && cl_valid == 4'd0)) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) fail("client requests not taken");
+      end
+    endtask
+
+    // Commands sent on held credits: all of them, or one fewer where a decompress pair needs two
+    function void check_credit_stall(int channel, int sent, int allowed);
+      if (sent == allowed) return;
+      if (sent == allowed - 1 && !second_pending[channel]) begin
+        pair_next[channel] = 1'b1;
+        return;
+      end
+      fail($sformatf("channel %0d sent %0d commands on %0d credits", channel, sent, allowed));
+    endfunction
+
+    task wait_ready(int limit = 600);
+      int waited;
+      waited = 0;
+      while (!ready_seen) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) fail("client ports never became ready after reset");
+      end
+    endtask
+
+    task apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, input bit at_once, output logic [31:0] read_data,
+                              output logic error, output bit aborted);
+      apb_write_access = write;
+      apb_address = address;
+      apb_data = data;
+      apb_strobe = strobe;
+      apb_at_once = at_once;
+      apb_start = 1'b1;
+      wait (!apb_start);
+      read_data = apb_read_data;
+      error = apb_error;
+      aborted = apb_aborted;
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+      bit aborted;
+      apb_access(1'b0, address, 32'd0, 4'd0, 1'b0, data, error, aborted);
+    endtask
+
+    task apb_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 output logic error);
+      logic [31:0] unused;
+      bit aborted;
+      apb_access(1'b1, address, data, strobe, 1'b0, unused, error, aborted);
+    endtask
+
+    // The whole cache is written back and invalidated
+    function void on_flush_written();
+      if (!track_cache) return;
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if (model.way_valid[c][s][w] && model.way_dirty[c][s][w]) begin
+              expected_wb[line_key(2'(c), model.way_line[c][s][w])] = 1'b1;
+            end
+          end
+        end
+      end
+      model.invalidate_all();
+    endfunction
+
+    task apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hf);
+      logic error;
+      logic expected_error;
+      bit   flush;
+
+      // The walk can start before the access completes
+      if ({address[11:2], 2'b00} == REG_CTRL && data[0] && strobe == 4'hf) on_flush_written();
+
+      apb_write_raw(address, data, strobe, error);
+      expected_error = model.register_write(address, data, strobe, flush);
+      if (error !== expected_error) begin
+        fail($sformatf("write of %h to %h (strobe %b) ended with pslverr %b", data, address, strobe, error));
+      end
+    endtask
+
+    task check_register(input logic [11:0] address);
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] exact;
+      logic        error;
+      logic        expected_error;
+      apb_read(address, data, error);
+      model.register_read(address, expected, exact, expected_error);
+      if (error !== expected_error) fail($sformatf("read of %h ended with pslverr %b", address, error));
+      if ((data & exact) !== (expected & exact)) begin
+        fail($sformatf("read of %h returned %h, expected %h", address, data, expected));
+      end
+    endtask
+
+    // idle and flush_busy: 0 or 1, or -1 where they may be either
+    task check_status(input int idle, input int flush_busy, input bit errors = 1'b1);
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] exact;
+      logic        error;
+      logic        expected_error;
+      apb_read(REG_STATUS, data, error);
+      model.register_read(REG_STATUS, expected, exact, expected_error);
+      if (!errors) exact[STATUS_ERR_NONCOMP:STATUS_ERR_OPCODE] = 2'b00;
+      if (error) fail("STATUS read ended with pslverr");
+      if ((data & exact) !== (expected & exact)) fail($sformatf("STATUS read %h, expected %h", data, expected));
+      if (data[STATUS_READY] !== 1'b1) fail("STATUS.READY is 0 after initialization");
+      if (idle >= 0 && data[STATUS_IDLE] !== idle[0]) fail($sformatf("STATUS.IDLE is %b", data[STATUS_IDLE]));
+      if (flush_busy >= 0 && data[STATUS_FLUSH_BUSY] !== flush_busy[0]) begin
+        fail($sformatf("STATUS.FLUSH_BUSY is %b", data[STATUS_FLUSH_BUSY]));
+      end
+    endtask
+
+    task wait_flush_done(int polls = 200);
+      logic [31:0] data;
+      logic        error;
+      for (int i = 0; i < polls; i++) begin
+        apb_read(REG_STATUS, data, error);
+        if (error) fail("STATUS read ended with pslverr");
+        if (!data[STATUS_FLUSH_BUSY]) return;
+      end
+      fail("flush did not finish");
+    endtask
+
+    task write_descriptor(input logic [7:0] entry, input logic [63:0] value);
+      apb_write(desc_register(entry, 1'b0), value[31:0]);
+      apb_write(desc_register(entry, 1'b1), value[63:32]);
+    endtask
+
+    task configure();
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) apb_write(hash_register(l, k), {1'b0, HASH_MASK[2 * l + k]});
+      end
+      for (int i = 0; i < SURFACES; i++) begin
+        if (i != S_ZERO) write_descriptor(SURFACE_ID[i], surface_descriptor(i));
+      end
+    endtask
+
+    // RESETS
+    task controllers_to_reset();
+      controller_reset = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        mc_fill_valid[c] = 1'b0;
+        mc_fill_req_ready[c] = 1'b0;
+        mc_wb_ready[c] = 1'b0;
+        mc_cmd_credit[c] = 1'b0;
+        fill_queue[c].delete();
+        credit_due[c].delete();
+      end
+      fill_taken = 4'd0;
+      for (int p = 0; p < 4; p++) send_queue[p].delete();
+      cl_valid = 4'd0;
+      fired = 4'd0;
+    endtask
+
+    // Core reset alone; first[p] is presented in the first cycle after it when present[p] is set
+    task core_reset(input int hold, input bit credit_noise, input bit [3:0] present,
+                              input request_t first [4]);
+      @(negedge clk);
+      rst_n = 1'b0;
+      controllers_to_reset();
+      for (int i = 0; i < hold; i++) begin
+        @(negedge clk);
+        for (int c = 0; c < 4; c++) mc_cmd_credit[c] = credit_noise && reset_edges >= 4 && rnd.chance(50);
+      end
+      mc_cmd_credit = 4'd0;
+      rst_n = 1'b1;
+      controller_reset = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (present[p]) begin
+          cl_req[p] = first[p];
+          cl_valid[p] = 1'b1;
+          fired[p] = 1'b0;
+        end
+      end
+    endtask
+
+    task start_bench();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      controllers_to_reset();
+      fork
+        begin
+          repeat (4) @(negedge pclk);
+          presetn = 1'b1;
+        end
+        begin
+          repeat (24) @(negedge clk);
+          rst_n = 1'b1;
+          controller_reset = 1'b0;
+        end
+      join
+      wait_ready();
+    endtask
+
+    // END OF A RUN
+    task check_memory();
+      bit [127:0] stored;
+      int count;
+      count = 0;
+      foreach (model.lines[key]) begin
+        stored = model.memory_line(key[37:36], key[35:0]);
+        if (stored !== model.lines[key]) begin
+          fail($sformatf("after the flush channel %0d line %h holds %h, expected %h", key[37:36], key[35:0], stored,
+                         model.lines[key]));
+        end
+        count++;
+      end
+      if (count == 0) fail("no metadata line was touched");
+    endtask
+
+    task flush_and_check();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      wait_flush_done();
+      wait_quiet();
+      check_status(1, 0);
+      check_memory();
+    endtask
+
+    task pass();
+      $display("%0d requests, %0d commands, %0d fill requests, %0d write-backs, ready %0d cycles after core reset",
+               transfers.sum(), commands_sent.sum(), fill_requests.sum(), writebacks.sum(), init_cycles_seen);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // RUN: WORKLOAD
+    localparam int WARM_LINES = 64;
+    localparam int STEADY_REQUESTS = 4600;
+    localparam int WINDOW_CYCLES = 4000;
+
+    task run_workload();
+      logic [3:0] predicted [data_line_key_t];
+      data_line_key_t key;
+      request_t req;
+      route_t   r;
+      logic [3:0] s;
+      int pick;
+      int fills_before;
+      real gbps;
+      real total;
+
+      watchdog_limit = 40000;
+      start_bench();
+      configure();
+
+      credit_delay_min = 1;
+      credit_delay_max = 4;
+      fill_delay_min = 4;
+      fill_delay_max = 12;
+      gap_percent = 0;
+
+      // warm-up: every metadata line of each port's surface on every channel
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < WARM_LINES; j++) begin
+          for (int c = 0; c < 4; c++) begin
+            send_line(p, p, 2'(c), SURFACE_MLINE[p] + 36'(j), 5'(rnd.below(32)), REQ_READ, 4'b1111);
+          end
+        end
+      end
+      wait_quiet();
+
+      // steady hits: each port walks its own surface line by line
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < STEADY_REQUESTS; i++) begin
+          req.addr = {SURFACE_HIGH[p], 14'd0} + 40'(i) * 40'd128 + 40'(rnd.below(128));
+          req.surface = SURFACE_ID[p];
+          req.txn = 24'd0;
+          r = model.route(req);
+          key = data_line_key(r);
+          if (!predicted.exists(key)) predicted[key] = model.state_of(r.channel, r.mline, r.nibble);
+          s = predicted[key];
+          pick = rnd.below(200);
+          req.sectors = 4'(rnd.below(16));
+          if (pick == 0) begin
+            req.opcode = REQ_WRITE;
+            req.sectors = partial_sectors();
+            s = 4'd0;
+          end else begin
+            case (pick % 20)
+              9, 10, 11: begin
+                req.opcode = REQ_WRITE;
+                req.sectors = 4'b1111;
+                s = 4'd0;
+              end
+              12, 13, 14, 15: begin
+                req.opcode = 4'(8 + rnd.below(8));
+                s = req.opcode;
+              end
+              16, 17, 18, 19: begin
+                if (s == 4'd0) begin
+                  req.opcode = REQ_WRITE;
+                  req.sectors = partial_sectors();
+                end else begin
+                  req.opcode = REQ_READ;
+                end
+              end
+              default: req.opcode = REQ_READ;
+            endcase
+          end
+          predicted[key] = s;
+          send(p, req);
+        end
+      end
+      fills_before = fill_requests.sum();
+      window_start = cycle + 200;
+      window_end = window_start + WINDOW_CYCLES;
+      wait_quiet();
+      if (cycle < window_end) fail("the steady traffic ended inside the window");
+      if (fill_requests.sum() != fills_before) fail("a request of the steady window missed");
+      for (int p = 0; p < 4; p++) begin
+        $display("port %0d: %0d requests in %0d cycles", p, window_transfers[p], WINDOW_CYCLES);
+        if (window_transfers[p] < WINDOW_CYCLES * 97 / 100) fail($sformatf("port %0d fell behind", p));
+      end
+
+      total = 0.0;
+      for (int c = 0; c < 4; c++) begin
+        $display("slice %0d: %0d requests in %0d cycles", c, window_count[c], WINDOW_CYCLES);
+        total += real'(window_count[c]);
+      end
+      gbps = total / 4.0 / real'(WINDOW_CYCLES) * 128.0;
+      $display("FIGURE slice_gbps %0.2f", gbps);
+      if (gbps < 126.7) fail($sformatf("sustained hit rate %0.2f GB/s per slice, below 126.7", gbps));
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: LATENCY
+    task run_latency();
+      logic [35:0] mline [4][4];
+      logic [4:0]  nibble [4][4];
+      logic [3:0]  s;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+
+      watchdog_limit = 30000;
+      start_bench();
+      configure();
+      track_cache = 1'b1;
+
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) begin
+          mline[p][c] = SURFACE_MLINE[p] + 36'(4 * c + p + 7);
+          nibble[p][c] = 5'(rnd.below(32));
+          send_line(p, p, 2'(c), mline[p][c], nibble[p][c], REQ_READ, 4'b1111);
+        end
+      end
+      wait_quiet();
+      check_status(1, 0);
+
+      measure_latency = 1'b1;
+      for (int round = 0; round < 6; round++) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int c = 0; c < 4; c++) begin
+            s = model.state_of(2'(c), mline[p][c], nibble[p][c]);
+            sectors = partial_sectors();
+            case (round)
+              0: opcode = REQ_READ;
+              1: opcode = other_format(s);
+              2: opcode = REQ_WRITE;
+              3: opcode = 4'(rnd.between(2, 7));
+              4: opcode = other_format(s);
+              default: opcode = REQ_WRITE;
+            endcase
+            if (round == 2) sectors = 4'b1111;
+            send_line(p, p, 2'(c), mline[p][c], nibble[p][c], opcode, sectors);
+            wait_quiet();
+          end
+        end
+      end
+      measure_latency = 1'b0;
+
+      if (latency_samples != 96) fail($sformatf("%0d latency samples", latency_samples));
+      $display("FIGURE hit_latency_cycles %0d", worst_latency);
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: MISSES, FILLS AND WRITE-BACKS HELD BACK
+    task run_misses();
+      logic [35:0] line [8];
+      logic [4:0]  nibble [8];
+      int          sent_before;
+      int          victim;
+      logic [3:0]  s;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      logic [35:0] evicted;
+      int          set;
+
+      watchdog_limit = 60000;
+      start_bench();
+      configure();
+
+      // fill requests held, then fills held
+      fill_req_hold = 4'hf;
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 2; k++) begin
+          send_line(k + 2 * (c % 2), S_WIDE, 2'(c), mline_in_set(S_WIDE, 10 + c, k), 5'(rnd.below(32)), REQ_READ,
+                    4'(rnd.below(16)));
+        end
+      end
+      cycles(80);
+      if (mc_fill_req_valid !== 4'hf) fail($sformatf("fill requests held back are not all offered: %b", mc_fill_req_valid));
+      if (outstanding != 8) fail("requests held behind their fills completed");
+      check_status(0, 0, 1'b0);
+      fill_hold = 4'hf;
+      fill_req_hold = 4'd0;
+      cycles(100);
+      if (outstanding != 8) fail("requests completed before their fills");
+      check_status(0, 0, 1'b0);
+      fill_hold = 4'd0;
+      wait_quiet();
+      check_status(1, 0);
+
+      // a dirty victim held in the write-back port, and a request for it
+      track_cache = 1'b1;
+      set = 9;
+      for (int k = 0; k < 4; k++) begin
+        line[k] = mline_in_set(S_TOP, set, k);
+        nibble[k] = 5'(3 * k + 1);
+        send_line(k, S_TOP, 2'd2, line[k], nibble[k], REQ_READ, 4'b1111);
+        wait_quiet();
+      end
+      for (int k = 0; k < 4; k++) begin
+        s = model.state_of(2'd2, line[k], nibble[k]);
+        send_line(k, S_TOP, 2'd2, line[k], nibble[k], other_format(s), 4'b1111);
+        wait_quiet();
+      end
+      victim = model.victim_way(2'd2, set);
+      evicted = model.way_line[2][set][victim];
+      wb_hold = 4'hf;
+      send_line(0, S_TOP, 2'd2, mline_in_set(S_TOP, set, 4), 5'd0, REQ_READ, 4'b1111);
+      cycles(60);
+      if (mc_wb_valid[2] !== 1'b1 || mc_wb_addr[2] !== evicted) begin
+        fail($sformatf("write-back of line %h is not offered", evicted));
+      end
+      check_status(0, 0, 1'b0);
+      for (int k = 0; k < 4; k++) begin
+        if (line[k] == evicted) send_line(1, S_TOP, 2'd2, line[k], nibble[k], REQ_READ, 4'b1111);
+      end
+      cycles(60);
+      wb_hold = 4'd0;
+      wait_quiet();
+      track_cache = 1'b0;
+
+      // credits at zero
+      for (int k = 0; k < 6; k++) begin
+        line[k] = mline_in_set(S_LOW, 30 + k, 0);
+        nibble[k] = 5'(rnd.below(32));
+        send_line(k % 4, S_LOW, 2'd1, line[k], nibble[k], REQ_READ, 4'b1111);
+      end
+      wait_quiet();
+      credit_hold[1] = 1'b1;
+      sent_before = commands_sent[1];
+      for (int i = 0; i < 24; i++) begin
+        random_operation(5, opcode, sectors);
+        send_line(i % 4, S_LOW, 2'd1, line[i % 6], nibble[i % 6], opcode, sectors);
+      end
+      cycles(150);
+      check_credit_stall(1, commands_sent[1] - sent_before, CMD_CREDITS);
+      check_status(0, 0, 1'b0);
+      credit_allow[1] = 3;
+      cycles(60);
+      check_credit_stall(1, commands_sent[1] - sent_before, CMD_CREDITS + 3);
+      credit_hold[1] = 1'b0;
+      wait_quiet();
+
+      // misses and evictions with every controller port stalling
+      fill_req_ready_percent = 50;
+      wb_ready_percent = 40;
+      fill_delay_min = 1;
+      fill_delay_max = 40;
+      credit_delay_max = 20;
+      gap_percent = 20;
+      for (int i = 0; i < 400; i++) begin
+        random_operation(3, opcode, sectors);
+        send_line(rnd.below(4), S_WIDE, 2'(rnd.below(4)), mline_in_set(S_WIDE, 40 + rnd.below(2), rnd.below(7)),
+                  5'(rnd.below(4) * 8 + 1), opcode, sectors);
+      end
+      wait_quiet();
+      fill_req_ready_percent = 100;
+      wb_ready_percent = 100;
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: FULL PENDING AND MISS TABLES
+    task run_tables();
+      int sent_before;
+      int fills_before;
+      logic [3:0] opcode;
+      logic [3:0] sectors;
+      logic [35:0] line;
+      logic [3:0] s;
+
+      watchdog_limit = 60000;
+      start_bench();
+      configure();
+
+      // back-to-back misses to twelve lines while fills are held
+      fill_hold[1] = 1'b1;
+      fills_before = fill_requests[1];
+      sent_before = commands_sent[1];
+      for (int k = 0; k < 12; k++) begin
+        send_line(k % 4, S_WIDE, 2'd1, mline_in_set(S_WIDE, 3 * k, 0), 5'(k), REQ_READ, 4'b1111);
+      end
+      for (int i = 0; i < 48; i++) begin
+        random_operation(5, opcode, sectors);
+        send_line(i % 4, S_WIDE, 2'd1, mline_in_set(S_WIDE, 3 * (i % 12), 0), 5'(rnd.below(32)), opcode, sectors);
+      end
+      cycles(300);
+      if (fill_requests[1] - fills_before != MISS_ENTRIES) begin
+        fail($sformatf("channel 1 made %0d fill requests with its fills held back", fill_requests[1] - fills_before));
+      end
+      if (commands_sent[1] != sent_before) fail("channel 1 answered a request whose fill is held back");
+      check_status(0, 0, 1'b0);
+      fill_delay_min = 1;
+      fill_delay_max = 6;
+      fill_hold[1] = 1'b0;
+      wait_quiet();
+      if (max_fills_open[1] != MISS_ENTRIES) fail($sformatf("at most %0d fills outstanding", max_fills_open[1]));
+
+      // two lines, many waiters: the pending entries run out
+      fill_hold[0] = 1'b1;
+      fills_before = fill_requests[0];
+      for (int i = 0; i < 64; i++) begin
+        random_operation(0, opcode, sectors);
+        send_line(i % 4, S_TOP, 2'd0, mline_in_set(S_TOP, 50 + (i % 2), 2), 5'(rnd.below(32)), opcode, sectors);
+      end
+      cycles(300);
+      if (fill_requests[0] - fills_before != 2) begin
+        fail($sformatf("channel 0 made %0d fill requests for two lines", fill_requests[0] - fills_before));
+      end
+      fill_hold[0] = 1'b0;
+      wait_quiet();
+
+      // command queue full of decompress pairs while credits are held
+      for (int k = 0; k < 8; k++) begin
+        line = mline_in_set(S_LOW, 70 + k, 1);
+        send_line(k % 4, S_LOW, 2'd3, line, 5'(k), 4'(8 + k), 4'b1111);
+      end
+      wait_quiet();
+      credit_hold[3] = 1'b1;
+      sent_before = commands_sent[3];
+      for (int i = 0; i < 48; i++) begin
+        line = mline_in_set(S_LOW, 70 + (i % 8), 1);
+        s = model.state_of(2'd3, line, 5'(i % 8));
+        if (i % 3 == 2) send_line(i % 4, S_LOW, 2'd3, line, 5'(i % 8), other_format(s), partial_sectors());
+        else send_line(i % 4, S_LOW, 2'd3, line, 5'(i % 8), REQ_WRITE, partial_sectors());
+      end
+      for (int i = 0; i < 8; i++) begin
+        send_line(i % 4, S_LOW, 2'd3, mline_in_set(S_LOW, 90 + i, 2), 5'(i), REQ_WRITE, partial_sectors());
+      end
+      cycles(300);
+      check_credit_stall(3, commands_sent[3] - sent_before, CMD_CREDITS);
+      credit_hold[3] = 1'b0;
+      wait_quiet();
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: EVICTION AND A STATE CHANGE RACING A FILL
+    task single(input int port, input int surface, input logic [1:0] channel, input logic [35:0] mline,
+                          input logic [4:0] nibble, input logic [3:0] opcode, input logic [3:0] sectors);
+      send_line(port, surface, channel, mline, nibble, opcode, sectors);
+      wait_quiet();
+    endtask
+
+    task run_evict();
+      logic [35:0] line [9];
+      logic [4:0]  nibble;
+      logic [4:0]  compressed_nibble;
+      logic [3:0]  s;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      int          set;
+      int          fill_delay;
+      int          write_delay;
+      int          k;
+
+      watchdog_limit = 90000;
+      start_bench();
+      configure();
+      track_cache = 1'b1;
+      credit_delay_max = 3;
+      fill_delay_min = 2;
+      fill_delay_max = 6;
+
+      // replacement, one request at a time
+      for (int round = 0; round < 2; round++) begin
+        set = round == 0 ? 3 : 127;
+        for (int j = 0; j < 7; j++) line[j] = mline_in_set(S_WIDE, set, j);
+        for (int j = 0; j < 4; j++) single(j, S_WIDE, 2'(3 * round), line[j], 5'(j), REQ_READ, 4'b1111);
+        for (int j = 0; j < 4; j++) begin
+          s = model.state_of(2'(3 * round), line[j], 5'(j));
+          single(j, S_WIDE, 2'(3 * round), line[j], 5'(j), other_format(s), 4'b1111);
+        end
+        for (int step = 0; step < 40; step++) begin
+          k = rnd.below(7);
+          nibble = 5'(rnd.below(4));
+          s = model.state_of(2'(3 * round), line[k], nibble);
+          case (rnd.below(5))
+            0: begin
+              opcode = s == 4'd0 ? REQ_WRITE : s;
+              sectors = 4'b1111;
+            end
+            1: begin
+              opcode = other_format(s);
+              sectors = 4'b1111;
+            end
+            default: begin
+              random_operation(5, opcode, sectors);
+            end
+          endcase
+          single(step % 4, S_WIDE, 2'(3 * round), line[k], nibble, opcode, sectors);
+        end
+      end
+      apb_write(REG_CTRL, 32'h0000_0001);
+      wait_flush_done();
+      wait_quiet();
+      check_memory();
+
+      // a partial write to a compressed line racing a fill into its set
+      for (int trial = 0; trial < 9; trial++) begin
+        set = 20 + 3 * trial;
+        for (int j = 0; j < 9; j++) line[j] = mline_in_set(S_LOW, set, j);
+        compressed_nibble = 5'd0;
+        for (int n = 31; n >= 0; n--) begin
+          if (model.state_of(2'd1, line[0], 5'(n)) != 4'd0) compressed_nibble = 5'(n);
+        end
+        track_cache = 1'b1;
+        for (int j = 0; j < 4; j++) single(j, S_LOW, 2'd1, line[j], 5'(j + 1), REQ_READ, 4'b1111);
+        for (int j = 1; j < 4; j++) begin
+          s = model.state_of(2'd1, line[j], 5'(j + 1));
+          single(j, S_LOW, 2'd1, line[j], 5'(j + 1), other_format(s), 4'b1111);
+        end
+        single(0, S_LOW, 2'd1, line[0], 5'd1, REQ_READ, 4'b1111);
+        single(2, S_LOW, 2'd1, line[2], 5'd3, REQ_READ, 4'b1111);
+
+        track_cache = 1'b0;
+        fill_hold[1] = 1'b1;
+        send_line(2, S_LOW, 2'd1, line[4], 5'd9, REQ_READ, 4'b1111);
+        while (fill_queue[1].size() == 0) cycles(1);
+        cycles(10);
+        fill_delay = 10;
+        write_delay = 10 + trial - 7;
+        fork
+          begin
+            cycles(fill_delay);
+            fill_hold[1] = 1'b0;
+          end
+          begin
+            cycles(write_delay);
+            send_line(1, S_LOW, 2'd1, line[0], compressed_nibble, REQ_WRITE, 4'b0110);
+          end
+        join
+        wait_quiet();
+
+        for (int j = 5; j < 9; j++) single(3, S_LOW, 2'd1, line[j], 5'd0, REQ_READ, 4'b1111);
+        single(0, S_LOW, 2'd1, line[0], compressed_nibble, REQ_READ, 4'b1111);
+        track_cache = 1'b0;
+      end
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: CROSSBAR QUEUES AND TWO PORTS ON ONE LINE
+    task run_crossbar();
+      logic [35:0] line [4][8];
+      bit [23:0]   watched [$];
+      int          stalled;
+      int          sent_before;
+      int          waited;
+      bit          busy;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      logic [35:0] shared;
+      logic [4:0]  shared_nibble;
+
+      watchdog_limit = 60000;
+      start_bench();
+      configure();
+
+      for (int c = 0; c < 4; c++) begin
+        for (int j = 0; j < 8; j++) begin
+          line[c][j] = mline_in_set(S_TOP, 8 * c + j, 1);
+          send_line(j % 4, S_TOP, 2'(c), line[c][j], 5'(j), REQ_READ, 4'b1111);
+        end
+      end
+      wait_quiet();
+
+      // slice 0 out of credits and full; port 1 stuck behind it
+      credit_hold[0] = 1'b1;
+      sent_before = commands_sent[0];
+      for (int i = 0; i < 80; i++) send_line(1, S_TOP, 2'd0, line[0][i % 8], 5'(i % 8), REQ_READ, 4'(i));
+      stalled = 0;
+      waited = 0;
+      while (stalled < 40) begin
+        cycles(1);
+        stalled = (cl_valid[1] && !cl_ready[1]) ? stalled + 1 : 0;
+        waited++;
+        if (waited > 2000) fail("port 1 never stalled behind slice 0");
+      end
+      if (commands_sent[0] - sent_before != CMD_CREDITS) fail("slice 0 sent commands without credits");
+
+      // port 0: one more request for slice 0, then traffic for the other slices
+      send_line(0, S_TOP, 2'd0, line[0][0], 5'd0, REQ_READ, 4'b1111);
+      for (int i = 0; i < 48; i++) begin
+        random_operation(0, opcode, sectors);
+        send_line(0, S_TOP, 2'(1 + i % 3), line[1 + i % 3][i % 8], 5'(i % 8), opcode, sectors);
+        watched.push_back(send_queue[0][$].txn);
+      end
+      for (int i = 0; i < 40; i++) begin
+        random_operation(0, opcode, sectors);
+        send_line(2 + i % 2, S_TOP, 2'(1 + i % 3), line[1 + i % 3][(i + 3) % 8], 5'((i + 3) % 8), opcode, sectors);
+      end
+      waited = 0;
+      busy = 1'b1;
+      while (busy) begin
+        cycles(1);
+        busy = send_queue[0].size() > 0;
+        foreach (watched[i]) begin
+          if (flight.exists(watched[i])) busy = 1'b1;
+        end
+        waited++;
+        if (waited > 1500) fail("port 0 traffic for slices 1 to 3 blocked behind slice 0");
+      end
+      if (commands_sent[0] - sent_before != CMD_CREDITS) fail("slice 0 sent commands without credits");
+      credit_hold[0] = 1'b0;
+      wait_quiet();
+
+      // three ports on one data line, its neighbours in the word and line
+      credit_delay_max = 20;
+      gap_percent = 30;
+      for (int round = 0; round < 2; round++) begin
+        shared = mline_in_set(S_WIDE, 100 + round, 0);
+        shared_nibble = 5'(7 + 8 * round);
+        for (int i = 0; i < 120; i++) begin
+          random_operation(5, opcode, sectors);
+          case (rnd.below(4))
+            0: send_line(i % 3, S_WIDE, 2'd2, shared, shared_nibble + 5'd1, opcode, sectors);
+            1: send_line(i % 3, S_WIDE, 2'd2, shared, shared_nibble + 5'd16, opcode, sectors);
+            default: send_line(i % 3, S_WIDE, 2'd2, shared, shared_nibble, opcode, sectors);
+          endcase
+        end
+        wait_quiet();
+      end
+      gap_percent = 0;
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: CLIENT OPCODES
+    task run_opcodes();
+      logic [35:0] line [4][4];
+      logic [3:0]  s;
+
+      watchdog_limit = 40000;
+      start_bench();
+      configure();
+      track_cache = 1'b1;
+
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) begin
+          line[p][c] = mline_in_set(S_TOP, 4 * p + c + 60, 0);
+          send_line(p, S_TOP, 2'(c), line[p][c], 5'(p + c), REQ_READ, 4'b1111);
+        end
+      end
+      wait_quiet();
+      check_status(1, 0);
+
+      // reserved, clear and flush codes go on as reads
+      for (int opcode = 2; opcode <= 7; opcode++) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int c = 0; c < 4; c++) send_line(p, S_TOP, 2'(c), line[p][c], 5'(p + c), 4'(opcode), 4'(rnd.below(16)));
+        end
+      end
+      wait_quiet();
+      cycles(100);
+      if (writebacks[0] + writebacks[1] + writebacks[2] + writebacks[3] != 0) fail("a client opcode wrote lines back");
+      check_status(1, 0);
+
+      apb_write(REG_STATUS, 32'h0000_0200);
+      check_status(1, 0);
+      apb_write(REG_STATUS, 32'h0000_0000);
+      check_status(1, 0);
+      apb_write(REG_STATUS, 32'h0000_0107);
+      check_status(1, 0);
+
+      // compressed writes with partial sector masks
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) begin
+          s = model.state_of(2'(c), line[p][c], 5'(p + c));
+          send_line(p, S_TOP, 2'(c), line[p][c], 5'(p + c), other_format(s), partial_sectors());
+        end
+      end
+      wait_quiet();
+      check_status(1, 0);
+
+      // surfaces without compression: looked up nowhere, state 0
+      for (int i = 0; i < 48; i++) begin
+        send_line(i % 4, i % 2 ? S_PLAIN : S_ZERO, 2'(i / 4 % 4), mline_in_set(i % 2 ? S_PLAIN : S_ZERO, i, 0),
+                  5'(i), i % 3 == 0 ? 4'(8 + i % 8) : 4'(i % 2), 4'(i));
+      end
+      wait_quiet();
+      check_status(1, 0);
+      apb_write(REG_STATUS, 32'h0000_0100);
+      check_status(1, 0);
+      apb_write(REG_STATUS, 32'h0000_0200);
+      check_status(1, 0);
+
+      for (int p = 0; p < 4; p++) send_line(p, S_PLAIN, 2'(p), mline_in_set(S_PLAIN, 3, 1), 5'(p), 4'(2 + p), 4'd5);
+      wait_quiet();
+      check_status(1, 0);
+      apb_write(REG_STATUS, 32'hffff_ffff);
+      check_status(1, 0);
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: REGISTERS
+    task run_registers();
+      logic [63:0] value;
+      int          entries [12] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255, 170, 85};
+      logic [11:0] unmapped [10] = '{12'h00c, 12'h010, 12'h03c, 12'h080, 12'h0fc, 12'h120, 12'h124, 12'h200,
+                                     12'h400, 12'h7fc};
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      int          surface;
+
+      watchdog_limit = 80000;
+      start_bench();
+
+      // reset values
+      check_status(1, 0);
+      check_register(REG_CTRL);
+      check_register(REG_VERSION);
+      for (logic [11:0] a = REG_CLEAR_FIRST; a <= REG_CLEAR_LAST; a += 12'd4) check_register(a);
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) check_register(hash_register(l, k));
+      end
+      foreach (entries[i]) begin
+        check_register(desc_register(entries[i], 1'b0));
+        check_register(desc_register(entries[i], 1'b1));
+      end
+
+      // addresses outside the map
+      foreach (unmapped[i]) begin
+        check_register(unmapped[i]);
+        apb_write(unmapped[i], 32'hffff_ffff);
+      end
+
+      // hash masks
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) apb_write(hash_register(l, k), 32'h8000_0000 | (32'h1 << (4 * l + 2 * k)));
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) check_register(hash_register(l, k));
+      end
+      apb_write(hash_register(2, 1), 32'h7fff_ffff);
+      apb_write(hash_register(2, 1) | 12'h003, 32'h5555_aaaa);
+      check_register(hash_register(2, 1) | 12'h002);
+      apb_write(hash_register(1, 0), 32'h1234_5678, 4'b0111);
+      apb_write(hash_register(1, 0), 32'h1234_5678, 4'b1110);
+      apb_write(hash_register(1, 0), 32'h1234_5678, 4'b0000);
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) check_register(hash_register(l, k));
+      end
+
+      // descriptors: the low half is staged until the high half is written
+      foreach (entries[i]) begin
+        value = {rnd.next(), rnd.next()};
+        apb_write(desc_register(entries[i], 1'b0), value[31:0]);
+        check_register(desc_register(entries[i], 1'b0));
+        apb_write(desc_register(entries[i], 1'b1), value[63:32]);
+        check_register(desc_register(entries[i], 1'b0));
+        check_register(desc_register(entries[i], 1'b1));
+      end
+      apb_write(desc_register(2, 1'b0), 32'hdead_beef);
+      apb_write(desc_register(2, 1'b1), 32'h0bad_cafe, 4'b1011);
+      check_register(desc_register(2, 1'b0));
+      check_register(desc_register(2, 1'b1));
+      foreach (entries[i]) begin
+        check_register(desc_register(entries[i], 1'b0));
+        check_register(desc_register(entries[i], 1'b1));
+      end
+
+      // read-only and reserved registers
+      apb_write(REG_VERSION, 32'hffff_ffff);
+      check_register(REG_VERSION);
+      apb_write(REG_CLEAR_FIRST, 32'hffff_ffff);
+      apb_write(REG_CLEAR_LAST, 32'hffff_ffff);
+      check_register(REG_CLEAR_FIRST);
+      check_register(REG_CLEAR_LAST);
+      apb_write(REG_CTRL, 32'hffff_fffe);
+      check_register(REG_CTRL);
+      apb_write(REG_STATUS, 32'hffff_ffff);
+      check_status(1, 0);
+      apb_write(REG_CTRL, 32'h0000_0001, 4'b0001);
+      check_status(1, 0);
+
+      // the tables the ports use agree with what reads back
+      for (int i = 0; i < 160; i++) begin
+        random_operation(4, opcode, sectors);
+        send(rnd.below(4), '{txn: 24'd0, opcode: opcode, sectors: sectors, surface: 8'(entries[rnd.below(12)]),
+                             addr: {rnd.next(), rnd.next()}});
+      end
+      wait_quiet();
+      write_descriptor(8'h00, 64'd0);
+      configure();
+      for (int i = 0; i < 200; i++) begin
+        random_operation(4, opcode, sectors);
+        surface = rnd.below(SURFACES);
+        send_line(rnd.below(4), surface, 2'(rnd.below(4)), mline_in_set(surface, rnd.below(128), rnd.below(3)),
+                  5'(rnd.below(32)), opcode, sectors);
+      end
+      wait_quiet();
+      check_status(1, 0);
+      apb_write(REG_STATUS, 32'h0000_0300);
+      check_status(1, 0);
+
+      flush_and_check();
+      check_register(REG_CTRL);
+      pass();
+    endtask
+
+    // RUN: FLUSH
+    task run_flush();
+      logic [35:0] line [24];
+      logic [4:0]  nibble [24];
+      logic [3:0]  s;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      logic        error;
+      int          wb_before;
+      int          surface;
+
+      watchdog_limit = 80000;
+      start_bench();
+      configure();
+      track_cache = 1'b1;
+
+      for (int i = 0; i < 24; i++) begin
+        line[i] = mline_in_set(S_WIDE, 5 * i, i % 3);
+        nibble[i] = 5'(rnd.below(32));
+        send_line(i % 4, S_WIDE, 2'(i % 4), line[i], nibble[i], REQ_READ, 4'b1111);
+      end
+      wait_quiet();
+      for (int i = 0; i < 16; i++) begin
+        s = model.state_of(2'(i % 4), line[i], nibble[i]);
+        send_line(i % 4, S_WIDE, 2'(i % 4), line[i], nibble[i], other_format(s), 4'b1111);
+      end
+      wait_quiet();
+
+      // writing 0 starts nothing
+      wb_before = writebacks[0] + writebacks[1] + writebacks[2] + writebacks[3];
+      apb_write(REG_CTRL, 32'h0000_0000);
+      cycles(200);
+      if (writebacks[0] + writebacks[1] + writebacks[2] + writebacks[3] != wb_before) fail("CTRL = 0 started a flush");
+      check_status(1, 0);
+
+      // flush with write-backs held; a second flush while it runs
+      wb_hold = 4'hf;
+      apb_write(REG_CTRL, 32'h0000_0001);
+      check_status(0, 1);
+      for (int i = 16; i < 24; i++) begin
+        s = model.state_of(2'(i % 4), line[i], nibble[i]);
+        send_line(i % 4, S_WIDE, 2'(i % 4), line[i], nibble[i], other_format(s), 4'b1111);
+      end
+      cycles(40);
+      apb_write_raw(REG_CTRL, 32'h0000_0001, 4'hf, error);
+      if (error !== 1'b0) fail("second flush ended with pslverr");
+      check_status(0, 1);
+      wb_hold = 4'd0;
+      wait_flush_done();
+      wait_quiet();
+      cycles(300);
+      wait_quiet();
+      check_status(1, 0);
+      for (int i = 0; i < 24; i++) send_line(i % 4, S_WIDE, 2'(i % 4), line[i], nibble[i], REQ_READ, 4'b1111);
+      wait_quiet();
+      track_cache = 1'b0;
+
+      // flushes in the middle of traffic
+      gap_percent = 10;
+      wb_ready_percent = 70;
+      credit_delay_max = 10;
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 300; i++) begin
+          random_operation(2, opcode, sectors);
+          surface = i % 2 ? S_WIDE : S_TOP;
+          send_line(rnd.below(4), surface, 2'(rnd.below(4)), mline_in_set(surface, rnd.below(6), rnd.below(6)),
+                    5'(rnd.below(32)), opcode, sectors);
+        end
+        cycles(100 + 50 * round);
+        apb_write(REG_CTRL, 32'h0000_0001);
+        if (round == 1) apb_write(REG_CTRL, 32'h0000_0001);
+        wait_sent();
+        wait_flush_done();
+        wait_quiet();
+      end
+      wb_ready_percent = 100;
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: CORE RESET ALONE
+    task run_core_reset();
+      request_t    first [4];
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic        error;
+      bit          aborted;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      longint      done_cycle;
+      longint      rise_cycle;
+      int          surface;
+      int          sent_before;
+
+      watchdog_limit = 90000;
+      start_bench();
+      configure();
+
+      for (int trial = 0; trial < 5; trial++) begin
+        gap_percent = 15;
+        wb_ready_percent = 70;
+        for (int i = 0; i < 240; i++) begin
+          random_operation(2, opcode, sectors);
+          surface = i % 3 == 0 ? S_LOW : S_WIDE;
+          send_line(rnd.below(4), surface, 2'(rnd.below(4)), mline_in_set(surface, rnd.below(8), rnd.below(6)),
+                    5'(rnd.below(32)), opcode, sectors);
+        end
+        cycles(150 + 37 * trial);
+
+        // a read of a known register in flight as the core resets
+        for (int p = 0; p < 4; p++) begin
+          first[p].addr = {rnd.next(), rnd.next()};
+          first[p].surface = SURFACE_ID[S_ZERO];
+          first[p].sectors = 4'(rnd.below(16));
+          first[p].txn = next_txn(p);
+        end
+        first[0].opcode = REQ_READ;
+        first[1].opcode = REQ_WRITE;
+        first[2].opcode = 4'(9 + trial);
+        first[3].opcode = 4'(2 + trial);
+        expected = {1'b0, HASH_MASK[trial]};
+        fork
+          apb_access(1'b0, hash_register(trial / 2, trial % 2), 32'd0, 4'd0, 1'b0, data, error, aborted);
+          begin
+            #(period_ns * (3 + 4 * trial) + 1.3 * trial);
+            core_reset(10, 1'b1, 4'hf, first);
+          end
+        join
+        if (error === 1'b0 && data !== expected) fail($sformatf("read across core reset returned %h, expected %h", data, expected));
+
+        // an access that meets the core in reset or initialization
+        apb_access(1'b1, hash_register(0, 0), 32'h1357_9bdf, 4'hf, 1'b0, data, error, aborted);
+        if (error !== 1'b1) fail("write during initialization ended without pslverr");
+        wait_ready();
+        wb_ready_percent = 100;
+        wait_quiet();
+        check_register(hash_register(0, 0));
+        check_status(1, 0);
+        apb_write(REG_STATUS, 32'h0000_0300);
+        configure();
+      end
+
+      // an access waits out a long core reset
+      @(negedge clk);
+      rst_n = 1'b0;
+      controllers_to_reset();
+      fork
+        begin
+          repeat (2) @(negedge pclk);
+          apb_access(1'b0, REG_VERSION, 32'd0, 4'd0, 1'b1, data, error, aborted);
+          done_cycle = cycle;
+        end
+        begin
+          for (int i = 0; i < 60; i++) begin
+            @(negedge clk);
+            for (int c = 0; c < 4; c++) mc_cmd_credit[c] = reset_edges >= 4 && rnd.chance(50);
+          end
+          mc_cmd_credit = 4'd0;
+          rst_n = 1'b1;
+          controller_reset = 1'b0;
+          rise_cycle = cycle;
+        end
+      join
+      if (done_cycle <= rise_cycle) fail("an APB access completed while the core was in reset");
+      if (error !== 1'b1) fail("an access that met the core in reset ended without pslverr");
+      wait_ready();
+      configure();
+
+      // credit pulses in reset were ignored: exactly 16 commands
+      credit_hold[3] = 1'b1;
+      sent_before = commands_sent[3];
+      for (int i = 0; i < 24; i++) send_line(i % 4, S_LOW, 2'd3, mline_in_set(S_LOW, i, 0), 5'(i), REQ_READ, 4'hf);
+      cycles(400);
+      if (commands_sent[3] - sent_before != CMD_CREDITS) begin
+        fail($sformatf("channel 3 sent %0d commands after reset with credits held", commands_sent[3] - sent_before));
+      end
+      credit_hold[3] = 1'b0;
+      wait_quiet();
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: APB RESET ALONE
+    task run_apb_reset();
+      logic [31:0] data;
+      logic [31:0] low;
+      logic [31:0] unused;
+      logic        error;
+      bit          aborted;
+      logic        write_error;
+      bit          write_aborted;
+      logic [63:0] old_value;
+      logic [63:0] new_value;
+      logic [7:0]  entry;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      int          surface;
+
+      watchdog_limit = 80000;
+      start_bench();
+      configure();
+      send_line(0, S_LOW, 2'd0, mline_in_set(S_LOW, 0, 0), 5'd0, 4'd4, 4'd0);
+      wait_quiet();
+
+      for (int trial = 0; trial < 6; trial++) begin
+        gap_percent = 10;
+        for (int i = 0; i < 200; i++) begin
+          random_operation(0, opcode, sectors);
+          surface = rnd.below(4);
+          send_line(rnd.below(4), surface, 2'(rnd.below(4)), mline_in_set(surface, rnd.below(64), 0),
+                    5'(rnd.below(32)), opcode, sectors);
+        end
+        cycles(100);
+
+        // a descriptor write cut by APB reset, then an access in the first cycle after it
+        entry = 8'hc0 + 8'(trial);
+        old_value = model.descriptor[entry];
+        new_value = {rnd.next(), rnd.next()};
+        new_value[63:39] = 25'(rnd.next());
+        apb_write(desc_register(entry, 1'b0), new_value[31:0]);
+        fork
+          begin
+            apb_access(1'b1, desc_register(entry, 1'b1), new_value[63:32], 4'hf, 1'b0, unused, write_error,
+                       write_aborted);
+            if (!write_aborted && write_error !== 1'b0) fail("descriptor write ended with pslverr");
+          end
+          begin
+            repeat (1 + trial) @(negedge pclk);
+            presetn = 1'b0;
+            psel = 1'b0;
+            penable = 1'b0;
+            repeat (3) @(negedge pclk);
+            presetn = 1'b1;
+            apb_access(1'b0, desc_register(entry, 1'b1), 32'd0, 4'd0, 1'b1, data, error, aborted);
+          end
+        join
+        if (error !== 1'b0) fail("first read after APB reset ended with pslverr");
+        apb_read(desc_register(entry, 1'b0), low, error);
+        if ({data, low} === old_value) begin
+          model.descriptor[entry] = old_value;
+        end else if ({data, low} === {new_value[63:32], model.staging}) begin
+          model.descriptor[entry] = {data, low};
+        end else begin
+          fail($sformatf("descriptor %h reads %h after an interrupted write of %h over %h", entry, {data, low},
+                         new_value, old_value));
+        end
+
+        // every port's table agrees
+        for (int p = 0; p < 4; p++) begin
+          random_operation(0, opcode, sectors);
+          send(p, '{txn: 24'd0, opcode: opcode, sectors: sectors, surface: entry, addr: {rnd.next(), rnd.next()}});
+        end
+        wait_quiet();
+        check_status(1, 0);
+      end
+
+      // APB reset while idle, then an access in its first cycle
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (3) @(negedge pclk);
+      presetn = 1'b1;
+      apb_access(1'b0, REG_STATUS, 32'd0, 4'd0, 1'b1, data, error, aborted);
+      if (error !== 1'b0 || data[STATUS_ERR_OPCODE] !== 1'b1 || data[STATUS_READY] !== 1'b1) begin
+        fail($sformatf("STATUS reads %h after APB reset", data));
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) check_register(hash_register(l, k));
+      end
+      for (int i = 0; i < SURFACES; i++) begin
+        check_register(desc_register(SURFACE_ID[i], 1'b0));
+        check_register(desc_register(SURFACE_ID[i], 1'b1));
+      end
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: CONSTRAINED RANDOM
+    task run_random();
+      logic [3:0] opcode;
+      logic [3:0] sectors;
+      int         surface;
+      int         set;
+
+      watchdog_limit = 90000;
+      start_bench();
+      configure();
+      gap_percent = 25;
+      fill_req_ready_percent = 70;
+      wb_ready_percent = 60;
+      fill_delay_min = 1;
+      fill_delay_max = 30;
+      credit_delay_min = 1;
+      credit_delay_max = 25;
+
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 500; i++) begin
+          random_operation(3, opcode, sectors);
+          case (rnd.below(10))
+            0: surface = S_PLAIN;
+            1, 2, 3, 4: surface = S_WIDE;
+            default: surface = S_TOP;
+          endcase
+          set = rnd.below(2) * 77 + 5;
+          send_line(rnd.below(4), surface, 2'(rnd.below(4)), mline_in_set(surface, set, rnd.below(6)),
+                    5'(rnd.below(2) * 15 + rnd.below(2) * 16), opcode, sectors);
+        end
+        for (int i = 0; i < 8; i++) begin
+          cycles(60);
+          credit_hold = 4'(rnd.below(16));
+        end
+        credit_hold = 4'd0;
+        if (round == 2) apb_write(REG_CTRL, 32'h0000_0001);
+        wait_quiet();
+      end
+      fill_req_ready_percent = 100;
+      wb_ready_percent = 100;
+
+      flush_and_check();
+      pass();
+    endtask
+
+  endclass
+
+  // RUN SELECTION
+  bench_sequence runs;
+
+  initial begin
+    bit [63:0] seed;
+    int        seed_plusarg;
+    model = new();
+    for (int p = 0; p < 4; p++) cl_req[p] = 80'd0;
+    for (int c = 0; c < 4; c++) mc_fill_data[c] = 128'd0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 64'd1;
+    for (int i = 0; i < test_name.len(); i++) seed = seed * 64'd131 + 64'(test_name[i]);
+    if ($value$plusargs("seed=%d", seed_plusarg)) seed = seed ^ 64'(seed_plusarg);
+    rnd = new(seed);
+    runs = new();
+
+    case (test_name)
+      "workload": runs.run_workload();
+      "latency": runs.run_latency();
+      "misses": runs.run_misses();
+      "tables": runs.run_tables();
+      "evict": runs.run_evict();
+      "crossbar": runs.run_crossbar();
+      "opcodes": runs.run_opcodes();
+      "registers": runs.run_registers();
+      "flush": runs.run_flush();
+      "core_reset": runs.run_core_reset();
+      "apb_reset": runs.run_apb_reset();
+      "random": runs.run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
