@@ -1,0 +1,17 @@
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include tb/tb.mk
+
+# PLACED DATABASE CHECK
+# Legal placement and macros, and every supply pin on a grid in one piece
+%-placed-check: $(BUILD)/%/place.odb
+	LEVEL=$* $(call pnr,scripts/check_placed.tcl,$(BUILD)/$*/check_placed.log)
+	@grep -E '^(PASS|FAIL)|passed' $(BUILD)/$*/check_placed.log
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh
+.PHONY: ci

@@ -1,0 +1,67 @@
+# MODE
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "ctc_slice.sdc: unknown mode $mode"
+}
+
+# CLOCK
+set period [expr {$mode eq "func" ? 1000.0 : 10000.0}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The SRAM views are characterized at the typical corner only, so they take twice the cells' derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# CASE ANALYSIS
+# Shift mode holds the scan enable high, and the functional mode holds it low
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# The timing views for the top are written without drivers, since the top's own cells drive the pins
+if {![info exists ::skip_drivers] || !$::skip_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# The budgets follow from the top. xb_* comes from the crossbar's output register
+# over up to 220 um of buffered wire (clock to output 70 ps, wire 160 ps, 70 ps margin),
+# and xb_ready and idle go back over the same distance to the top's logic.
+# mc_* reaches the top's pins through a port buffer and a short wire, so the top's
+# 400 ps outside budget grows by 50 ps. The reset comes from the top's synchronizer
+# on the west edge, up to 450 um away.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set xb_inputs [get_ports {xb_valid xb_data[*]}]
+set mc_inputs [get_ports {mc_cmd_credit mc_fill_req_ready mc_fill_valid mc_fill_data[*] mc_wb_ready}]
+set mc_outputs [get_ports {mc_cmd_valid mc_cmd[*] mc_fill_req_valid mc_fill_req_addr[*] mc_fill_ready mc_wb_valid mc_wb_addr[*] mc_wb_data[*]}]
+set test_inputs [get_ports {scan_en scan_in[*]}]
+set inputs [concat $xb_inputs $mc_inputs $test_inputs [get_ports rst_n]]
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 300 $xb_inputs
+  set_output_delay {*}$outside -max 500 [get_ports {xb_ready idle}]
+  set_input_delay {*}$outside -max 450 $mc_inputs
+  set_output_delay {*}$outside -max 450 $mc_outputs
+  set_input_delay {*}$outside -max 400 [get_ports rst_n]
+  set_input_delay {*}$outside -max 500 $test_inputs
+  set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
+} else {
+  set_input_delay {*}$outside -max 4000 $inputs
+  set_output_delay {*}$outside -max 4000 [all_outputs]
+}

@@ -1,0 +1,40 @@
+# LIBRARIES
+set vt_list {RVT LVT SLVT}
+set macro_masters {fakeram_256x64 fakeram7_128x64}
+set abstract_masters {}
+
+# FLOORPLAN
+set utilization 51.0                 ;# cell area over core area less macro area, in percent
+set placement_growth 1.05            ;# cell area that placement repair adds, measured on the first layout
+set core_margin 1.08                 ;# die edge to core, 20 sites and 4 rows
+set column_gap 1.08                  ;# between SRAMs stacked in one column
+set macro_halo 2.16                  ;# row keep-out around each SRAM
+set tap_distance 25
+set signal_layers M2-M5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# PINS
+set north_pins {xb_valid xb_ready xb_data[*]}
+set south_pins {mc_*}
+set control_pins {rst_n scan_en scan_in[*] scan_out[*] idle}
+set clock_pin clk
+
+# SCAN
+set scan_clocks {clk 4}               ;# chains of the slice's own flops, by clock
+set block_chains 0
+set sync_first_stages {*.meta* *.stages\[0\]*}
+
+# POWER GRID
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_width 0.12
+set m5_offset 0.3
+set m6_width 0.288
+set m6_offset 0.513
+
+# PLACEMENT
+set case_inputs {scan_en}            ;# held by case analysis in both modes
+set place_density 0.62
+set dont_use_cells {DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set setup_margin 0

@@ -1,0 +1,47 @@
+# LIBRARIES
+set vt_list {RVT LVT SLVT}
+set macro_masters {fakeram_256x64}
+set abstract_masters {ctc_slice}
+
+# FLOORPLAN
+set slice_south_gap 5.0              ;# die edge to the slice row
+set notch_clearance 20.0             ;# slice 3 top to the notch, for the route to its north pins
+set slice_channel 10.0               ;# between neighbouring slices, at most 12
+set west_margin 12.0                 ;# least width west of slice 0; the APB, reset and test logic sit above the row
+set east_margin 5.0                  ;# slice 3 to the east edge
+set core_margin 1.08                 ;# die edge to core, 20 sites and 4 rows
+set slice_halo 2.16                  ;# row keep-out around each slice, and the whole channel
+set sram_halo 2.16
+set sram_north_gap 12.0              ;# north edge to the descriptor SRAMs, for the P1 skid buffers
+set tap_distance 25
+set signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# PINS
+set client_prefix cl
+set client_pin_span 60.0             ;# north-edge stretch of each client's 82 pins
+set controller_prefix mc
+set west_pins {clk rst_n pclk presetn paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*] pready prdata[*] pslverr scan_en test_mode scan_in[*] scan_out[*]}
+
+# SCAN
+set scan_clocks {clk 16 pclk 1}      ;# the top's own flops: chains 0 to 15 on clk, chain 16 on pclk
+set block_chains 4                   ;# chain N continues through slice N/4, chain N%4
+set sync_first_stages {*.meta* *.stages\[0\]*}
+
+# POWER GRID
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_width 0.12
+set m5_offset 0.3
+set m6_width 0.288
+set m6_offset 0.513
+set upper_width 1.6
+set upper_pitch 10.8
+set upper_offset 2.7
+
+# PLACEMENT
+set case_inputs {scan_en test_mode}  ;# held by case analysis in both modes
+set place_density 0.62
+set dont_use_cells {DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set setup_margin 0

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Landing checks, in two groups that run side by side; prints "N passed, N failed" last.
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
+  else
+    echo "FAIL  $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
+    tail -n 15 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A check's own test: the command must fail on the bad input
+fails() {
+  ! "$@"
+}
+
+# FUNCTION
+# The sign-off command's lock, design, bench, coverage and mutant checks for each level
+function_group() {
+  step slice-function signoff run signoff/ctc_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-slice"
+  step top-function signoff run signoff/ctc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-top"
+}
+
+# LAYOUT
+# The slice through placement, its equivalence with the RTL, the placed and floorplan checks with
+# their bad inputs, sign-off's early checks on both levels, and the four-state reset check
+layout_group() {
+  step slice-place make ctc_slice-place
+  step slice-equivalence make ctc_slice-equivalence
+  step slice-placed-check make ctc_slice-placed-check
+  step slice-placed-check-bad-input fails make ctc_slice-placed-check CHECK_EDIT=tests/cases/ctc_slice_sram_overlap.tcl
+  step slice-floorplan-check make ctc_slice-check
+  step slice-floorplan-check-bad-input fails make ctc_slice-check CHECK_SETTINGS=tests/cases/ctc_slice_high_layers.tcl
+  step slice-early signoff run signoff/ctc_slice.toml --early build/ctc_slice/place.def --out "$out/early-slice"
+  step top-synth make ctc_top-synth
+  step top-early signoff run signoff/ctc_top.toml --early build/ctc_top/synth.v --out "$out/early-top"
+  step reset-check make reset-check
+  step reset-check-bad-input fails make -C "$out/reset-copy" reset-check
+}
+
+# The reset check's bad input runs in a patched copy of the sources
+mkdir -p "$out/reset-copy"
+cp -r Makefile rtl tb tests tools flow model "$out/reset-copy/"
+patch -s -d "$out/reset-copy" -p1 < tests/cases/reset_lost.patch
+
+function_group > "$out/function.txt" 2>&1 &
+layout_group
+wait
+cat "$out/function.txt"
+
+passed=$(cat "$out"/*.verdict | grep -c '^PASS')
+failed=$(cat "$out"/*.verdict | grep -c '^FAIL')
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
