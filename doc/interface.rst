@@ -187,7 +187,8 @@ Commands
 A command is sent in each cycle in which ``mc_cmd_valid`` is 1; there is no
 ready. The slice holds ``CMD_CREDITS`` = 16 credits after reset, spends one for
 each command and gains one for each cycle in which ``mc_cmd_credit`` is 1. It
-never sends a command without a credit. The controller must not return more
+never sends a command without a credit. A credit returned at a clock edge
+can be spent from the next cycle. The controller must not return more
 credits than it was sent commands. ``mc_cmd_credit`` is ignored while the slice
 is in reset.
 
@@ -265,15 +266,18 @@ and ``mc_fill_req_addr[35:0]`` (the ``mline``), a valid/ready port. The
 controller returns the 128-bit line on ``mc_fill_valid``, ``mc_fill_ready`` and
 ``mc_fill_data[127:0]``, one transfer a fill request, in the order of the fill
 requests. The slice may hold ``mc_fill_ready`` at 0 for many cycles while it
-installs a fill and replays the requests that waited for it.
+installs a fill and replays the requests that waited for it. On this port and
+on the write-back port the slice, once it raises valid, holds valid and the
+payload until the transfer.
 
 Write-backs
 ~~~~~~~~~~~
 
 A dirty line that is evicted or flushed goes out on ``mc_wb_valid``,
 ``mc_wb_ready``, ``mc_wb_addr[35:0]`` and ``mc_wb_data[127:0]``, a valid/ready
-port. The controller must complete an accepted write-back ahead of any fill
-request for the same address that it accepts later. The slice never requests a
+port. Clean lines are never written back. The controller must complete an
+accepted write-back ahead of any fill request for the same address that it
+accepts later. The slice never requests a
 line whose write-back it has not yet handed over.
 
 Slice status
@@ -429,7 +433,9 @@ Register map
        entry e of all four tables
 
 Reads of ``DESC_LO_e`` and ``DESC_HI_e`` return the stored entry (from port 0's
-table), not the staging register. ``STATUS`` bits 31 to 10 and 7 to 3 read 0.
+table), not the staging register. One staging register serves every entry,
+and it resets to 0 with the core. A write to a read-only register or bit
+completes with ``pslverr`` = 0 and has no effect. ``STATUS`` bits 31 to 10 and 7 to 3 read 0.
 All status bits but the error bits reset to the state of the block.
 
 Reset and initialization

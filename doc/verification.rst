@@ -204,9 +204,9 @@ cycle at 1.0 GHz.
 Running
 -------
 
-``make bench`` builds the bench under ``build/bench/`` and runs all twelve
-runs. Each log is kept as ``build/bench/RUN.log``. The twelve runs take
-about 15 seconds together in Verilator on the project's machine.
+``make bench`` runs all twelve runs in the four-state simulator, with logs
+in ``build/bench/RUN.log`` (about 35 seconds). The sign-off command runs the
+same twelve runs in Verilator (about 15 seconds of simulation).
 
 Interpretations
 ---------------
@@ -238,3 +238,14 @@ What is not checked
 * Exact replacement when requests to one set overlap with a fill; only the
   states are checked then.
 * The fast-clear revision.
+
+Open
+----
+
+* Three mutants of the slice's draw survive (``runs/mutants.rst``): the age
+  flop of two pending entries, the flush's wait for outstanding misses, and
+  one pseudo-LRU next-state bit. Each needs a directed case.
+* The crossbar queue's assertion fires before the first reset when the RTL
+  starts from random or all-ones states, because it is guarded by the
+  synchronized reset, which is itself unknown for two edges. Netlists carry
+  no assertions, so gate-level runs are not affected.

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS in func mode with 5%
+derates, 10% on the typical-only SRAM views and the stated uncertainty.
+Before the clock tree the clocks are ideal, so hold, overflow and DRC are
+not yet measured (n/m).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``synthesis`` depth 16
+     - synthesis, both levels
+     - +15 slice, +5 top (estimate)
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - slice 23,533 cells, top 25,307 cells
+   * - ``synthesis`` depth 20
+     - synthesis, slice
+     - +3 (estimate)
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - slice 24,949 cells
+   * - ``placement`` first
+     - detailed placement, both levels
+     - +67.4 slice, +113.4 top
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - slice 106.3 x 108.0 um core, top 599.4 x 299.7 um die
+   * - ``placement`` depth 20
+     - detailed placement, both levels
+     - +88.2 slice, +114.8 top
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - slice 12,131 um2 core, 50.8%; top 518.4 x 259.2 um die
+   * - ``mutants``
+     - mutation check of the slice RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2 of 2 items, 3 survivors
+
+Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``.
