@@ -512,6 +512,16 @@ height is set by the SRAM column, not by the pending depth, so the depth
 moves only the slice width and the west margin. The outline joins the limits
 at RTL freeze.
 
+The first placed layout follows that rule. At ``PENDING_DEPTH`` 20 the
+slice's cells take 4,176 um2, its core is 112.3 x 108.0 um and its die
+114.5 x 110.2 um. The row of four with 10 um channels and margins of 12 um
+west and 5 um east needs 504.9 um, more than the notch's 450.5 um, so the
+row sets the die: W = 518.4 um and H = 259.2 um (H a multiple of 8.1 um, so
+that 2W/3 falls on a site and 0.6H on a row). Slice 3 then lies from
+x = 398.9 um, east of 2W/3 = 345.6 um, and 40.2 um below the notch. These
+are the figures of the placement run in ``runs/placement.rst``, before the
+outline is frozen.
+
 The top's logic is placed by data flow.
 
 * Each client port's P1 to P3 and its descriptor SRAM stand under its pins on

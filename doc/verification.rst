@@ -24,7 +24,8 @@ netlist with zero delays sees no races.
 * A controller model per channel keeps the metadata memory, returns command
   credits after a random delay (one per cycle at most, never more than it
   was sent commands), stalls ``fill_req_ready`` and ``wb_ready`` at random,
-  and answers fills in request order after a random delay. A fill returns
+  and answers fills in request order after a random delay. Fills can also
+  be held and then let through one at a time. A fill returns
   the memory as it stood when the fill request was taken. Memory that was
   never written holds a fixed function of channel and line address, with
   states 0 and 8 to 15.
@@ -50,7 +51,7 @@ data line holds when the slice reaches it, together with the new state and
 whether the line changed. It predicts every register read and the
 ``pslverr`` of every access. It also keeps the tags, valid and dirty bits and
 the pseudo-LRU bits of every slice, which the bench uses only where requests
-run one at a time and the replacement is therefore exact.
+of a set run one at a time and the replacement is therefore exact.
 
 Scoreboard
 ----------
@@ -119,15 +120,21 @@ Runs
    * - ``tables``
      - Fills held back while twelve lines miss back to back and 48 more
        requests wait on them: exactly 8 fill requests. Two lines with 64
-       waiters, so the pending entries run out. The command queue filled with
-       decompress pairs and replays while credits are held. Nothing is lost.
+       waiters, so the pending entries run out. Fills let through one at a
+       time, so that requests of one port to one data line wait in pending
+       entries that were freed and reused out of arrival order. They must
+       replay in port order. The command queue filled with decompress pairs
+       and replays while credits are held. Nothing is lost.
      - DR2
    * - ``evict``
-     - Two sets filled and driven one request at a time through 40 random
-       steps, with every victim and write-back predicted. Then nine trials of
-       a partial write to a clean compressed line racing a fill into its set,
-       at offsets from 7 cycles before to 1 after the fill, each followed by
-       eviction and refetch of the line.
+     - Every set of every channel taken through one order of state-changing
+       accesses (four fills, a hit and four misses), so that each set evicts
+       ways 2, 1, 3 and 0 in turn. Then two sets filled and driven one
+       request at a time through 40 random steps. Every victim and write-back
+       is predicted. Then nine trials of a partial write to a clean
+       compressed line racing a fill into its set, at offsets from 7 cycles
+       before to 1 after the fill, each followed by eviction and refetch of
+       the line.
      - DR1
    * - ``crossbar``
      - Slice 0 out of credits with port 1 stuck behind it; port 0 then sends
@@ -152,7 +159,10 @@ Runs
      - Writing 0 to ``CTRL`` starts nothing. A flush with write-backs held
        reads ``FLUSH_BUSY`` and not ``IDLE``; a second flush during it has no
        effect; lines changed after the walk stay cached, and every line
-       flushed misses afterwards. Then flushes in the middle of traffic.
+       flushed misses afterwards. A flush that reaches slice 0 behind a miss
+       whose fill is held makes no write-back there and completes no request
+       while the fill waits. Memory then holds every state and the lines miss
+       again. Then flushes in the middle of traffic.
      -
    * - ``core_reset``
      - Five core resets in mid-traffic, each during an APB read of a hash
@@ -242,9 +252,11 @@ What is not checked
 Open
 ----
 
-* Three mutants of the slice's draw survive (``runs/mutants.rst``): the age
-  flop of two pending entries, the flush's wait for outstanding misses, and
-  one pseudo-LRU next-state bit. Each needs a directed case.
+* One mutant of the slice's draw survives, ``miss_used == '0`` stuck at 1
+  in the flush's drain condition. Every outstanding miss has a request
+  waiting in a pending entry, and the same condition requires the pending
+  entries to be empty, so the term is redundant and no test at the ports
+  can catch it. The ``flush`` run covers the case it guards.
 * The crossbar queue's assertion fires before the first reset when the RTL
   starts from random or all-ones states, because it is guarded by the
   synchronized reset, which is itself unknown for two edges. Netlists carry

@@ -264,6 +264,7 @@ module ctc_tb;
   int     credit_delay_min = 1;
   int     credit_delay_max = 4;
   bit [3:0] fill_hold = 4'd0;
+  int     fill_allow [4] = '{0, 0, 0, 0};   // fills offered while held
   bit [3:0] fill_req_hold = 4'd0;
   bit [3:0] wb_hold = 4'd0;
   bit [3:0] fill_taken = 4'd0;
@@ -687,9 +688,11 @@ module ctc_tb;
 
     if (!mc_fill_valid[c] || fill_taken[c]) begin
       fill_taken[c] = 1'b0;
-      if (!fill_hold[c] && fill_queue[c].size() != 0 && fill_queue[c][0].due <= 64'(cycle)) begin
+      if ((!fill_hold[c] || fill_allow[c] > 0) && fill_queue[c].size() != 0
+          && fill_queue[c][0].due <= 64'(cycle)) begin
         mc_fill_valid[c] = 1'b1;
         mc_fill_data[c] = fill_queue[c][0].data;
+        if (fill_hold[c]) fill_allow[c]--;
       end else begin
         mc_fill_valid[c] = 1'b0;
         mc_fill_data[c] = {rnd.next(), rnd.next(), rnd.next(), rnd.next()};
@@ -880,6 +883,16 @@ module ctc_tb;
         @(negedge clk);
         waited++;
         if (waited > limit) fail("client requests not taken");
+      end
+    endtask
+
+    task wait_outstanding(int count, int limit = 2000);
+      int waited;
+      waited = 0;
+      while (outstanding > count || second_pending != 4'd0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) fail($sformatf("%0d requests still outstanding, expected %0d", outstanding, count));
       end
     endtask
 
@@ -1369,6 +1382,63 @@ module ctc_tb;
     endtask
 
     // RUN: FULL PENDING AND MISS TABLES
+    // A later request of one port and data line parks in a lower pending entry than an
+    // earlier one, and a single fill releases both
+    task replay_order();
+      logic [35:0] first_line;
+      logic [35:0] second_line;
+      logic [35:0] third_line;
+      int          fills_before;
+
+      first_line = mline_in_set(S_TOP, 60, 0);
+      second_line = mline_in_set(S_TOP, 61, 0);
+      third_line = mline_in_set(S_TOP, 62, 0);
+      fill_hold[0] = 1'b1;
+      fill_allow[0] = 0;
+      fills_before = fill_requests[0];
+
+      // entries 0 to 6 on the first line, 7 to 12 on the second
+      for (int i = 0; i < 7; i++) send_line(0, S_TOP, 2'd0, first_line, 5'd3, REQ_READ, 4'(i));
+      for (int i = 0; i < 6; i++) send_changing(second_line, i);
+      wait_sent();
+      cycles(60);
+      if (fill_requests[0] - fills_before != 2) fail("channel 0 did not request both lines once");
+      if (outstanding != 13) fail("requests completed before their fills");
+
+      // the first fill frees entries 0 to 6
+      fill_allow[0] = 1;
+      wait_outstanding(6);
+
+      // entries 0 to 5 on the third line, then 6 and 13 on the second
+      for (int i = 0; i < 6; i++) send_line(0, S_TOP, 2'd0, third_line, 5'd11, REQ_READ, 4'(i));
+      for (int i = 6; i < 8; i++) send_changing(second_line, i);
+      wait_sent();
+      cycles(60);
+      if (fill_requests[0] - fills_before != 3) fail("channel 0 did not request the third line");
+      if (outstanding != 14) fail("requests completed before their fills");
+
+      // the second line replays in arrival order, the third waits
+      fill_allow[0] = 1;
+      wait_outstanding(6);
+      fill_hold[0] = 1'b0;
+      wait_quiet();
+    endtask
+
+    function void send_changing(logic [35:0] line, int index);
+      logic [3:0] opcode;
+      logic [3:0] sectors;
+      sectors = 4'b1111;
+      case (index % 3)
+        0: opcode = 4'(8 + index);
+        1: opcode = REQ_READ;
+        default: begin
+          opcode = REQ_WRITE;
+          sectors = 4'(index);
+        end
+      endcase
+      send_line(0, S_TOP, 2'd0, line, 5'd7, opcode, sectors);
+    endfunction
+
     task run_tables();
       int sent_before;
       int fills_before;
@@ -1418,6 +1488,9 @@ module ctc_tb;
       fill_hold[0] = 1'b0;
       wait_quiet();
 
+      // pending entries reused out of arrival order
+      replay_order();
+
       // command queue full of decompress pairs while credits are held
       for (int k = 0; k < 8; k++) begin
         line = mline_in_set(S_LOW, 70 + k, 1);
@@ -1451,8 +1524,12 @@ module ctc_tb;
       wait_quiet();
     endtask
 
+    // Lines 0 to 3 fill ways 0 to 3, and after the hit on line 0 the misses evict ways 2, 1, 3 and 0
+    localparam int LRU_ORDER [9] = '{0, 1, 2, 3, 0, 4, 5, 6, 7};
+
     task run_evict();
       logic [35:0] line [9];
+      logic [35:0] mline;
       logic [4:0]  nibble;
       logic [4:0]  compressed_nibble;
       logic [3:0]  s;
@@ -1470,6 +1547,24 @@ module ctc_tb;
       credit_delay_max = 3;
       fill_delay_min = 2;
       fill_delay_max = 6;
+
+      // every set of every channel through a fixed order of lines, each access a state change
+      // One request a set at a time keeps the replacement exact, and port c feeds only channel c.
+      foreach (LRU_ORDER[i]) begin
+        k = LRU_ORDER[i];
+        for (int c = 0; c < 4; c++) begin
+          for (set = 0; set < SETS; set++) begin
+            mline = mline_in_set(S_WIDE, set, k);
+            s = model.state_of(2'(c), mline, 5'(k));
+            send_line(c, S_WIDE, 2'(c), mline, 5'(k), other_format(s), 4'b1111);
+          end
+        end
+        wait_quiet();
+      end
+      apb_write(REG_CTRL, 32'h0000_0001);
+      wait_flush_done();
+      wait_quiet();
+      check_memory();
 
       // replacement, one request at a time
       for (int round = 0; round < 2; round++) begin
@@ -1821,6 +1916,8 @@ module ctc_tb;
       logic [3:0]  sectors;
       logic        error;
       int          wb_before;
+      int          fills_before;
+      logic [35:0] missing;
       int          surface;
 
       watchdog_limit = 80000;
@@ -1868,6 +1965,39 @@ module ctc_tb;
       for (int i = 0; i < 24; i++) send_line(i % 4, S_WIDE, 2'(i % 4), line[i], nibble[i], REQ_READ, 4'b1111);
       wait_quiet();
       track_cache = 1'b0;
+
+      // flush behind a miss whose fill is held
+      for (int i = 0; i < 12; i += 4) begin
+        s = model.state_of(2'd0, line[i], nibble[i]);
+        send_line(0, S_WIDE, 2'd0, line[i], nibble[i], other_format(s), 4'b1111);
+      end
+      wait_quiet();
+      missing = mline_in_set(S_WIDE, 91, 1);
+      fill_hold[0] = 1'b1;
+      wb_before = writebacks[0];
+      for (int i = 0; i < 8; i++) begin
+        case (i % 4)
+          0: send_line(i % 4, S_WIDE, 2'd0, missing, 5'(i % 3), 4'(9 + i), 4'b1111);
+          1: send_line(i % 4, S_WIDE, 2'd0, missing, 5'(i % 3), REQ_WRITE, partial_sectors());
+          default: send_line(i % 4, S_WIDE, 2'd0, missing, 5'(i % 3), REQ_READ, 4'(i));
+        endcase
+      end
+      wait_sent();
+      while (fill_queue[0].size() == 0) cycles(1);
+      apb_write(REG_CTRL, 32'h0000_0001);
+      cycles(150);
+      if (writebacks[0] != wb_before) fail("channel 0 flushed a line while a miss was outstanding");
+      if (outstanding != 8) fail("requests completed before their fill");
+      check_status(0, 1);
+      fill_hold[0] = 1'b0;
+      wait_flush_done();
+      wait_quiet();
+      check_memory();
+      fills_before = fill_requests[0];
+      send_line(0, S_WIDE, 2'd0, missing, 5'd0, REQ_READ, 4'b1111);
+      for (int i = 0; i < 12; i += 4) send_line(1, S_WIDE, 2'd0, line[i], nibble[i], REQ_READ, 4'b1111);
+      wait_quiet();
+      if (fill_requests[0] - fills_before != 4) fail("a line flushed on channel 0 did not miss");
 
       // flushes in the middle of traffic
       gap_percent = 10;
