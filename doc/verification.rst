@@ -261,3 +261,10 @@ Open
   starts from random or all-ones states, because it is guarded by the
   synchronized reset, which is itself unknown for two edges. Netlists carry
   no assertions, so gate-level runs are not affected.
+* Four mutants of the top's own logic survive its draw (the slices are left
+  to their own configuration): the APB reset synchronizer's last stage stuck
+  high, which the ``apb_reset`` run does not reveal at the ports; the
+  test-mode reset bypass, which no run drives; hash-mask bit
+  6 of port 1 with address bit 15, since the runs program few mask bits; and
+  the crossbar's round-robin pointer moving without a grant, since fairness
+  is not checked.
