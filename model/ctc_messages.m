@@ -1,0 +1,643 @@
+-- SIZES
+const
+  LINE_COUNT : 3;        -- metadata lines, all in one set
+  NIBBLE_COUNT : 1;      -- data lines of one metadata line
+  WAY_COUNT : 2;
+  FORMAT_COUNT : 1;      -- compressed formats, states 1 to FORMAT_COUNT
+  PENDING_DEPTH : 2;
+  MISS_DEPTH : 2;
+  QUEUE_DEPTH : 2;       -- slice command queue
+  CMD_CREDITS : 1;
+  FILL_QUEUE_DEPTH : 2;  -- fill requests the controller holds
+  REQUEST_LIMIT : 2;     -- requests the top keeps outstanding
+
+-- TYPES
+type
+  Line : scalarset(LINE_COUNT);
+  Nibble : scalarset(NIBBLE_COUNT);
+  Way : 0..WAY_COUNT-1;
+  WayIndex : 0..WAY_COUNT;        -- WAY_COUNT when absent
+  State : 0..FORMAT_COUNT;        -- 0 uncompressed
+  Word : array [Nibble] of State;
+
+  Opcode : enum { READ, PARTIAL_WRITE, COMPRESSED_WRITE };
+  Request : record
+    opcode : Opcode;
+    line : Line;
+    nibble : Nibble;
+    format : State;               -- 0 unless a compressed write
+  end;
+
+  CommandCode : enum { CMD_READ, CMD_WRITE, CMD_CWRITE, CMD_DECOMPRESS };
+
+  Copy : record
+    valid : boolean;
+    line : Line;
+    word : Word;
+  end;
+
+  Order : record
+    count : 0..REQUEST_LIMIT;
+    entry : array [0..REQUEST_LIMIT-1] of record
+      opcode : Opcode;
+      format : State;
+    end;
+  end;
+
+-- STATE
+var
+  -- top
+  crossbar : record
+    valid : boolean;
+    flush : boolean;
+    request : Request;
+  end;
+  flush_busy : boolean;
+
+  -- testbench scoreboard, per data line in crossbar order
+  expected : array [Line] of array [Nibble] of Order;
+
+  -- slice
+  cache : array [Way] of record
+    valid : boolean;
+    dirty : boolean;
+    line : Line;
+    word : Word;
+  end;
+  lru : Way;                      -- victim when both ways are valid
+  pending : array [0..PENDING_DEPTH-1] of record
+    request : Request;
+    fill_wait : boolean;          -- waiter of the last fill
+  end;
+  pending_count : 0..PENDING_DEPTH;
+  miss : array [0..MISS_DEPTH-1] of record
+    line : Line;
+    requested : boolean;
+  end;
+  miss_count : 0..MISS_DEPTH;
+  queue_count : 0..QUEUE_DEPTH;
+  credits : 0..CMD_CREDITS;
+  writeback : Copy;
+  flush_phase : enum { FLUSH_NONE, FLUSH_DRAIN, FLUSH_WALK };
+
+  -- controller
+  credit_due : 0..CMD_CREDITS;    -- commands taken, credit not yet returned
+  fill_queue : array [0..FILL_QUEUE_DEPTH-1] of Line;
+  fill_queue_count : 0..FILL_QUEUE_DEPTH;
+  write_queue : Copy;
+  metadata : array [Line] of Word;
+  reference : array [Line] of Word;   -- state of each data line after every command sent
+
+-- SCOREBOARD
+function outstanding() : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
+var
+  total : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
+begin
+  total := 0;
+  for m : Line do
+    for n : Nibble do
+      total := total + expected[m][n].count;
+    endfor;
+  endfor;
+  return total;
+end;
+
+procedure expect(r : Request);
+var
+  slot : 0..REQUEST_LIMIT-1;
+begin
+  slot := expected[r.line][r.nibble].count;
+  expected[r.line][r.nibble].entry[slot].opcode := r.opcode;
+  expected[r.line][r.nibble].entry[slot].format := r.format;
+  expected[r.line][r.nibble].count := slot + 1;
+end;
+
+procedure complete(r : Request);
+begin
+  alias order : expected[r.line][r.nibble] do
+    if order.count = 0 then
+      error "command for a request that was never sent";
+    endif;
+    if order.entry[0].opcode != r.opcode | order.entry[0].format != r.format then
+      error "request passed an earlier one to the same data line";
+    endif;
+    for i := 0 to REQUEST_LIMIT-2 do
+      order.entry[i] := order.entry[i+1];
+    endfor;
+    undefine order.entry[REQUEST_LIMIT-1];
+    order.count := order.count - 1;
+  endalias;
+end;
+
+-- SLICE LOOKUPS
+function way_of(m : Line) : WayIndex;
+begin
+  for w : Way do
+    if cache[w].valid & cache[w].line = m then
+      return w;
+    endif;
+  endfor;
+  return WAY_COUNT;
+end;
+
+function miss_outstanding(m : Line) : boolean;
+begin
+  return exists i : 0..MISS_DEPTH-1 do i < miss_count & miss[i].line = m endexists;
+end;
+
+function parked_before(m : Line; n : Nibble; limit : 0..PENDING_DEPTH) : boolean;
+begin
+  return exists i : 0..PENDING_DEPTH-1 do
+    i < limit & pending[i].request.line = m & pending[i].request.nibble = n
+  endexists;
+end;
+
+function command_need(r : Request) : 1..2;
+begin
+  if r.opcode = PARTIAL_WRITE then
+    return 2;
+  endif;
+  return 1;
+end;
+
+function fill_ready() : boolean;
+begin
+  return !writeback.valid
+       & flush_phase != FLUSH_WALK
+       & !(exists i : 0..PENDING_DEPTH-1 do i < pending_count & pending[i].fill_wait endexists);
+end;
+
+-- Fill requests go out in miss order.
+function next_fill_request() : 0..MISS_DEPTH;
+begin
+  for i := 0 to MISS_DEPTH-1 do
+    if i < miss_count & !miss[i].requested then
+      return i;
+    endif;
+  endfor;
+  return MISS_DEPTH;
+end;
+
+function victim() : Way;
+begin
+  for w : Way do
+    if !cache[w].valid then
+      return w;
+    endif;
+  endfor;
+  return lru;
+end;
+
+function slice_idle() : boolean;
+begin
+  return pending_count = 0 & miss_count = 0 & queue_count = 0
+       & !writeback.valid & flush_phase = FLUSH_NONE;
+end;
+
+-- SLICE ACTIONS
+-- The queue is in order, so a command is checked against the reference as it enters.
+procedure send(code : CommandCode; r : Request; s : State);
+begin
+  assert queue_count < QUEUE_DEPTH "command queue overflow";
+  alias current : reference[r.line][r.nibble] do
+    switch code
+    case CMD_READ:
+      if s != current then
+        error "read carries a stale state";
+      endif;
+    case CMD_DECOMPRESS:
+      if s != current | s = 0 then
+        error "decompress carries a wrong state";
+      endif;
+      current := 0;
+    case CMD_WRITE:
+      current := 0;
+    case CMD_CWRITE:
+      current := s;
+    endswitch;
+  endalias;
+  queue_count := queue_count + 1;
+end;
+
+procedure execute(r : Request; w : Way);
+var
+  old : State;
+  new : State;
+begin
+  complete(r);
+  old := cache[w].word[r.nibble];
+  switch r.opcode
+  case READ:
+    send(CMD_READ, r, old);
+    new := old;
+  case PARTIAL_WRITE:
+    if old != 0 then
+      send(CMD_DECOMPRESS, r, old);
+    endif;
+    send(CMD_WRITE, r, 0);
+    new := 0;
+  case COMPRESSED_WRITE:
+    send(CMD_CWRITE, r, r.format);
+    new := r.format;
+  endswitch;
+  if new != old then
+    cache[w].word[r.nibble] := new;
+    cache[w].dirty := true;
+  endif;
+  lru := WAY_COUNT - 1 - w;
+end;
+
+procedure park(r : Request);
+begin
+  assert pending_count < PENDING_DEPTH "pending table overflow";
+  pending[pending_count].request := r;
+  pending[pending_count].fill_wait := false;
+  pending_count := pending_count + 1;
+end;
+
+procedure allocate_miss(m : Line);
+begin
+  assert miss_count < MISS_DEPTH "miss table overflow";
+  assert !miss_outstanding(m) "second miss entry for one metadata line";
+  miss[miss_count].line := m;
+  miss[miss_count].requested := false;
+  miss_count := miss_count + 1;
+end;
+
+procedure release_pending(i : 0..PENDING_DEPTH-1);
+begin
+  for j := 0 to PENDING_DEPTH-2 do
+    if j >= i then
+      pending[j] := pending[j+1];
+    endif;
+  endfor;
+  undefine pending[PENDING_DEPTH-1];
+  pending_count := pending_count - 1;
+end;
+
+-- CONTROLLER RECEIVES
+procedure controller_takes_command();
+begin
+  if credit_due = CMD_CREDITS then
+    error "command sent without a credit";
+  endif;
+  credit_due := credit_due + 1;
+end;
+
+procedure controller_takes_fill_request(m : Line);
+begin
+  if exists i : 0..FILL_QUEUE_DEPTH-1 do i < fill_queue_count & fill_queue[i] = m endexists then
+    error "second fill request for one line";
+  endif;
+  fill_queue[fill_queue_count] := m;
+  fill_queue_count := fill_queue_count + 1;
+end;
+
+procedure controller_takes_writeback(c : Copy);
+begin
+  if exists i : 0..FILL_QUEUE_DEPTH-1 do i < fill_queue_count & fill_queue[i] = c.line endexists then
+    error "write-back of a line that is being fetched";
+  endif;
+  write_queue := c;
+end;
+
+-- SLICE RECEIVES
+procedure slice_takes_credit();
+begin
+  if credits = CMD_CREDITS then
+    error "credit returned with no command outstanding";
+  endif;
+  credits := credits + 1;
+end;
+
+procedure slice_takes_fill(c : Copy);
+var
+  v : Way;
+begin
+  if miss_count = 0 then
+    error "fill with no miss outstanding";
+  endif;
+  if !miss[0].requested then
+    error "fill before its fill request";
+  endif;
+  if miss[0].line != c.line then
+    error "fill out of order";
+  endif;
+
+  -- victim
+  v := victim();
+  if cache[v].valid & cache[v].dirty then
+    writeback.valid := true;
+    writeback.line := cache[v].line;
+    writeback.word := cache[v].word;
+  endif;
+
+  -- install
+  cache[v].valid := true;
+  cache[v].dirty := false;
+  cache[v].line := c.line;
+  cache[v].word := c.word;
+  lru := WAY_COUNT - 1 - v;
+
+  -- release the miss and mark its waiters
+  for i := 0 to MISS_DEPTH-2 do
+    miss[i] := miss[i+1];
+  endfor;
+  undefine miss[MISS_DEPTH-1];
+  miss_count := miss_count - 1;
+  for i := 0 to PENDING_DEPTH-1 do
+    if i < pending_count & pending[i].request.line = c.line then
+      pending[i].fill_wait := true;
+    endif;
+  endfor;
+end;
+
+-- OWNER
+function owner_state(m : Line; n : Nibble) : State;
+var
+  w : WayIndex;
+begin
+  w := way_of(m);
+  if w != WAY_COUNT then
+    return cache[w].word[n];
+  endif;
+  if writeback.valid & writeback.line = m then
+    return writeback.word[n];
+  endif;
+  if write_queue.valid & write_queue.line = m then
+    return write_queue.word[n];
+  endif;
+  return metadata[m][n];
+end;
+
+-- START
+startstate "reset"
+begin
+  undefine crossbar;
+  crossbar.valid := false;
+  flush_busy := false;
+  for m : Line do
+    for n : Nibble do
+      undefine expected[m][n];
+      expected[m][n].count := 0;
+      metadata[m][n] := 0;
+      reference[m][n] := 0;
+    endfor;
+  endfor;
+
+  for w : Way do
+    undefine cache[w];
+    cache[w].valid := false;
+    cache[w].dirty := false;
+  endfor;
+  lru := 0;
+  undefine pending;
+  pending_count := 0;
+  undefine miss;
+  miss_count := 0;
+  queue_count := 0;
+  credits := CMD_CREDITS;
+  undefine writeback;
+  writeback.valid := false;
+  flush_phase := FLUSH_NONE;
+
+  credit_due := 0;
+  undefine fill_queue;
+  fill_queue_count := 0;
+  undefine write_queue;
+  write_queue.valid := false;
+end;
+
+-- TOP
+ruleset opcode : Opcode; m : Line; n : Nibble; format : State do
+  rule "top sends a request"
+    !crossbar.valid
+    & outstanding() < REQUEST_LIMIT
+    & ((opcode = COMPRESSED_WRITE) = (format != 0))
+  ==>
+  begin
+    crossbar.valid := true;
+    crossbar.flush := false;
+    crossbar.request.opcode := opcode;
+    crossbar.request.line := m;
+    crossbar.request.nibble := n;
+    crossbar.request.format := format;
+    expect(crossbar.request);
+  endrule;
+endruleset;
+
+rule "top sends a flush"
+  !crossbar.valid & !flush_busy
+==>
+begin
+  crossbar.valid := true;
+  crossbar.flush := true;
+  flush_busy := true;
+endrule;
+
+rule "top sees the flush finished"
+  flush_busy & flush_phase = FLUSH_NONE & !(crossbar.valid & crossbar.flush) & slice_idle()
+==>
+begin
+  flush_busy := false;
+endrule;
+
+-- SLICE
+rule "slice takes a request"
+  crossbar.valid & !crossbar.flush & flush_phase = FLUSH_NONE
+  & queue_count + command_need(crossbar.request) <= QUEUE_DEPTH
+  & pending_count < PENDING_DEPTH
+  & miss_count < MISS_DEPTH
+==>
+var
+  r : Request;
+  w : WayIndex;
+begin
+  r := crossbar.request;
+  undefine crossbar;
+  crossbar.valid := false;
+
+  w := way_of(r.line);
+  if parked_before(r.line, r.nibble, pending_count) | miss_outstanding(r.line) then
+    park(r);
+  elsif w != WAY_COUNT then
+    execute(r, w);
+  else
+    allocate_miss(r.line);
+    park(r);
+  endif;
+endrule;
+
+rule "slice takes a flush"
+  crossbar.valid & crossbar.flush & flush_phase = FLUSH_NONE
+==>
+begin
+  undefine crossbar;
+  crossbar.valid := false;
+  flush_phase := FLUSH_DRAIN;
+endrule;
+
+rule "slice starts the flush walk"
+  flush_phase = FLUSH_DRAIN & pending_count = 0 & miss_count = 0
+==>
+begin
+  flush_phase := FLUSH_WALK;
+endrule;
+
+ruleset w : Way do
+  rule "slice flushes a way"
+    flush_phase = FLUSH_WALK & cache[w].valid & !(cache[w].dirty & writeback.valid)
+  ==>
+  begin
+    if cache[w].dirty then
+      writeback.valid := true;
+      writeback.line := cache[w].line;
+      writeback.word := cache[w].word;
+    endif;
+    undefine cache[w];
+    cache[w].valid := false;
+    cache[w].dirty := false;
+  endrule;
+endruleset;
+
+rule "slice ends the flush walk"
+  flush_phase = FLUSH_WALK & forall w : Way do !cache[w].valid endforall
+==>
+begin
+  assert pending_count = 0 & miss_count = 0 "request taken during the flush walk";
+  flush_phase := FLUSH_NONE;
+endrule;
+
+ruleset i : 0..PENDING_DEPTH-1 do
+  rule "slice replays a parked request"
+    i < pending_count
+    & flush_phase != FLUSH_WALK
+    & !miss_outstanding(pending[i].request.line)
+    & !parked_before(pending[i].request.line, pending[i].request.nibble, i)
+    & queue_count + command_need(pending[i].request) <= QUEUE_DEPTH
+    & (way_of(pending[i].request.line) != WAY_COUNT | miss_count < MISS_DEPTH)
+  ==>
+  var
+    r : Request;
+    w : WayIndex;
+  begin
+    r := pending[i].request;
+    w := way_of(r.line);
+    if w != WAY_COUNT then
+      execute(r, w);
+      release_pending(i);
+    else
+      assert !pending[i].fill_wait "line evicted ahead of its waiters";
+      allocate_miss(r.line);
+    endif;
+  endrule;
+endruleset;
+
+rule "slice sends a fill request"
+  next_fill_request() < MISS_DEPTH
+  & fill_queue_count < FILL_QUEUE_DEPTH
+  & !(writeback.valid & writeback.line = miss[next_fill_request()].line)
+==>
+var
+  i : 0..MISS_DEPTH-1;
+begin
+  i := next_fill_request();
+  miss[i].requested := true;
+  controller_takes_fill_request(miss[i].line);
+endrule;
+
+rule "slice sends a command"
+  queue_count > 0 & credits > 0
+==>
+begin
+  queue_count := queue_count - 1;
+  credits := credits - 1;
+  controller_takes_command();
+endrule;
+
+rule "slice sends a write-back"
+  writeback.valid & !write_queue.valid
+==>
+var
+  c : Copy;
+begin
+  c := writeback;
+  undefine writeback;
+  writeback.valid := false;
+  controller_takes_writeback(c);
+endrule;
+
+-- CONTROLLER
+rule "controller returns a credit"
+  credit_due > 0
+==>
+begin
+  credit_due := credit_due - 1;
+  slice_takes_credit();
+endrule;
+
+-- The controller reads the line when it returns it, and the fill carries its line for checking only.
+rule "controller returns a fill"
+  fill_queue_count > 0
+  & !(write_queue.valid & write_queue.line = fill_queue[0])
+  & fill_ready()
+==>
+var
+  c : Copy;
+begin
+  c.valid := true;
+  c.line := fill_queue[0];
+  c.word := metadata[fill_queue[0]];
+  for i := 0 to FILL_QUEUE_DEPTH-2 do
+    if i + 1 < fill_queue_count then
+      fill_queue[i] := fill_queue[i+1];
+    endif;
+  endfor;
+  undefine fill_queue[fill_queue_count - 1];
+  fill_queue_count := fill_queue_count - 1;
+  slice_takes_fill(c);
+endrule;
+
+rule "controller writes a write-back"
+  write_queue.valid
+==>
+begin
+  metadata[write_queue.line] := write_queue.word;
+  undefine write_queue;
+  write_queue.valid := false;
+endrule;
+
+-- OWNERSHIP
+invariant "a metadata line has one owner"
+  forall m : Line do
+    (way_of(m) != WAY_COUNT ? 1 : 0)
+    + (writeback.valid & writeback.line = m ? 1 : 0)
+    + (write_queue.valid & write_queue.line = m ? 1 : 0) <= 1
+  endforall;
+
+invariant "a line is cached in one way"
+  forall w : Way do forall u : Way do
+    (w != u & cache[w].valid & cache[u].valid) -> cache[w].line != cache[u].line
+  endforall endforall;
+
+invariant "a missing line is not cached"
+  forall i : 0..MISS_DEPTH-1 do
+    i < miss_count -> way_of(miss[i].line) = WAY_COUNT
+  endforall;
+
+-- DATA
+invariant "the owner of a metadata line holds the reference state"
+  forall m : Line do forall n : Nibble do
+    owner_state(m, n) = reference[m][n]
+  endforall endforall;
+
+-- STATUS
+invariant "an idle slice holds no request"
+  slice_idle() -> outstanding() = (crossbar.valid & !crossbar.flush ? 1 : 0);
+
+invariant "credits are conserved"
+  credits + credit_due = CMD_CREDITS;
+
+-- PROGRESS
+liveness "every request completes"
+  outstanding() = 0 & !flush_busy;
