@@ -16,7 +16,7 @@ rtl/slice/ctc_slice_lookup.sv
 rtl/slice/ctc_slice_miss.sv
 rtl/slice/ctc_slice_pending.sv
 rtl/slice/ctc_slice_state.sv
-rtl/slice/ctc_slice_wbuf.sv
+rtl/slice/ctc_slice_write_buffer.sv
 rtl/slice/ctc_slice_writeback.sv
 rtl/slice/ctc_slice.sv
 rtl/top/ctc_apb.sv

@@ -1,0 +1,19 @@
+rtl/common/ctc_pkg.sv
+rtl/common/ctc_clock_gate.sv
+rtl/common/ctc_skid.sv
+rtl/common/ctc_sram_128x64.sv
+rtl/common/ctc_sram_256x64.sv
+rtl/slice/ctc_slice_pkg.sv
+rtl/slice/ctc_slice_arbiter.sv
+rtl/slice/ctc_slice_arrays.sv
+rtl/slice/ctc_slice_command.sv
+rtl/slice/ctc_slice_fill.sv
+rtl/slice/ctc_slice_flush.sv
+rtl/slice/ctc_slice_issue.sv
+rtl/slice/ctc_slice_lookup.sv
+rtl/slice/ctc_slice_miss.sv
+rtl/slice/ctc_slice_pending.sv
+rtl/slice/ctc_slice_state.sv
+rtl/slice/ctc_slice_write_buffer.sv
+rtl/slice/ctc_slice_writeback.sv
+rtl/slice/ctc_slice.sv
