@@ -37,3 +37,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, through the slices' chains"
+
+# The slice is drawn from by its own configuration's mutation check
+[[mutants.keep]]
+module = "ctc_slice"
+reason = "the slice is a hardened level whose own sign-off configuration draws its mutants from the same RTL and bench"
