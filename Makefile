@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/tests.mk
 -include model/model.mk
 -include tb/tb.mk
 

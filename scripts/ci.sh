@@ -31,13 +31,15 @@ function_group() {
 }
 
 # LAYOUT
-# The slice through placement, its equivalence with the RTL, the placed and floorplan checks with
-# their bad inputs, sign-off's early checks on both levels, and the four-state reset check
+# The slice through placement, its equivalence with the RTL, the placed, scan and floorplan checks
+# with their bad inputs, sign-off's early checks on both levels, and the four-state reset check
 layout_group() {
   step slice-place make ctc_slice-place
   step slice-equivalence make ctc_slice-equivalence
   step slice-placed-check make ctc_slice-placed-check
   step slice-placed-check-bad-input fails make ctc_slice-placed-check CHECK_EDIT=tests/cases/ctc_slice_sram_overlap.tcl
+  step slice-scan-check make ctc_slice-scan-check
+  step slice-scan-check-bad-input make ctc_slice-scan-check-bad-input
   step slice-floorplan-check make ctc_slice-check
   step slice-floorplan-check-bad-input fails make ctc_slice-check CHECK_SETTINGS=tests/cases/ctc_slice_high_layers.tcl
   step slice-early signoff run signoff/ctc_slice.toml --early build/ctc_slice/place.def --out "$out/early-slice"
