@@ -277,8 +277,8 @@ A dirty line that is evicted or flushed goes out on ``mc_wb_valid``,
 ``mc_wb_ready``, ``mc_wb_addr[35:0]`` and ``mc_wb_data[127:0]``, a valid/ready
 port. Clean lines are never written back. The controller must complete an
 accepted write-back ahead of any fill request for the same address that it
-accepts later. The slice never requests a
-line whose write-back it has not yet handed over.
+accepts later. A fill request for a line whose write-back is waiting goes out
+no earlier than the cycle after that write-back transfers.
 
 Slice status
 ~~~~~~~~~~~~
@@ -307,8 +307,9 @@ fill returns, the line is placed in the set's lowest-numbered invalid way, or
 else in the way that the tree pseudo-LRU names (bit 0 chooses the pair {0, 1}
 when 0 and {2, 3} when 1; bit 1 chooses way 0 or 1, bit 2 way 2 or 3; each hit
 or fill points the bits away from the way it used). A dirty victim is written
-back. The waiting requests of that line then replay in arrival order before
-the next fill is accepted.
+back. The waiting requests of that line then replay before the next fill is
+accepted, those of one data line in arrival order. Requests of different data
+lines may replay in any order.
 
 Order and meeting points
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,8 +54,9 @@ var
   end;
   flush_busy : boolean;
 
-  -- testbench scoreboard, per data line in crossbar order
+  -- testbench scoreboard, per data line in crossbar order, and reference memory
   expected : array [Line] of array [Nibble] of Order;
+  reference : array [Line] of Word;   -- state of each data line after every command sent
 
   -- slice
   cache : array [Way] of record
@@ -86,7 +87,6 @@ var
   fill_queue_count : 0..FILL_QUEUE_DEPTH;
   write_queue : Copy;
   metadata : array [Line] of Word;
-  reference : array [Line] of Word;   -- state of each data line after every command sent
 
 -- SCOREBOARD
 function outstanding() : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
@@ -330,7 +330,9 @@ begin
     writeback.valid := true;
     writeback.line := cache[v].line;
     writeback.word := cache[v].word;
+    cover "dirty victim written back" true;
   endif;
+  cover "fill taken with a second fill outstanding" miss_count = MISS_DEPTH & miss[1].requested;
 
   -- install
   cache[v].valid := true;
@@ -458,7 +460,9 @@ begin
   crossbar.valid := false;
 
   w := way_of(r.line);
+  cover "request taken with no credit left" credits = 0;
   if parked_before(r.line, r.nibble, pending_count) | miss_outstanding(r.line) then
+    cover "request parks behind an earlier one" parked_before(r.line, r.nibble, pending_count);
     park(r);
   elsif w != WAY_COUNT then
     execute(r, w);
@@ -493,6 +497,7 @@ ruleset w : Way do
       writeback.valid := true;
       writeback.line := cache[w].line;
       writeback.word := cache[w].word;
+      cover "flush writes back a dirty line" true;
     endif;
     undefine cache[w];
     cache[w].valid := false;
@@ -542,6 +547,8 @@ var
   i : 0..MISS_DEPTH-1;
 begin
   i := next_fill_request();
+  cover "fill request for a line the controller has yet to write"
+    write_queue.valid & write_queue.line = miss[i].line;
   miss[i].requested := true;
   controller_takes_fill_request(miss[i].line);
 endrule;

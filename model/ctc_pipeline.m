@@ -12,6 +12,7 @@ const
   REQUEST_LIMIT : 3;     -- requests the top keeps outstanding
   FLUSH_OFFERED : true;
   FREE_TIMING : true;    -- credits and write-back ready at any time, else at once
+  PROGRESS_CHECKED : true;
 
 -- TYPES
 type
@@ -969,4 +970,4 @@ invariant "a dirty way is valid"
 
 -- PROGRESS
 liveness "every request completes"
-  outstanding() = 0 & !skid.valid & !flush_active;
+  !PROGRESS_CHECKED | (outstanding() = 0 & !skid.valid & !flush_active);
