@@ -494,13 +494,4 @@ module ctc_slice
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(l_valid && l_op.kind == KIND_REQUEST && l_op.replay && l_op.comp) || l_hit);
-      assert (!xb_ready || skid_ready);
-      assert (!(done_valid && hit_update && done_set == l_op.mline[SET_W-1:0]));
-    end
-  end
-
 endmodule

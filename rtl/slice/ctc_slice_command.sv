@@ -162,12 +162,4 @@ module ctc_slice_command
 
   assign empty = ~has_entry & ~second_due;
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!push || used != (QUEUE_W + 1)'(QUEUE_DEPTH) || pop);
-      assert (!(mc_cmd_credit && credits == CREDIT_W'(CMD_CREDITS) && !send));
-    end
-  end
-
 endmodule

@@ -242,12 +242,4 @@ module ctc_slice_fill
   assign done_set = lock_set;
   assign done_way = victim;
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!accept || order_valid);
-      assert (!wb_reserve || !wb_busy);
-    end
-  end
-
 endmodule

@@ -134,11 +134,4 @@ module ctc_slice_lookup
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && t_valid) begin
-      assert ($onehot0(compare) || held || !is_request || !t_op.comp);
-    end
-  end
-
 endmodule

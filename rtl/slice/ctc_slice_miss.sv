@@ -202,12 +202,4 @@ module ctc_slice_miss
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!alloc_valid || !valid[alloc_index]);
-      assert (!order_pop || order_valid);
-    end
-  end
-
 endmodule

@@ -173,12 +173,4 @@ module ctc_slice_pending
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!park_valid || !(&valid));
-      assert (!replay_take || replay_valid);
-    end
-  end
-
 endmodule

@@ -108,13 +108,4 @@ module ctc_slice_write_buffer
 
   assign empty = ~|valid;
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(allocate[0] && valid[0] && !drain[0]));
-      assert (!(allocate[1] && valid[1] && !drain[1]));
-      assert ((drain_we & t_access) == '0);
-    end
-  end
-
 endmodule

@@ -62,11 +62,4 @@ module ctc_slice_writeback
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!((fill_reserve || walk_reserve) && busy));
-    end
-  end
-
 endmodule

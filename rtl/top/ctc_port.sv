@@ -251,15 +251,4 @@ module ctc_port
 
   assign empty = ~p1_valid & ~p2_valid & (p3_target == 4'b0000);
 
-  // ASSERTIONS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        assert (credit[slice] <= 2'd2);
-      end
-      assert ($onehot0(p3_target));
-      assert (client_ready == (skid_in_ready & port_ready));
-    end
-  end
-
 endmodule

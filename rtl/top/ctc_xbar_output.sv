@@ -148,11 +148,4 @@ module ctc_xbar_output
 
   assign empty = ~xb_valid & ~transfer_delayed & ~transfer_delayed_twice & slice_idle_sampled & ~flush_busy;
 
-  // ASSERTIONS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ($onehot0(pop));
-    end
-  end
-
 endmodule

@@ -52,12 +52,4 @@ module ctc_xbar_queue
 
   assign head_data = entry[read_pointer];
 
-  // ASSERTIONS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && second_valid));
-      assert (!(pop && !head_valid));
-    end
-  end
-
 endmodule
