@@ -71,7 +71,8 @@ whatever order the slice chose. The checks are made in every run:
   returned at an edge as usable from the next cycle;
 * a fill request names a line that a request in flight needs, no line is
   requested twice before its fill returns, at most 8 fills are outstanding,
-  and no line is requested while its write-back is offered and not taken;
+  and no line is requested while its write-back is offered, including the
+  cycle in which the write-back transfers;
 * a write-back is for a line the slice filled, its data equals the model's
   state in every nibble with no request in flight, and a line no request
   changed is never written back;
@@ -124,7 +125,8 @@ Runs
        time, so that requests of one port to one data line wait in pending
        entries that were freed and reused out of arrival order. They must
        replay in port order. The command queue filled with decompress pairs
-       and replays while credits are held. Nothing is lost.
+       and replays while credits are held. Nothing is lost. Then the directed
+       cases 1, 5 and 6 of the protocol model counterexamples below.
      - DR2
    * - ``evict``
      - Every set of every channel taken through one order of state-changing
@@ -134,7 +136,7 @@ Runs
        is predicted. Then nine trials of a partial write to a clean
        compressed line racing a fill into its set, at offsets from 7 cycles
        before to 1 after the fill, each followed by eviction and refetch of
-       the line.
+       the line. Then the directed cases 2, 3, 7 and 8 below.
      - DR1
    * - ``crossbar``
      - Slice 0 out of credits with port 1 stuck behind it; port 0 then sends
@@ -162,7 +164,8 @@ Runs
        flushed misses afterwards. A flush that reaches slice 0 behind a miss
        whose fill is held makes no write-back there and completes no request
        while the fill waits. Memory then holds every state and the lines miss
-       again. Then flushes in the middle of traffic.
+       again. The directed case 9 below. Then flushes in the middle of
+       traffic.
      -
    * - ``core_reset``
      - Five core resets in mid-traffic, each during an APB read of a hash
@@ -187,6 +190,114 @@ Runs
 
 The review findings are those of the design review. DR6 is covered here
 only through runs from random start states.
+
+Protocol model counterexamples
+------------------------------
+
+Every counterexample of the protocol models (Lauter-CTC protocol models,
+section Counterexamples) is a directed case of the bench. The slice has 20
+pending and 8 miss entries where the model has two of each, so the tables are
+filled with parked requests while a fill is held.
+
+The timing cases are swept. The requests are queued on one port, and the held
+fill, write-back or credit is let through a chosen number of cycles later
+(the offset). With the present RTL a queued request reaches the slice's
+stage A 7 cycles after it is queued, and a fill's tag read is granted 2
+cycles after the fill is let through, so every window below contains the
+collision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 12 56
+
+   * - case
+     - counterexample
+     - run
+     - directed case
+   * - 1
+     - DR2, grant with the pending table full
+     - ``tables``
+     - 17 to 21 reads of line A park while its fill is held, then 24 reads
+       of line B of the same set. The port must stall for 40 cycles with no
+       command sent, and with 20 or more reads of A parked exactly one fill
+       request goes out. All complete once the fill is let through.
+   * - 2
+     - DR1, fill rewrites the partner's dirty flop
+     - ``evict``
+     - Lines 0 to 3 of a set cached clean and line 0 read again, so line 2
+       is the victim. The fill of line 4 is held and a compressed write to
+       line 0 is queued, fill offsets 0 to 8. Lines 5 to 8 then evict the
+       set, and a read of line 0 must miss and carry the written state.
+   * - 3
+     - Victim chosen in A
+     - ``evict``
+     - As case 2 without the second read, so line 0 is the clean victim and
+       the write races its eviction. Offsets 0 to 8.
+   * - 4
+     - No hazard check
+     - ``tables``
+     - Already covered by the replay order part: seven reads of one uncached
+       line go out back to back on port 0 while its fill is held, and
+       exactly one fill request per line is counted. In every run the
+       scoreboard fails a second fill request for a line whose fill is
+       still open.
+   * - 5
+     - No hazard check on the data line
+     - ``tables``
+     - Read A misses with its fill held, then a second read and a
+       compressed write to the same data line are queued back to back.
+       Offsets -6 to 2. Port order and both states are checked.
+   * - 6
+     - Replay without a room check
+     - ``tables``
+     - Credits held, read B misses with its fill held, and 14 partial
+       writes to compressed data lines follow. Eight pairs use the 16
+       credits, four wait in the slice's command queue and two at its
+       input. The fill is let through, and the two credits of one pair
+       return 0 to 8 cycles later. Exactly 18 commands go out (17 when a
+       pair is next) and at most one request completes until the credits
+       are released.
+   * - 7
+     - No set lock
+     - ``evict``
+     - Lines 0 to 3 cached clean, so the fill of line 4 takes line 0's way.
+       A read of line 0 at a nibble where the two lines differ is queued,
+       fill offsets 0 to 8. The read must carry line 0's state.
+   * - 8
+     - Write buffer drains into the SRAM that T reads
+     - ``evict``
+     - A compressed write to a cached line, then 0 to 8 cycles later a read
+       of the same data line, a compressed write and a read of its
+       neighbour in the same word, and a second read of the first.
+   * - 9
+     - Fill request before the write-back is accepted
+     - ``flush``
+     - A dirty line in set 127 of channel 0 is flushed with its write-back
+       held, and a read of it is queued behind the flush. The write-back is
+       let through 0 to 8 cycles after it is offered. The read must miss
+       exactly once, its fill request must come after the write-back
+       transfer, and it must carry the state written back.
+
+Of the messages model's own counterexamples, a command without a credit is
+checked in every run, and a flush walk that starts before the misses are done
+is the case of the ``flush`` run with a miss outstanding. Fill requests out
+of miss order have no directed case.
+
+Traced in the RTL, the sweeps reach these collisions:
+
+* Cases 2 and 3. At offset 5 the fill is granted first and the write waits
+  for the set lock. At offset 6 the write is granted first, and the fill is
+  granted only after the write has left L, so the model's faulty
+  interleaving is avoided by a stricter grant.
+* Case 5. At offset -1 the second read is granted while the replay is in T
+  and the compressed write in the next cycle, as in the model's trace.
+* Case 6. The replay waits with the command queue full until the pair
+  leaves, and is then granted ahead of the partial writes at the input.
+* Case 7. At offsets 2 to 5 the read of line 0 waits during the fill, then
+  misses and refetches the line.
+* Case 8. At gap 0 the read is in T while the write is in L.
+* Case 9. From offset 4 the fill request waits for the write-back and goes
+  out 2 cycles after the transfer.
 
 Figures
 -------
@@ -215,8 +326,9 @@ Running
 -------
 
 ``make bench`` runs all twelve runs in the four-state simulator, with logs
-in ``build/bench/RUN.log`` (about 35 seconds). The sign-off command runs the
-same twelve runs in Verilator (about 15 seconds of simulation).
+in ``build/bench/RUN.log`` (about 36 seconds). The sign-off command runs the
+same twelve runs in Verilator (12 to 14 seconds of simulation, of which the
+``evict`` run takes about 4).
 
 Interpretations
 ---------------

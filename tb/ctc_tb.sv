@@ -573,7 +573,8 @@ module ctc_tb;
 
     if (mc_fill_req_valid[c]) begin
       if ($isunknown(mc_fill_req_addr[c])) fail($sformatf("channel %0d requests an unknown line", c));
-      if (mc_wb_valid[c] && !wb_fire && mc_wb_addr[c] == mc_fill_req_addr[c]) begin
+      // A fill request at the edge where the line's write-back transfers is early as well
+      if (mc_wb_valid[c] && mc_wb_addr[c] == mc_fill_req_addr[c]) begin
         fail($sformatf("channel %0d requested line %h before handing over its write-back", c, mc_fill_req_addr[c]));
       end
       if (mc_fill_req_ready[c]) on_fill_request(c, mc_fill_req_addr[c]);
@@ -905,6 +906,32 @@ module ctc_tb;
       end
       fail($sformatf("channel %0d sent %0d commands on %0d credits", channel, sent, allowed));
     endfunction
+
+    // RACES WITH A HELD FILL
+    // The read misses and its fill is held until race_fill lets it through
+    task hold_miss(input int port, input int surface, input logic [1:0] channel, input logic [35:0] mline,
+                   input logic [4:0] nibble);
+      fill_hold[channel] = 1'b1;
+      send_line(port, surface, channel, mline, nibble, REQ_READ, 4'b1111);
+      while (fill_queue[channel].size() == 0) cycles(1);
+      cycles(10);
+    endtask
+
+    // The requests go out 8 cycles from now and the fill 8 + offset cycles from now
+    task race_fill(input int port, input logic [1:0] channel, input request_t first, input request_t second,
+                   input int count, input int offset);
+      fork
+        begin
+          cycles(8 + offset);
+          fill_hold[channel] = 1'b0;
+        end
+        begin
+          cycles(8);
+          send(port, first);
+          if (count == 2) send(port, second);
+        end
+      join
+    endtask
 
     task wait_ready(int limit = 600);
       int waited;
@@ -1439,6 +1466,106 @@ module ctc_tb;
       send_line(0, S_TOP, 2'd0, line, 5'd7, opcode, sectors);
     endfunction
 
+    // The slice's own table size, which the specification leaves open
+    localparam int PENDING_ENTRIES = 20;
+
+    // Reads of line A park while its fill is held, then line B of the same set arrives with the
+    // pending table full or nearly so. B must wait at the slice's input and not miss.
+    task pending_table_full(input int waiters);
+      logic [35:0] a_line;
+      logic [35:0] b_line;
+      int          fills_before;
+      int          sent_before;
+      int          stalled;
+      int          waited;
+
+      a_line = mline_in_set(S_WIDE, 20 + 2 * waiters, 0);
+      b_line = mline_in_set(S_WIDE, 20 + 2 * waiters, 1);
+      fill_hold[2] = 1'b1;
+      fills_before = fill_requests[2];
+      sent_before = commands_sent[2];
+      for (int i = 0; i < waiters; i++) send_line(0, S_WIDE, 2'd2, a_line, 5'(i), REQ_READ, 4'(i));
+      for (int i = 0; i < 24; i++) send_line(0, S_WIDE, 2'd2, b_line, 5'(i), REQ_READ, 4'b1111);
+
+      stalled = 0;
+      waited = 0;
+      while (stalled < 40) begin
+        cycles(1);
+        stalled = (cl_valid[0] && !cl_ready[0]) ? stalled + 1 : 0;
+        waited++;
+        if (waited > 2000) fail("port 0 never stalled behind a full pending table");
+      end
+      if (waiters >= PENDING_ENTRIES && fill_requests[2] - fills_before != 1) begin
+        fail($sformatf("channel 2 requested line %h with %0d reads of line %h parked", b_line, waiters, a_line));
+      end
+      if (fill_requests[2] - fills_before < 1 || fill_requests[2] - fills_before > 2) begin
+        fail($sformatf("channel 2 made %0d fill requests for two lines", fill_requests[2] - fills_before));
+      end
+      if (commands_sent[2] != sent_before) fail("channel 2 answered a request whose fill is held back");
+      fill_hold[2] = 1'b0;
+      wait_quiet();
+    endtask
+
+    // A second read and a compressed write to line A arrive back to back around the replay of
+    // the first read of A
+    task replay_races_write(input int trial, input int offset);
+      logic [35:0] line;
+      logic [4:0]  nibble;
+      logic [3:0]  s;
+      request_t    read_request;
+      request_t    write_request;
+
+      line = mline_in_set(S_TOP, 2 * trial, 0);
+      nibble = 5'(trial);
+      hold_miss(0, S_TOP, 2'd2, line, nibble);
+      s = model.state_of(2'd2, line, nibble);
+      read_request = make_request(S_TOP, 2'd2, line, nibble, REQ_READ, 4'b1111);
+      write_request = make_request(S_TOP, 2'd2, line, nibble, other_format(s), 4'b1111);
+      race_fill(0, 2'd2, read_request, write_request, 2, offset);
+      wait_quiet();
+      single(0, S_TOP, 2'd2, line, nibble, REQ_READ, 4'b1111);
+    endtask
+
+    // Decompress pairs fill the command queue without credits when the fill of line B releases
+    // its waiter, and the credits for one pair come back offset cycles after the fill
+    task replay_behind_full_queue(input int offset);
+      logic [35:0] line;
+      logic [35:0] b_line;
+      logic [3:0]  s;
+      int          sent_before;
+      int          outstanding_before;
+
+      line = mline_in_set(S_LOW, 100, 0);
+      b_line = mline_in_set(S_LOW, 104 + offset, 0);
+      for (int n = 0; n < 14; n++) begin
+        s = model.state_of(2'd2, line, 5'(n));
+        if (s == 4'd0) send_line(n % 4, S_LOW, 2'd2, line, 5'(n), other_format(s), 4'b1111);
+      end
+      wait_quiet();
+
+      credit_hold[2] = 1'b1;
+      credit_allow[2] = 0;
+      sent_before = commands_sent[2];
+      hold_miss(1, S_LOW, 2'd2, b_line, 5'(offset));
+      for (int n = 0; n < 14; n++) send_line(0, S_LOW, 2'd2, line, 5'(n), REQ_WRITE, partial_sectors());
+      cycles(60);
+      check_credit_stall(2, commands_sent[2] - sent_before, CMD_CREDITS);
+
+      outstanding_before = outstanding;
+      fork
+        fill_hold[2] = 1'b0;
+        begin
+          cycles(offset);
+          credit_allow[2] = 2;
+        end
+      join
+      cycles(60);
+      check_credit_stall(2, commands_sent[2] - sent_before, CMD_CREDITS + 2);
+      if (outstanding_before - outstanding > 1) fail("channel 2 completed requests on held credits");
+      credit_hold[2] = 1'b0;
+      wait_quiet();
+    endtask
+
     task run_tables();
       int sent_before;
       int fills_before;
@@ -1513,6 +1640,15 @@ module ctc_tb;
       credit_hold[3] = 1'b0;
       wait_quiet();
 
+      // a full pending table with the fill held
+      for (int waiters = PENDING_ENTRIES - 3; waiters <= PENDING_ENTRIES + 1; waiters++) pending_table_full(waiters);
+
+      // a replay in flight with a read and a compressed write behind it
+      for (int offset = -6; offset <= 2; offset++) replay_races_write(offset + 6, offset);
+
+      // a replay behind a command queue that waits for credits
+      for (int offset = 0; offset <= 8; offset++) replay_behind_full_queue(offset);
+
       flush_and_check();
       pass();
     endtask
@@ -1526,6 +1662,75 @@ module ctc_tb;
 
     // Lines 0 to 3 fill ways 0 to 3, and after the hit on line 0 the misses evict ways 2, 1, 3 and 0
     localparam int LRU_ORDER [9] = '{0, 1, 2, 3, 0, 4, 5, 6, 7};
+
+    // Lines 0 to 3 of a set of channel 2 are cached clean in ways 0 to 3, and a compressed write
+    // to line 0 races the fill of line 4. Line 0 is the victim, or with partner set line 2 is
+    // instead, and after the race lines 5 to 8 evict the whole set.
+    task write_races_fill(input int set, input bit partner, input int offset);
+      logic [35:0] line [9];
+      logic [4:0]  nibble;
+      logic [3:0]  s;
+      request_t    write_request;
+
+      for (int j = 0; j < 9; j++) line[j] = mline_in_set(S_LOW, set, j);
+      nibble = 5'(set % 32);
+      track_cache = 1'b1;
+      for (int j = 0; j < 4; j++) single(j, S_LOW, 2'd2, line[j], nibble, REQ_READ, 4'b1111);
+      if (partner) single(0, S_LOW, 2'd2, line[0], nibble, REQ_READ, 4'b1111);
+      track_cache = 1'b0;
+
+      hold_miss(2, S_LOW, 2'd2, line[4], nibble);
+      s = model.state_of(2'd2, line[0], nibble);
+      write_request = make_request(S_LOW, 2'd2, line[0], nibble, other_format(s), 4'b1111);
+      race_fill(1, 2'd2, write_request, write_request, 1, offset);
+      wait_quiet();
+
+      for (int j = 5; j < 9; j++) single(3, S_LOW, 2'd2, line[j], 5'd0, REQ_READ, 4'b1111);
+      single(0, S_LOW, 2'd2, line[0], nibble, REQ_READ, 4'b1111);
+    endtask
+
+    // The fill of line 4 takes way 0, which holds line 0, while a read of line 0 follows it. The
+    // nibble read differs between the two lines where it can.
+    task read_races_fill(input int set, input int offset);
+      logic [35:0] line [5];
+      logic [4:0]  nibble;
+      request_t    read_request;
+
+      for (int j = 0; j < 5; j++) line[j] = mline_in_set(S_LOW, set, j);
+      track_cache = 1'b1;
+      for (int j = 0; j < 4; j++) single(j, S_LOW, 2'd2, line[j], 5'(j), REQ_READ, 4'b1111);
+      track_cache = 1'b0;
+      nibble = 5'd0;
+      for (int n = 31; n >= 0; n--) begin
+        if (model.state_of(2'd2, line[0], 5'(n)) != model.state_of(2'd2, line[4], 5'(n))) nibble = 5'(n);
+      end
+
+      hold_miss(2, S_LOW, 2'd2, line[4], 5'd31);
+      read_request = make_request(S_LOW, 2'd2, line[0], nibble, REQ_READ, 4'b1111);
+      race_fill(1, 2'd2, read_request, read_request, 1, offset);
+      wait_quiet();
+      single(0, S_LOW, 2'd2, line[0], nibble, REQ_READ, 4'b1111);
+    endtask
+
+    // Reads of a line gap cycles after a compressed write to it, on one port
+    task read_after_write(input int set, input int gap);
+      logic [35:0] line;
+      logic [4:0]  nibble;
+      logic [3:0]  s;
+
+      line = mline_in_set(S_LOW, set, 0);
+      nibble = 5'(2 * gap);
+      single(0, S_LOW, 2'd2, line, nibble, REQ_READ, 4'b1111);
+      s = model.state_of(2'd2, line, nibble);
+      send_line(0, S_LOW, 2'd2, line, nibble, other_format(s), 4'b1111);
+      cycles(gap);
+      send_line(0, S_LOW, 2'd2, line, nibble, REQ_READ, 4'b1111);
+      s = model.state_of(2'd2, line, nibble ^ 5'd1);
+      send_line(0, S_LOW, 2'd2, line, nibble ^ 5'd1, other_format(s), 4'b1111);
+      send_line(0, S_LOW, 2'd2, line, nibble ^ 5'd1, REQ_READ, 4'b1111);
+      send_line(0, S_LOW, 2'd2, line, nibble, REQ_READ, 4'b1111);
+      wait_quiet();
+    endtask
 
     task run_evict();
       logic [35:0] line [9];
@@ -1640,6 +1845,16 @@ module ctc_tb;
         single(0, S_LOW, 2'd1, line[0], compressed_nibble, REQ_READ, 4'b1111);
         track_cache = 1'b0;
       end
+
+      // a compressed write racing a fill, beside the victim and to the victim
+      for (int offset = 0; offset <= 8; offset++) write_races_fill(offset, 1'b1, offset);
+      for (int offset = 0; offset <= 8; offset++) write_races_fill(offset + 16, 1'b0, offset);
+
+      // a read of the victim's line racing the fill that replaces it
+      for (int offset = 0; offset <= 8; offset++) read_races_fill(offset + 32, offset);
+
+      // reads right behind compressed writes
+      for (int gap = 0; gap <= 8; gap++) read_after_write(48 + gap, gap);
 
       flush_and_check();
       pass();
@@ -1908,6 +2123,40 @@ module ctc_tb;
     endtask
 
     // RUN: FLUSH
+    // A dirty line in the last set of channel 0 is flushed with its write-back held, and a read
+    // of it waits behind the flush. The write-back is let through offset cycles after it is
+    // offered, and the read must miss and fetch the line as written back.
+    task flush_races_fill(input int offset);
+      logic [35:0] line;
+      logic [4:0]  nibble;
+      logic [3:0]  s;
+      int          fills_before;
+      int          waited;
+
+      line = mline_in_set(S_WIDE, 127, 2 + offset);
+      nibble = 5'(3 * offset);
+      single(offset % 4, S_WIDE, 2'd0, line, nibble, REQ_READ, 4'b1111);
+      s = model.state_of(2'd0, line, nibble);
+      single(offset % 4, S_WIDE, 2'd0, line, nibble, other_format(s), 4'b1111);
+
+      fills_before = fill_requests[0];
+      wb_hold[0] = 1'b1;
+      apb_write(REG_CTRL, 32'h0000_0001);
+      cycles(20);
+      send_line(1, S_WIDE, 2'd0, line, nibble, REQ_READ, 4'b1111);
+      waited = 0;
+      while (!(mc_wb_valid[0] && mc_wb_addr[0] == line)) begin
+        cycles(1);
+        waited++;
+        if (waited > 3000) fail($sformatf("channel 0 never offered the write-back of line %h", line));
+      end
+      cycles(offset);
+      wb_hold[0] = 1'b0;
+      wait_flush_done();
+      wait_quiet();
+      if (fill_requests[0] - fills_before != 1) fail($sformatf("the read of line %h behind the flush did not miss", line));
+    endtask
+
     task run_flush();
       logic [35:0] line [24];
       logic [4:0]  nibble [24];
@@ -1998,6 +2247,9 @@ module ctc_tb;
       for (int i = 0; i < 12; i += 4) send_line(1, S_WIDE, 2'd0, line[i], nibble[i], REQ_READ, 4'b1111);
       wait_quiet();
       if (fill_requests[0] - fills_before != 4) fail("a line flushed on channel 0 did not miss");
+
+      // a read behind a flush whose write-back of the same line is held
+      for (int offset = 0; offset <= 8; offset++) flush_races_fill(offset);
 
       // flushes in the middle of traffic
       gap_percent = 10;
