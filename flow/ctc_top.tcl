@@ -45,3 +45,27 @@ set case_inputs {scan_en test_mode}  ;# held by case analysis in both modes
 set place_density 0.62
 set dont_use_cells {DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set setup_margin 0
+
+# CLOCK TREE
+set clock_layers M4-M7
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L   ;# steps of the register branch's delay against the slices
+set trunk_repeat 80.0                ;# um between trunk repeaters
+set trunk_gap 3.0                    ;# um from the slice row's top edge to the trunk
+set clock_skew 30                    ;# ps, tree and routing reserve
+set clock_slew 60                    ;# ps at register clock pins, SS
+set sram_clock_pin clk
+set block_clock_pin clk
+set hold_margin 5                    ;# ps kept at both corners for extraction and flat timing
+
+# ROUTING
+set route_adjustment 0.25            ;# global routing capacity held back on every signal layer
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

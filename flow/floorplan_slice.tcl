@@ -39,7 +39,7 @@ foreach name [lindex $columns 0] {
   set column_height [expr {$column_height + [$master getHeight] / double($dbu) + $column_gap}]
   set macro_width [expr {max($macro_width, [$master getWidth] / double($dbu))}]
 }
-set column_height [expr {$column_height - $column_gap}]
+set column_height [expr {$column_height - $column_gap + [llength [lindex $columns 0]] * $sram_pin_pitch}]
 foreach inst $macros {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -59,7 +59,9 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
 # SRAM PLACEMENT
-# West column mirrored and east column upright, so that both pin edges face the logic
+# West column mirrored and east column upright, so that both pin edges face the logic.
+# Each SRAM starts on a multiple of the M4 track pitch, which puts its M4 pins on tracks;
+# off the tracks the router finds no access to them.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
@@ -68,6 +70,7 @@ foreach column $columns x [list $core_left [expr {$core_right - $macro_width}]] 
   set y $core_bottom
   foreach name $column {
     set master [[$block findInst $name] getMaster]
+    set y [expr {ceil($y / $sram_pin_pitch - 1e-6) * $sram_pin_pitch}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     set y [expr {$y + [$master getHeight] / double($dbu) + $column_gap}]
   }

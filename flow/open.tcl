@@ -18,22 +18,32 @@ foreach macro $abstract_masters {
 }
 
 # LIBERTY
-# Kit cells come first, since the first library sets the units (ps, fF)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt $vt_list {
-  set tag [string map {VT ""} $vt]
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${tag}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${tag}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${tag}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
+# Kit cells come first, since the first library sets the units (ps, fF). A stage that
+# repairs at both corners sets corners before it sources this file, and the others get one.
+if {![info exists corners]} {
+  set corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $abstract_masters {
-  read_liberty [file dirname $build]/$macro/abstract/${macro}_$corner.lib
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $vt_list {
+    set tag [string map {VT ""} $vt]
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SIMPLE_${tag}VT_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_AO_${tag}VT_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_OA_${tag}VT_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
+  foreach macro $abstract_masters {
+    read_liberty {*}$scope [file dirname $build]/$macro/abstract/${macro}_$corner.lib
+  }
 }
+set corner [lindex $corners 0]
 
 # DESIGN
 if {[info exists from_stage]} {

@@ -1,6 +1,30 @@
 set from_stage scan
 source flow/open.tcl
 
+# SLICES ON THE PIN TRACKS
+# The slices' pins sit on M5 tracks of their own, which match the top's only where a slice's
+# origin lies on a multiple of the M5 pitch; off it the router finds no access to any slice pin.
+# Each slice moves west to the nearest multiple of the pitch that is also on the site grid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pitch [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+proc gcd {a b} {
+  expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}
+}
+set slice_step [expr {$pitch * $site / [gcd $pitch $site]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $abstract_masters} continue
+  lassign [$inst getLocation] x y
+  set aligned [expr {($x / $slice_step) * $slice_step}]
+  if {$aligned != $x} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $aligned $y
+    $inst setPlacementStatus FIRM
+    puts "pdn: [$inst getName] moved [expr {($x - $aligned) / double($dbu)}] um west onto the M5 tracks"
+  }
+}
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

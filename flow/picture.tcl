@@ -14,13 +14,15 @@ foreach macro $abstract_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins, without wires, supply straps, names or routing tracks. The image is
-# drawn at three times its final size, since cells smaller than a pixel are left out.
+# Cells, macros and pins, without supply straps, names or routing tracks, and with the signal
+# and clock wires of a routed layout. The image is drawn at three times its final size, since
+# cells smaller than a pixel are left out.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] ? "true" : "false"}]
 set die [[ord::get_db_block] getDieArea]
 set size [expr {max([$die dx], [$die dy])}]
 save_image -resolution [expr {[ord::dbu_to_microns $size] / 2400.0}] \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \

@@ -42,3 +42,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[mutants.keep]]
 module = "ctc_slice"
 reason = "the slice is a hardened level whose own sign-off configuration draws its mutants from the same RTL and bench"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable", "pprot"]
+reason = "accesses are whole words that start on psel alone, and every access gets the same protection"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge"]
+reason = "the request and acknowledge of the four-phase APB handshake, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "rst_n"]
+to = ["u_apb_reset.stages", "u_core_reset.stages"]
+reason = "asynchronous pin resets, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_word", "u_apb.hold_write", "u_apb.hold_write_data", "u_apb.hold_strobe_full"]
+to = ["u_regs.word", "u_regs.write", "u_regs.write_data", "u_regs.strobe_full"]
+reason = "APB holding registers, stable from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.result_data", "u_regs.result_error"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "core result registers, loaded before the acknowledge rises and stable until the request falls"
