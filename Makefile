@@ -16,3 +16,9 @@ include tests/tests.mk
 ci:
 	scripts/ci.sh
 .PHONY: ci
+
+# FULL SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command at each level and the own checks
+signoff:
+	scripts/signoff_all.sh
+.PHONY: signoff

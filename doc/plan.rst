@@ -632,6 +632,31 @@ grid, and those points are the voltage sources. Each SRAM is taken at
 logic's power comes from the activity of the sustained workload. The SRAM
 power is an assumption, so the IR figures are estimates.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``62bbe13``, with ``PENDING_DEPTH`` at 20. The
+outlines that go with it are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - measure
+   * - ``ctc_slice``
+     - die 114.48 x 110.16 um, core 112.32 x 108.00 um
+     - 50.8% of the core less the SRAMs at placement (the floorplan check,
+       target 51%)
+   * - ``ctc_top``
+     - box 518.4 x 259.2 um, notch from (345.6, 155.52) um, 134,369 um2
+     - slice row, margins and notch rule as above
+
+From the freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test, written in its commit. The fast-clear revision is
+built in the same slice outline and pins.
+
 Targets
 -------
 

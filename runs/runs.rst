@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Timing is at SS in func mode with 5%
 derates, 10% on the typical-only SRAM views and the stated uncertainty.
 Before the clock tree the clocks are ideal, so hold, overflow and DRC are
-not yet measured (n/m).
+not yet measured (n/m). Routed figures are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +49,22 @@ not yet measured (n/m).
      - n/m
      - n/m
      - slice 12,131 um2 core, 50.8%; top 518.4 x 259.2 um die
+   * - ``routing`` slice
+     - GDS, whole sign-off
+     - +59.5
+     - 0
+     - +8.2 (FF)
+     - 0 over capacity
+     - 0
+     - 4,624 um2 cells, 114.48 x 110.16 um die
+   * - ``routing`` top
+     - GDS, whole sign-off
+     - +5.3
+     - 0
+     - +7.3 (FF)
+     - 1 track
+     - 9,252 (grid vias)
+     - 5,402 um2 cells, 134,369 um2 die
    * - ``mutants``
      - mutation check of the slice RTL
      - n/a
@@ -58,4 +74,6 @@ not yet measured (n/m).
      - n/a
      - 2 of 2 items, 3 survivors
 
-Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``.
+Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
+``routing.rst``; sign-off excerpts in ``ctc_slice_signoff.txt`` and
+``ctc_top_signoff.txt``.
