@@ -22,3 +22,20 @@ ci:
 signoff:
 	scripts/signoff_all.sh
 .PHONY: signoff
+
+# FLAT TIMING
+# Both levels' routed netlists with each slice's parasitics by instance, one mode and corner a session
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  ( FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=$(BUILD)/flat/$$run.txt \
+	    $(call pnr,scripts/flat_timing.tcl,$(BUILD)/flat/$$run.log) ) > /dev/null || failed=$$((failed + 1)); \
+	  head -1 $(BUILD)/flat/$$run.txt 2>/dev/null || echo "flat timing $$run: no report"; \
+	done; test $$failed -eq 0
+flat-timing-bad-input:
+	@mkdir -p $(BUILD)/flat
+	! ( FLAT_MODE=shift FLAT_CORNER=SS FLAT_OUT=$(BUILD)/flat/bad.txt FLAT_EDIT=tests/cases/flat_timing_fast_clock.tcl \
+	  $(call pnr,scripts/flat_timing.tcl,$(BUILD)/flat/bad.log) ) > /dev/null
+	@head -1 $(BUILD)/flat/bad.txt
+.PHONY: flat-timing flat-timing-bad-input

@@ -38,10 +38,10 @@ layout_group() {
   step slice-equivalence make ctc_slice-equivalence
   step slice-placed-check make ctc_slice-placed-check
   step slice-placed-check-bad-input fails make ctc_slice-placed-check CHECK_EDIT=tests/cases/ctc_slice_sram_overlap.tcl
-  step slice-scan-check make ctc_slice-scan-check
-  step slice-scan-check-bad-input make ctc_slice-scan-check-bad-input
   step slice-floorplan-check make ctc_slice-check
   step slice-floorplan-check-bad-input fails make ctc_slice-check CHECK_SETTINGS=tests/cases/ctc_slice_high_layers.tcl
+  step slice-scan-check make ctc_slice-scan-check
+  step slice-scan-check-bad-input make ctc_slice-scan-check-bad-input
   step slice-early signoff run signoff/ctc_slice.toml --early build/ctc_slice/place.def --out "$out/early-slice"
   step top-synth make ctc_top-synth
   step top-early signoff run signoff/ctc_top.toml --early build/ctc_top/synth.v --out "$out/early-top"

@@ -39,6 +39,8 @@ step slice-scan make ctc_slice-scan-check SCAN_STAGE=final
 step top-scan make ctc_top-scan-check SCAN_STAGE=final
 step slice-clocks make ctc_slice-clock_report
 step top-clocks make ctc_top-clock_report
+step flat-timing make flat-timing
+step flat-timing-bad-input make flat-timing-bad-input
 step reset make reset-check
 
 echo "$passed passed, $failed failed"
