@@ -1,0 +1,15 @@
+name,figure,value
+ctc_slice-base,bench_hit_latency_cycles,9
+ctc_slice-base,bench_slice_gbps,127.44
+ctc_slice-base,cell_area_um2,4623.73
+ctc_slice-base,core_area_um2,8048.16
+ctc_slice-base,die_area_um2,12611.1
+ctc_slice-base,excepted_endpoints,0
+ctc_slice-base,exceptions,1
+ctc_slice-base,hold_slack_ns,0.008164
+ctc_slice-base,period_ns,1
+ctc_slice-base,power_mw,37.3027
+ctc_slice-base,setup_slack_ns,0.059538
+ctc_slice-base,synth_cells,24943
+ctc_slice-base,timed_endpoints,25860
+ctc_slice-base,wire_length_um,235619
