@@ -43,8 +43,9 @@ related RTL reader finding).
      - n/a
      - 37.3 mW, 0.585% (limit 1%)
 
-The last run passed every check but ``record``, which a recorded run
-writes. Clock latency is 181 ps and skew 23 ps. Cell area is 4,624 um2 in a
+That run passed every check but ``record``. A recorded run then wrote
+``runs/signoff.csv``, and the next whole run gave SIGNOFF PASS (28 checks
+passed, six not applicable). Clock latency is 181 ps and skew 23 ps. Cell area is 4,624 um2 in a
 114.48 x 110.16 um die, 53.1% of the core less the SRAMs after the tree and
 repair (50.8% at placement).
 
