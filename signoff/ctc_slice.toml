@@ -4,11 +4,12 @@ design = "designs/ctc_slice.json"
 
 [vars]
 variant = "base"
+build = "build"                        # -D build=FOLDER judges another build folder
 
 [files]
-synth = "build/ctc_slice/synth.v"
-def = "build/ctc_slice/final.def"
-gds = "build/ctc_slice/final.gds"
+synth = "$build/ctc_slice/synth.v"
+def = "$build/ctc_slice/final.def"
+gds = "$build/ctc_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,11 +4,12 @@ design = "designs/ctc_top.json"
 
 [vars]
 variant = "base"
+build = "build"                        # -D build=FOLDER judges another build folder
 
 [files]
-synth = "build/ctc_top/synth.v"
-def = "build/ctc_top/final.def"
-gds = "build/ctc_top/final.gds"
+synth = "$build/ctc_top/synth.v"
+def = "$build/ctc_top/final.def"
+gds = "$build/ctc_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +29,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "ctc_slice"
-lef = "build/ctc_slice/abstract/ctc_slice.lef"
-gds = "build/ctc_slice/final.gds"
-lib = { slow = "build/ctc_slice/abstract/ctc_slice_SS.lib", typical = "build/ctc_slice/abstract/ctc_slice_TT.lib", fast = "build/ctc_slice/abstract/ctc_slice_FF.lib" }
+lef = "$build/ctc_slice/abstract/ctc_slice.lef"
+gds = "$build/ctc_slice/final.gds"
+lib = { slow = "$build/ctc_slice/abstract/ctc_slice_SS.lib", typical = "$build/ctc_slice/abstract/ctc_slice_TT.lib", fast = "$build/ctc_slice/abstract/ctc_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
