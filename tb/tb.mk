@@ -2,8 +2,8 @@ BENCH_DIR := build/bench
 BENCH_RUNS := workload latency misses tables evict crossbar opcodes registers flush core_reset apb_reset random
 BENCH_PERIOD_NS := 1
 
-# The kit's sequential cell models carry the clock gate cell
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The kit's cell models for the clock gate and the reset synchronizer's test mux
+BENCH_CELLS := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 BENCH_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv $(BENCH_CELLS)
 BENCH_SOURCES := tb/ctc_ref_model.sv tb/ctc_tb.sv
 BENCH_RTL_FILES := rtl/ctc_top.f $(shell sed -e 's/\#.*//' -e '/^[-+]/d' rtl/ctc_top.f)
