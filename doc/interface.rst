@@ -307,7 +307,9 @@ fill returns, the line is placed in the set's lowest-numbered invalid way, or
 else in the way that the tree pseudo-LRU names (bit 0 chooses the pair {0, 1}
 when 0 and {2, 3} when 1; bit 1 chooses way 0 or 1, bit 2 way 2 or 3; each hit
 or fill points the bits away from the way it used). A dirty victim is written
-back. The waiting requests of that line then replay before the next fill is
+back. The victim is chosen, and its dirty state read, only after every request
+accepted earlier in the same set has made its change, so a line that such a
+request has just made dirty is never dropped. The waiting requests of that line then replay before the next fill is
 accepted, those of one data line in arrival order. Requests of different data
 lines may replay in any order.
 
@@ -357,7 +359,8 @@ Flush
 ~~~~~
 
 Writing 1 to ``CTRL.FLUSH`` sends a flush command to each slice. A slice
-completes the requests it accepted before the flush, stops accepting, writes
+completes the requests it accepted before the flush (misses and their
+replays included), stops accepting, writes
 back every dirty line, invalidates every line and then accepts requests again.
 ``STATUS.FLUSH_BUSY`` is 1 from the write until every slice has finished its
 walk and has been idle once after it.

@@ -105,7 +105,12 @@ two stages and the slice four.
   no ready signal travels back from the crossbar.
 * ``P4`` is a two-entry queue for each pair of port and slice (16 queues),
   placed beside the crossbar. A port blocked on one slice keeps sending to
-  the others.
+  the others. The queue returns a credit in the cycle of its pop, and the
+  wire back to the port ends in the port's credit register. A credit is
+  then used again two cycles after the request that took it, so two
+  entries carry one request a cycle from one port to one slice. With the
+  return registered at the queue as well, the loop would take three
+  cycles and two credits would carry only two requests in three.
 * ``P5`` is one round-robin arbiter per slice over its four queues, the 4:1
   payload mux and a skid register that drives ``xb_*``.
 * ``X`` is the slice's input skid register.
@@ -303,8 +308,12 @@ section Cache behaviour. The rules below are how the slice keeps it.
 * Tables are reserved at the arbiter. A new request is granted only if the
   pending table, the miss table and the command queue still have room for it
   and for each operation in T and L that may need an entry. A request counts
-  as one pending entry, one miss entry and two command slots until L has
-  decided. A full table therefore stalls X, never L (DR2).
+  as one pending entry, one miss entry and one command queue entry until L
+  has decided. A decompress and the write behind it share one queue entry,
+  which sends both halves in consecutive cycles once two credits are
+  available. A replay is granted only while the command queue has room in
+  the same way, because replays of one fill can follow each other every
+  cycle. A full table therefore stalls X or the replays, never L (DR2).
 * A request that misses takes a miss entry (one per metadata line, 8 in all)
   and parks in a pending entry. A request whose data line already has a
   parked request, or whose metadata line is being filled, parks behind it.
@@ -318,8 +327,10 @@ section Cache behaviour. The rules below are how the slice keeps it.
   waits in X while the buffer is full. T then leaves the SRAM free and the
   buffer drains, which costs cycles only when one way takes every access.
 * A fill locks its set from its tag read to its tag write, and A grants no
-  other operation on that set meanwhile. The victim is the lowest invalid
-  way, or else the way that the pseudo-LRU names.
+  other operation on that set meanwhile. The tag read itself waits until no
+  operation on the set is in T or L, because a write in L sets its dirty
+  flop only as it issues. The victim is the lowest invalid way, or else the
+  way that the pseudo-LRU names, chosen from the state read then.
 * A dirty victim is read (two words, with the write buffer's changes merged
   in) into the write-back buffer before the fill writes its two data words
   and the tag word. A write buffer entry of the victim's line is dropped once
@@ -328,7 +339,9 @@ section Cache behaviour. The rules below are how the slice keeps it.
   low until they have passed A.
 * A fill request for a line whose write-back has not yet been accepted waits
   until it is.
-* A flush waits for the requests accepted before it, stops accepting, walks
+* A flush waits until the requests accepted before it have finished (no
+  pending or miss entry, nothing in T or L, no fill in progress), stops
+  accepting, walks
   the sets and writes back each dirty line through the victim read path,
   clears all valid flops and then accepts again.
 
@@ -529,8 +542,9 @@ The top's logic is placed by data flow.
   west.
 * The crossbar queues, arbiters and output registers sit in the middle above
   slices 1 and 2 (x near 233 um). Every wire between a port and the crossbar
-  and between the crossbar and a slice then starts at a register and runs one
-  way.
+  and between the crossbar and a slice then runs one way. Each starts at a
+  register, except the credit return, which starts at the arbiter's pop (a
+  few gates behind registers) and ends in the port's credit register.
 * APB, register, reset and test logic sit by the west edge.
 * Port buffers for the ``mcN_`` pins stand in the 5 um strip under each
   slice.

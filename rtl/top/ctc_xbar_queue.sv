@@ -12,7 +12,10 @@ module ctc_xbar_queue
   output logic            credit_return
 );
 
-  // The sender holds one credit per entry, so a push never meets two occupied entries
+  // The sender holds one credit per entry, so a push never meets two occupied entries.
+  // The credit goes back in the cycle of the pop, unregistered, and lands in the sender's
+  // credit register, so a credit returns two cycles after its push and the two entries
+  // keep one request a cycle flowing from one port to one slice.
   logic                 second_valid;
   logic                 write_pointer;
   logic                 read_pointer;
@@ -24,7 +27,6 @@ module ctc_xbar_queue
       second_valid <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      credit_return <= 1'b0;
     end else begin
       if (pop) begin
         head_valid <= second_valid | push;
@@ -39,7 +41,6 @@ module ctc_xbar_queue
       if (pop) begin
         read_pointer <= ~read_pointer;
       end
-      credit_return <= pop;
     end
   end
 
@@ -51,5 +52,6 @@ module ctc_xbar_queue
   end
 
   assign head_data = entry[read_pointer];
+  assign credit_return = pop;
 
 endmodule
