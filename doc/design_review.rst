@@ -118,5 +118,62 @@ and placed timing runs are recorded in ``runs/``.
        configuration.
      - SRAM models in ``rtl/models/``, used by every bench run
 
+Second review
+-------------
+
+A second reading of the plan against the requirements raised four cases.
+Each got a bench run, which was run on the RTL as it then stood. Three
+passed, because the RTL already kept the rule that the plan had left
+unstated, and the plan and the interface specification now state it. The
+fourth failed and was fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - finding
+     - failing case
+     - outcome
+     - rule or fix
+     - covered by
+   * - DR13
+     - A compressed write hits the clean victim way of a set, and a fill of
+       the same set reads the dirty flops one cycle later, while the write
+       has not yet set its flop in L. The fill would drop the line without a
+       write-back. A flush walk reading the set right behind the write has
+       the same exposure.
+     - held for the plan, RTL already safe
+     - A fill's tag read waits until no operation on its set is in T or L,
+       and the victim is chosen from the state read then. A flush starts
+       only when the slice is drained.
+     - ``+test=set_race``
+   * - DR14
+     - With no command credits and four free queue entries, the replays of
+       16 reads parked on one line follow each other every cycle and
+       overflow the command queue. A partial write to a compressed line
+       needs two commands.
+     - held for the plan, RTL already safe
+     - Replays are granted only while the queue has room, counting each
+       operation in T and L. A decompress and its write share one entry.
+     - ``+test=replay_room``
+   * - DR15
+     - A compressed write misses and parks, a flush arrives, and the walk
+       passes the set before the fill installs the line, which the replay
+       then makes dirty. The flush ends with a dirty line in the cache, and
+       a core reset loses it.
+     - held for the plan, RTL already safe
+     - A flush waits until no pending or miss entry, no fill and nothing in
+       T or L remains, and new requests wait behind it.
+     - ``+test=flush_miss``
+   * - DR16
+     - The credit of a two-entry crossbar queue returned registered, three
+       cycles after its push, so a port streaming to one slice was accepted
+       on 2 cycles in 3 (85.31 GB/s per slice).
+     - failed, fixed
+     - The queue returns the credit in the cycle of its pop, and the port
+       registers it, so the loop takes two cycles and two entries carry one
+       request a cycle (128.00 GB/s).
+     - ``+test=port_stream``, placed timing of the top
+
 Architecture changes, the fast-clear arbiter among them, are reviewed in the
 same way before their design work starts.
