@@ -55,13 +55,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=misses",
+      "+test=misses,replay_room",
       "+test=tables",
-      "+test=evict",
-      "+test=crossbar",
+      "+test=evict,set_race",
+      "+test=crossbar,port_stream",
       "+test=opcodes",
       "+test=registers",
-      "+test=flush",
+      "+test=flush,flush_miss",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=random"

@@ -85,9 +85,20 @@ whatever order the slice chose. The checks are made in every run:
 
 Every run ends with a flush, waits until ``STATUS.FLUSH_BUSY`` is 0 and
 ``STATUS.IDLE`` is 1, checks that the memory holds the model's state of every
-data line touched, and then prints ``BENCH PASS`` as its last line. A failed
-check prints ``BENCH FAIL`` with the reason, the run and the cycle, and calls
-``$fatal``. Each run has a watchdog on its cycle count.
+data line touched, and then prints its counts of requests, commands, fills
+and write-backs with the cycles it took. ``BENCH PASS`` follows as the last
+line. A failed check prints ``BENCH FAIL`` with the reason, the run and the
+cycle, and calls ``$fatal``. Each run has a watchdog on its cycle count.
+
+``+test`` also takes a comma-separated list (``+test=flush,flush_miss``),
+whose runs follow one another in one simulation. Before each run the bench
+puts every variable back to its value at time zero, creates a new model and
+reseeds its generator from the run's name. A later run also waits for the
+next point at which ``clk`` and ``pclk`` stand in the phases they have at
+time zero, so that its reset and every later access fall on the same edges
+as in a simulation of its own. Each run then resets and initializes the
+design as usual and prints its own lines and figures. ``BENCH PASS`` comes
+once, after the last run, and the first failed check ends the simulation.
 
 Runs
 ----
@@ -187,9 +198,57 @@ Runs
        surfaces, random stalls on every controller port, credits held at
        random, and a flush among them.
      -
+   * - ``set_race``
+     - Lines 0 to 3 of a set of channel 3 are cached clean, so way 0 is the
+       victim of the fill of line 4. A compressed write to line 0, and in a
+       second sweep a partial write to a compressed nibble of it, is queued
+       while the held fill is let through 0 to 12 cycles later. Four more
+       misses then evict the set, and memory must hold the written state.
+       Then a flush is written while a compressed write to a clean line of
+       set 0, the first set the walk reads, is queued from 24 cycles before
+       to 2 cycles after the walk's first write-back, as timed in a trial
+       without the write. A write that the walk did not write back must
+       miss after it, and a read of the line must carry the written state.
+       Each sweep must see the write on both sides of the fill and of the
+       walk.
+     - DR1, DR13
+   * - ``replay_room``
+     - Credits of channel 1 held, first with the 16 credits spent on hits
+       and then with all 16 unspent. 32 reads of one missing line wait on
+       its held fill (20 data lines, then 12 more behind earlier ones of the
+       same port). The fill is let through and credits return 200 cycles
+       later. No command goes out without a credit, the line is requested
+       once, every request gets exactly its commands in port order, and
+       ``STATUS.IDLE`` then reads 1. Then the same with 20 partial writes to
+       compressed data lines, each a decompress pair, and 12 reads behind
+       them.
+     - DR2, DR14
+   * - ``flush_miss``
+     - A compressed write misses with its fill held and a flush is written.
+       The fill is let through 0 to 400 cycles after the flush write starts,
+       in 17 trials on all four channels. When ``FLUSH_BUSY`` first reads 0,
+       ``IDLE`` must read 1 and the line must have been written back exactly
+       once with the written state. A core reset then discards the cache,
+       and a read of the line must still carry that state.
+     - DR15
+   * - ``port_stream``
+     - Port 0 alone streams hits to 64 lines of slice 0 at one request a
+       cycle, with reads, full writes and compressed writes and the four ways
+       of a set taken in turn. Then each port streams to its own slice (port
+       p to slice p + 1 mod 4) at once. Over a window of 2,000 cycles after
+       300 of warm-up no fill is requested and every slice must reach
+       126.7 GB/s.
+     - DR3, DR4, DR16
 
 The review findings are those of the design review. DR6 is covered here
 only through runs from random start states.
+
+The sign-off command takes at most twelve bench entries, so each of the four
+newer runs shares an entry with an older run on the same subject:
+``evict,set_race``, ``misses,replay_room``, ``flush,flush_miss`` and
+``crossbar,port_stream``. The other eight runs have an entry each. In both
+simulators every run of these four entries prints the same lines, figures
+and cycle count as it does alone.
 
 Protocol model counterexamples
 ------------------------------
@@ -317,18 +376,32 @@ Figures
      - ``latency``
      - 9
      - at most 11
+   * - ``one_port_gbps``
+     - ``port_stream``
+     - 128.00
+     - at least 126.7
+   * - ``four_port_gbps``
+     - ``port_stream``
+     - 128.00
+     - at least 126.7
 
 ``slice_gbps`` counts requests, not decompress commands, over the window at
 each slice, takes the mean over the four slices and scales by 128 bytes a
-cycle at 1.0 GHz.
+cycle at 1.0 GHz. ``one_port_gbps`` is counted the same way at slice 0 with
+port 0 alone, and ``four_port_gbps`` is the lowest of the four slices with
+every port streaming to its own slice.
 
 Running
 -------
 
-``make bench`` runs all twelve runs in the four-state simulator, with logs
-in ``build/bench/RUN.log`` (about 36 seconds). The sign-off command runs the
-same twelve runs in Verilator (12 to 14 seconds of simulation, of which the
-``evict`` run takes about 4).
+``make bench`` runs all sixteen runs in the four-state simulator, one
+simulation each, with logs in ``build/bench/RUN.log`` (about 32 seconds).
+The sign-off command builds the bench in Verilator (``--binary --timing``)
+and runs its twelve entries, which took 38 to 39 seconds of simulation
+together with every core of the machine busy. The longest were
+``evict,set_race`` at about 13 seconds and ``flush,flush_miss`` at 5 to 7.
+In the four-state simulator no entry took more than 14 seconds, compilation
+included.
 
 Interpretations
 ---------------
@@ -344,6 +417,9 @@ readings:
   the error bits) completes with ``pslverr`` = 0 and no effect.
 * The descriptor staging register is written before every high half, so the
   bench never depends on its value after a reset.
+* With no other traffic, the ``STATUS`` read that first returns
+  ``FLUSH_BUSY`` = 0 also returns ``IDLE`` = 1, because every slice has been
+  idle after its walk and nothing else is in flight.
 
 What is not checked
 -------------------

@@ -1139,11 +1139,12 @@ module ctc_tb;
       check_memory();
     endtask
 
+    // BENCH PASS follows the last run of the list
     task pass();
-      $display("%0d requests, %0d commands, %0d fill requests, %0d write-backs, ready %0d cycles after core reset",
-               transfers.sum(), commands_sent.sum(), fill_requests.sum(), writebacks.sum(), init_cycles_seen);
-      $display("BENCH PASS");
-      $finish;
+      string counts;
+      counts = $sformatf("%0d requests, %0d commands, %0d fill requests, %0d write-backs", transfers.sum(),
+                         commands_sent.sum(), fill_requests.sum(), writebacks.sum());
+      $display("%s: %s in %0d cycles, ready %0d cycles after core reset", test_name, counts, cycle, init_cycles_seen);
     endtask
 
     // RUN: WORKLOAD
@@ -2518,39 +2519,677 @@ module ctc_tb;
       pass();
     endtask
 
+    // RUN: A STATE CHANGE JUST AHEAD OF A FILL OR A FLUSH WALK
+    // Lines 0 to 3 of a set of channel 3 are cached clean in ways 0 to 3, so way 0 is the victim
+    // of the fill of line 4. A write to line 0 is queued and the held fill is let through delay
+    // cycles later. Lines 5 to 8 then evict the whole set, and line 0 must reach memory as written.
+    task write_ahead_of_fill(input int set, input int delay, input bit partial, output bit hit);
+      logic [35:0]  line [9];
+      logic [4:0]   nibble;
+      logic [3:0]   s;
+      logic [3:0]   opcode;
+      logic [3:0]   sectors;
+      logic [3:0]   written;
+      logic [127:0] stored;
+      request_t     write_request;
+      int           fills_before;
+
+      for (int j = 0; j < 9; j++) line[j] = mline_in_set(S_TOP, set, j);
+      track_cache = 1'b1;
+      for (int j = 0; j < 4; j++) single(j, S_TOP, 2'd3, line[j], 5'(j), REQ_READ, 4'b1111);
+      if (model.victim_way(2'd3, set) != 0 || model.way_line[3][set][0] != line[0]) begin
+        fail($sformatf("set %0d of channel 3 does not hold line %h as its victim", set, line[0]));
+      end
+      track_cache = 1'b0;
+
+      // a partial write needs a compressed nibble, a compressed write any other format
+      nibble = 5'(set % 32);
+      if (partial) begin
+        for (int n = 31; n >= 0; n--) begin
+          if (model.state_of(2'd3, line[0], 5'(n)) != 4'd0) nibble = 5'(n);
+        end
+      end
+      s = model.state_of(2'd3, line[0], nibble);
+      opcode = other_format(s);
+      sectors = 4'b1111;
+      if (partial && s != 4'd0) begin
+        opcode = REQ_WRITE;
+        sectors = 4'b0101;
+      end
+      write_request = make_request(S_TOP, 2'd3, line[0], nibble, opcode, sectors);
+
+      hold_miss(2, S_TOP, 2'd3, line[4], 5'd31);
+      fills_before = fill_requests[3];
+      race_fill(1, 2'd3, write_request, write_request, 1, delay);
+      wait_quiet();
+      hit = fill_requests[3] == fills_before;
+      written = model.state_of(2'd3, line[0], nibble);
+      if (written == s) fail($sformatf("the write to line %h changed no state", line[0]));
+
+      for (int j = 5; j < 9; j++) single(3, S_TOP, 2'd3, line[j], 5'd0, REQ_READ, 4'b1111);
+      stored = model.memory_line(2'd3, line[0]);
+      if (stored[4 * nibble +: 4] !== written) begin
+        fail($sformatf("write to line %h (opcode %0d, fill delay %0d) was lost: memory holds state %h, expected %h",
+                       line[0], opcode, delay, stored[4 * nibble +: 4], written));
+      end
+      single(0, S_TOP, 2'd3, line[0], nibble, REQ_READ, 4'b1111);
+    endtask
+
+    // Lines 2k and 2k + 1 of a set are cached, the second dirty. A flush is written on the APB at a
+    // falling pclk edge, and a compressed write to the first line is queued gap cycles after that
+    // edge (gap may be as low as -50). Returns the cycles from the flush write to the offer of each
+    // line's write-back, or -1 where none was offered.
+    task write_ahead_of_flush(input int set, input int k, input bit write, input int gap, output int line0_wb,
+                              output int line1_wb);
+      logic [35:0] line [2];
+      logic [4:0]  nibble;
+      logic [3:0]  s;
+      logic [31:0] unused;
+      logic        error;
+      logic        expected_error;
+      bit          aborted;
+      bit          flush;
+      bit          done;
+      longint      start;
+      int          fills_before;
+
+      for (int j = 0; j < 2; j++) line[j] = mline_in_set(S_TOP, set, 2 * k + j);
+      nibble = 5'(k);
+      s = model.state_of(2'd3, line[1], nibble);
+      send_line(0, S_TOP, 2'd3, line[0], nibble, REQ_READ, 4'b1111);
+      send_line(1, S_TOP, 2'd3, line[1], nibble, other_format(s), 4'b1111);
+      wait_quiet();
+      s = model.state_of(2'd3, line[0], nibble);
+
+      line0_wb = -1;
+      line1_wb = -1;
+      done = 1'b0;
+      if (gap < -50) fail($sformatf("flush gap %0d out of range", gap));
+      fills_before = fill_requests[3];
+      @(negedge pclk);
+      start = cycle + 50;
+      fork
+        begin
+          repeat (5) @(negedge pclk);
+          apb_access(1'b1, REG_CTRL, 32'h0000_0001, 4'hf, 1'b1, unused, error, aborted);
+          expected_error = model.register_write(REG_CTRL, 32'h0000_0001, 4'hf, flush);
+          if (error !== expected_error) fail("flush write ended with pslverr");
+          wait_flush_done();
+          wait_quiet();
+          done = 1'b1;
+        end
+        begin
+          if (write) begin
+            cycles(50 + gap);
+            send_line(1, S_TOP, 2'd3, line[0], nibble, other_format(s), 4'b1111);
+          end
+        end
+        begin
+          while (!done) begin
+            cycles(1);
+            if (mc_wb_valid[3] && mc_wb_addr[3] == line[0] && line0_wb < 0) line0_wb = int'(cycle - start);
+            if (mc_wb_valid[3] && mc_wb_addr[3] == line[1] && line1_wb < 0) line1_wb = int'(cycle - start);
+          end
+        end
+      join
+      if (line1_wb < 0) fail($sformatf("the flush wrote back no dirty line %h", line[1]));
+
+      // A write taken after the walk misses, so a write neither written back nor refetched was lost
+      if (write && line0_wb < 0 && fill_requests[3] == fills_before) begin
+        fail($sformatf("write to line %h at flush gap %0d was neither written back by the walk nor refetched after it",
+                       line[0], gap));
+      end
+      single(2, S_TOP, 2'd3, line[0], nibble, REQ_READ, 4'b1111);
+    endtask
+
+    task run_set_race();
+      int first_set;
+      int first_wb;
+      int last_wb;
+      int line0_wb;
+      int line1_wb;
+      int ahead;
+      int trials;
+      int hits;
+      bit hit;
+
+      watchdog_limit = 150000;
+      start_bench();
+      configure();
+      credit_delay_max = 3;
+      fill_delay_min = 2;
+      fill_delay_max = 6;
+
+      // the sweep must see the write both ahead of the fill and behind it
+      for (int partial = 0; partial < 2; partial++) begin
+        hits = 0;
+        for (int delay = 0; delay <= 12; delay++) begin
+          write_ahead_of_fill(16 * partial + delay, delay, partial[0], hit);
+          hits += hit;
+        end
+        $display("fill sweep, %s write: the write hit line 0 in %0d of 13 trials", partial ? "partial" : "compressed",
+                 hits);
+        if (hits == 0 || hits == 13) fail("the fill sweep does not cross the write");
+      end
+
+      // the walk's first set, from the write-backs of sets 0 and 127 with no write queued
+      write_ahead_of_flush(0, 0, 1'b0, 0, line0_wb, first_wb);
+      write_ahead_of_flush(127, 0, 1'b0, 0, line0_wb, last_wb);
+      first_set = first_wb <= last_wb ? 0 : 127;
+      if (first_wb > last_wb) first_wb = last_wb;
+      $display("flush write to the first write-back of the walk: %0d cycles, from set %0d", first_wb, first_set);
+
+      // the write lands on either side of the walk's read of its set
+      ahead = 0;
+      trials = 0;
+      for (int gap = first_wb - 24; gap <= first_wb + 2; gap++) begin
+        write_ahead_of_flush(first_set, trials + 1, 1'b1, gap, line0_wb, line1_wb);
+        if (line0_wb >= 0) ahead++;
+        trials++;
+      end
+      $display("flush sweep: the walk wrote back the written line in %0d of %0d trials", ahead, trials);
+      if (ahead == 0 || ahead == trials) fail("the flush sweep does not cross the walk");
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: REPLAYS AND DECOMPRESS PAIRS WITHOUT CREDITS
+    // Requests park on one missing line of channel 1 while credits are held, the fill is let
+    // through, and credits return only later. Every request must get its commands, none twice.
+    task replay_without_credits(input logic [35:0] line, input bit writes, input bit spent,
+                                input logic [35:0] hit_line);
+      int sent_before;
+      int fills_before;
+      int expected;
+      int waited;
+      int count;
+      int port;
+      int taken;
+      logic [3:0] s;
+
+      wait_quiet();
+      credit_hold[1] = 1'b1;
+      credit_allow[1] = 0;
+      sent_before = commands_sent[1];
+      if (spent) begin
+        for (int i = 0; i < CMD_CREDITS; i++) send_line(3, S_LOW, 2'd1, hit_line, 5'(i), REQ_READ, 4'b1111);
+        wait_sent();
+        wait_outstanding(0);
+        if (commands_sent[1] - sent_before != CMD_CREDITS) fail("channel 1 did not spend its credits on hits");
+      end
+
+      // 20 requests to distinct data lines, then reads of the first twelve behind them on the same port
+      fill_hold[1] = 1'b1;
+      fills_before = fill_requests[1];
+      expected = 0;
+      for (int i = 0; i < 32; i++) begin
+        port = writes ? 0 : i % 20 % 3;
+        if (writes && i < 20) begin
+          s = model.state_of(2'd1, line, 5'(i));
+          if (s == 4'd0) fail($sformatf("nibble %0d of line %h is not compressed", i, line));
+          send_line(port, S_LOW, 2'd1, line, 5'(i), REQ_WRITE, 4'(1 + i % 14));
+          expected += 2;
+        end else begin
+          send_line(port, S_LOW, 2'd1, line, 5'(i % 20), REQ_READ, 4'(i));
+          expected += 1;
+        end
+      end
+      waited = 0;
+      while (fill_queue[1].size() == 0) begin
+        cycles(1);
+        waited++;
+        if (waited > 500) fail($sformatf("channel 1 never requested line %h", line));
+      end
+      cycles(80);
+      count = commands_sent[1] - sent_before - (spent ? CMD_CREDITS : 0);
+      if (count != 0) fail($sformatf("channel 1 sent %0d commands with the fill of line %h held", count, line));
+
+      // fill let through, credits still held
+      taken = outstanding;
+      fill_hold[1] = 1'b0;
+      cycles(200);
+      count = commands_sent[1] - sent_before;
+      $display("line %h, %s, %0d credits: %0d of 32 requests taken, %0d commands before the credits returned", line,
+               writes ? "partial writes" : "reads", spent ? 0 : CMD_CREDITS, taken, count - (spent ? CMD_CREDITS : 0));
+      if (spent && count != CMD_CREDITS) begin
+        fail($sformatf("channel 1 sent %0d commands on no credits", count - CMD_CREDITS));
+      end
+      if (!spent) check_credit_stall(1, count, CMD_CREDITS);
+      if (fill_requests[1] - fills_before != 1) fail($sformatf("channel 1 requested line %h %0d times", line,
+                                                                fill_requests[1] - fills_before));
+
+      credit_hold[1] = 1'b0;
+      wait_quiet();
+      count = commands_sent[1] - sent_before - (spent ? CMD_CREDITS : 0);
+      if (count != expected) fail($sformatf("channel 1 sent %0d commands for requests that need %0d", count, expected));
+      check_status(1, 0);
+    endtask
+
+    task run_replay_room();
+      logic [35:0] hit_line;
+      logic [35:0] read_line [2];
+      logic [35:0] write_line [2];
+
+      watchdog_limit = 40000;
+      start_bench();
+      configure();
+      credit_delay_max = 3;
+
+      // two lines with 20 compressed nibbles each, written back and no longer cached
+      for (int k = 0; k < 2; k++) begin
+        read_line[k] = mline_in_set(S_LOW, 20 + k, 0);
+        write_line[k] = mline_in_set(S_LOW, 30 + k, 0);
+        for (int n = 0; n < 20; n++) begin
+          send_line(n % 4, S_LOW, 2'd1, write_line[k], 5'(n), 4'(8 + (n + k) % 8), 4'b1111);
+        end
+      end
+      wait_quiet();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      wait_flush_done();
+      wait_quiet();
+      hit_line = mline_in_set(S_LOW, 10, 0);
+      single(3, S_LOW, 2'd1, hit_line, 5'd0, REQ_READ, 4'b1111);
+
+      replay_without_credits(read_line[0], 1'b0, 1'b1, hit_line);
+      replay_without_credits(read_line[1], 1'b0, 1'b0, hit_line);
+      replay_without_credits(write_line[0], 1'b1, 1'b1, hit_line);
+      replay_without_credits(write_line[1], 1'b1, 1'b0, hit_line);
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: A FLUSH BEHIND A PARKED COMPRESSED WRITE
+    // A compressed write misses with its fill held, a flush is written, and the fill is let through
+    // delay cycles after the flush write starts. Once FLUSH_BUSY reads 0 the line must be in memory:
+    // a core reset then discards the cache, and a read must still carry the written state.
+    task flush_behind_miss(input int trial, input int delay);
+      logic [1:0]   channel;
+      logic [35:0]  line;
+      logic [4:0]   nibble;
+      logic [3:0]   written;
+      logic [127:0] stored;
+      logic [31:0]  data;
+      logic         error;
+      request_t     first [4];
+      int           wb_before;
+      int           polls;
+      int           waited;
+
+      channel = 2'(trial % 4);
+      line = mline_in_set(S_WIDE, 30 + trial, trial % 3);
+      nibble = 5'(7 * trial % 32);
+      written = other_format(model.state_of(channel, line, nibble));
+      wb_before = writebacks[channel];
+
+      fill_hold[channel] = 1'b1;
+      send_line(trial % 4, S_WIDE, channel, line, nibble, written, 4'b1111);
+      waited = 0;
+      while (fill_queue[channel].size() == 0) begin
+        cycles(1);
+        waited++;
+        if (waited > 500) fail($sformatf("channel %0d never requested line %h", channel, line));
+      end
+      cycles(5);
+      fork
+        apb_write(REG_CTRL, 32'h0000_0001);
+        begin
+          cycles(delay);
+          fill_hold[channel] = 1'b0;
+        end
+      join
+
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, data, error);
+        if (error) fail("STATUS read ended with pslverr");
+        polls++;
+        if (polls > 200) fail("flush did not finish");
+      end while (data[STATUS_FLUSH_BUSY]);
+      if (!data[STATUS_IDLE]) fail("STATUS.IDLE is 0 once FLUSH_BUSY has fallen");
+      stored = model.memory_line(channel, line);
+      if (writebacks[channel] - wb_before != 1 || stored[4 * nibble +: 4] !== written) begin
+        fail($sformatf("flush done with line %h of channel %0d not written back (fill delay %0d, %0d write-backs, %s)",
+                       line, channel, delay, writebacks[channel] - wb_before,
+                       $sformatf("state %h in memory, %h written", stored[4 * nibble +: 4], written)));
+      end
+
+      // nothing cached survives a core reset
+      core_reset(10, 1'b0, 4'd0, first);
+      wait_ready();
+      configure_surface(S_WIDE);
+      single(trial % 4, S_WIDE, channel, line, nibble, REQ_READ, 4'b1111);
+      if (model.state_of(channel, line, nibble) !== written) begin
+        fail($sformatf("line %h reads state %h after the flush and a core reset, written %h", line,
+                       model.state_of(channel, line, nibble), written));
+      end
+    endtask
+
+    task configure_surface(input int index);
+      for (int k = 0; k < 2; k++) begin
+        apb_write(hash_register(SURFACE_LAYOUT[index], k), {1'b0, HASH_MASK[2 * SURFACE_LAYOUT[index] + k]});
+      end
+      write_descriptor(SURFACE_ID[index], surface_descriptor(index));
+    endtask
+
+    localparam int FLUSH_FILL_DELAY [17] = '{0, 2, 4, 6, 8, 10, 12, 14, 16, 18, 20, 25, 30, 40, 60, 100, 400};
+
+    task run_flush_miss();
+      watchdog_limit = 120000;
+      start_bench();
+      configure();
+
+      for (int trial = 0; trial < 17; trial++) flush_behind_miss(trial, FLUSH_FILL_DELAY[trial]);
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: HITS STREAMED FROM ONE PORT AND FROM FOUR
+    localparam int STREAM_LINES = 64;
+    localparam int STREAM_REQUESTS = 2800;
+    localparam int STREAM_WINDOW = 2000;
+
+    // Consecutive line indices take the four ways of a set in turn, so state changes never pile up in one way
+    function logic [35:0] stream_line(int surface, int first_set, int index);
+      return mline_in_set(surface, first_set + index / 4, index % 4);
+    endfunction
+
+    // Port p streams to channel target[p] where stream[p] is set; returns the lowest slice's GB/s
+    task stream_hits(input bit [3:0] stream, input int target [4], input int first_set, output real worst,
+                     output string shortfall);
+      logic [3:0] opcode;
+      logic [3:0] sectors;
+      int         fills_before;
+      int         channel;
+      real        gbps;
+
+      for (int p = 0; p < 4; p++) begin
+        if (!stream[p]) continue;
+        for (int i = 0; i < STREAM_LINES; i++) begin
+          send_line(p, p, 2'(target[p]), stream_line(p, first_set, i), 5'd0, REQ_READ, 4'b1111);
+        end
+      end
+      wait_quiet();
+
+      // reads, full writes and compressed writes, never a decompress
+      for (int p = 0; p < 4; p++) begin
+        if (!stream[p]) continue;
+        for (int i = 0; i < STREAM_REQUESTS; i++) begin
+          sectors = 4'(rnd.below(16));
+          case (rnd.below(10))
+            6, 7: begin
+              opcode = 4'(8 + rnd.below(8));
+              sectors = 4'b1111;
+            end
+            8, 9: begin
+              opcode = REQ_WRITE;
+              sectors = 4'b1111;
+            end
+            default: opcode = REQ_READ;
+          endcase
+          send_line(p, p, 2'(target[p]), stream_line(p, first_set, i % STREAM_LINES), 5'(i / STREAM_LINES), opcode,
+                    sectors);
+        end
+      end
+      fills_before = fill_requests.sum();
+      window_count = '{0, 0, 0, 0};
+      window_transfers = '{0, 0, 0, 0};
+      window_start = cycle + 300;
+      window_end = window_start + STREAM_WINDOW;
+      while (cycle < window_end) cycles(1);
+      for (int p = 0; p < 4; p++) begin
+        if (stream[p] && send_queue[p].size() == 0) fail($sformatf("port %0d ran dry inside the window", p));
+      end
+      wait_quiet();
+      if (fill_requests.sum() != fills_before) fail("a streamed request missed");
+
+      worst = 1000.0;
+      shortfall = "";
+      for (int p = 0; p < 4; p++) begin
+        if (!stream[p]) continue;
+        channel = target[p];
+        gbps = real'(window_count[channel]) / real'(STREAM_WINDOW) * 128.0;
+        $display("port %0d to slice %0d: %0d requests taken, %0d sent on in %0d cycles, %0.2f GB/s", p, channel,
+                 window_transfers[p], window_count[channel], STREAM_WINDOW, gbps);
+        if (gbps < worst) worst = gbps;
+        if (gbps < 126.7) begin
+          shortfall = {shortfall, $sformatf(" slice %0d at %0.2f GB/s from port %0d;", channel, gbps, p)};
+        end
+      end
+      window_start = 0;
+      window_end = 0;
+    endtask
+
+    task run_port_stream();
+      int    target [4];
+      real   one_port;
+      real   four_ports;
+      string one_shortfall;
+      string four_shortfall;
+
+      watchdog_limit = 40000;
+      start_bench();
+      configure();
+      credit_delay_min = 1;
+      credit_delay_max = 4;
+      fill_delay_min = 4;
+      fill_delay_max = 12;
+      gap_percent = 0;
+
+      target = '{0, 0, 0, 0};
+      stream_hits(4'b0001, target, 0, one_port, one_shortfall);
+      $display("FIGURE one_port_gbps %0.2f", one_port);
+
+      target = '{1, 2, 3, 0};
+      stream_hits(4'b1111, target, 32, four_ports, four_shortfall);
+      $display("FIGURE four_port_gbps %0.2f", four_ports);
+
+      if (one_shortfall != "" || four_shortfall != "") begin
+        fail($sformatf("hit stream below 126.7 GB/s:%s%s", one_shortfall, four_shortfall));
+      end
+      flush_and_check();
+      pass();
+    endtask
+
   endclass
 
   // RUN SELECTION
+  // +test takes one run or a comma-separated list, which one simulation runs in turn
+  localparam int RUNS = 16;
+  localparam string RUN_NAMES [RUNS] = '{
+    "workload", "latency", "misses", "tables", "evict", "crossbar", "opcodes", "registers", "flush", "core_reset",
+    "apb_reset", "random", "set_race", "replay_room", "flush_miss", "port_stream"};
+
   bench_sequence runs;
 
-  initial begin
-    bit [63:0] seed;
-    int        seed_plusarg;
-    model = new();
+  function automatic bit known_run(string name);
+    foreach (RUN_NAMES[i]) begin
+      if (RUN_NAMES[i] == name) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Every variable that a run changes goes back to its value at time zero
+  function automatic void clear_bench();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    cl_valid = 4'd0;
+    mc_cmd_credit = 4'd0;
+    mc_fill_req_ready = 4'd0;
+    mc_fill_valid = 4'd0;
+    mc_wb_ready = 4'd0;
     for (int p = 0; p < 4; p++) cl_req[p] = 80'd0;
     for (int c = 0; c < 4; c++) mc_fill_data[c] = 128'd0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    paddr = 12'd0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pwdata = 32'd0;
+    pstrb = 4'd0;
+    pprot = 3'd0;
+
+    cycle = 0;
+    watchdog_limit = 100000;
+    apb_timeout = 400;
+    flight.delete();
+    last_txn.delete();
+    inflight_line.delete();
+    inflight_data.delete();
+    outstanding = 0;
+    transfers = '{0, 0, 0, 0};
+    txn_sequence = '{0, 0, 0, 0};
+
+    for (int p = 0; p < 4; p++) send_queue[p].delete();
+    fired = 4'd0;
+    ready_at_negedge = 4'd0;
+    reset_at_negedge = 1'b0;
+    gap_percent = 0;
+
+    for (int c = 0; c < 4; c++) begin
+      fill_queue[c].delete();
+      credit_due[c].delete();
+    end
+    credits = '{16, 16, 16, 16};
+    credit_hold = 4'd0;
+    credit_allow = '{0, 0, 0, 0};
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    fill_hold = 4'd0;
+    fill_allow = '{0, 0, 0, 0};
+    fill_req_hold = 4'd0;
+    wb_hold = 4'd0;
+    fill_taken = 4'd0;
+    fill_delay_min = 2;
+    fill_delay_max = 10;
+    fill_req_ready_percent = 100;
+    wb_ready_percent = 100;
+    controller_reset = 1'b1;
+
+    fill_open.delete();
+    cached.delete();
+    changed_line.delete();
+    expected_wb.delete();
+    track_cache = 1'b0;
+
+    fill_req_waiting = 4'd0;
+    wb_waiting = 4'd0;
+    for (int c = 0; c < 4; c++) begin
+      fill_req_held[c] = 'x;
+      wb_addr_held[c] = 'x;
+      wb_data_held[c] = 'x;
+      second_expected[c] = 'x;
+    end
+    second_pending = 4'd0;
+    pair_next = 4'd0;
+
+    commands_sent = '{0, 0, 0, 0};
+    fill_requests = '{0, 0, 0, 0};
+    max_fills_open = '{0, 0, 0, 0};
+    writebacks = '{0, 0, 0, 0};
+    measure_latency = 1'b0;
+    worst_latency = 0;
+    latency_samples = 0;
+    window_start = 0;
+    window_end = 0;
+    window_count = '{0, 0, 0, 0};
+    window_transfers = '{0, 0, 0, 0};
+
+    reset_edges = 0;
+    judging = 1'b0;
+    scoreboard_cleared = 1'b0;
+    reset_rise_cycle = 0;
+    ready_seen = 1'b0;
+    init_cycles_seen = 0;
+
+    apb_start = 1'b0;
+    apb_at_once = 1'b0;
+    apb_write_access = 1'b0;
+    apb_address = 12'd0;
+    apb_data = 32'd0;
+    apb_strobe = 4'd0;
+    apb_read_data = 32'd0;
+    apb_error = 1'b0;
+    apb_aborted = 1'b0;
+  endfunction
+
+  // A later run starts a quarter of a clk period into a frame of whole clk and pclk periods, so that it
+  // meets both clocks in the phases that a run alone meets at time zero
+  task automatic wait_for_frame();
+    real    now_ns;
+    longint clock_ps;
+    longint frame_ps;
+    longint now_ps;
+    longint start_ps;
+
+    clock_ps = 2 * longint'(period_ns * 500.0);
+    frame_ps = clock_ps;
+    while (frame_ps % 10000 != 0) frame_ps += clock_ps;   // pclk period in ps
+
+    // $realtime is read into a real first, because Verilator rounds it to whole ns inside a cast
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    start_ps = (now_ps / frame_ps + 1) * frame_ps + clock_ps / 4;
+    #(real'(start_ps - now_ps) / 1000.0);
+  endtask
+
+  // Each run is seeded from its name, as when it runs alone
+  function automatic void start_run(string name);
+    bit [63:0] seed;
+    int        seed_plusarg;
+    clear_bench();
+    test_name = name;
     seed = 64'd1;
-    for (int i = 0; i < test_name.len(); i++) seed = seed * 64'd131 + 64'(test_name[i]);
+    for (int i = 0; i < name.len(); i++) seed = seed * 64'd131 + 64'(name[i]);
     if ($value$plusargs("seed=%d", seed_plusarg)) seed = seed ^ 64'(seed_plusarg);
     rnd = new(seed);
+    model = new();
     runs = new();
+  endfunction
 
-    case (test_name)
-      "workload": runs.run_workload();
-      "latency": runs.run_latency();
-      "misses": runs.run_misses();
-      "tables": runs.run_tables();
-      "evict": runs.run_evict();
-      "crossbar": runs.run_crossbar();
-      "opcodes": runs.run_opcodes();
-      "registers": runs.run_registers();
-      "flush": runs.run_flush();
-      "core_reset": runs.run_core_reset();
-      "apb_reset": runs.run_apb_reset();
-      "random": runs.run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  initial begin
+    string list;
+    string names [$];
+    int    first;
+
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    test_name = list;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (!known_run(names[i])) fail($sformatf("unknown test %s", names[i]));
+    end
+
+    foreach (names[i]) begin
+      if (i > 0) wait_for_frame();
+      start_run(names[i]);
+      case (names[i])
+        "workload": runs.run_workload();
+        "latency": runs.run_latency();
+        "misses": runs.run_misses();
+        "tables": runs.run_tables();
+        "evict": runs.run_evict();
+        "crossbar": runs.run_crossbar();
+        "opcodes": runs.run_opcodes();
+        "registers": runs.run_registers();
+        "flush": runs.run_flush();
+        "core_reset": runs.run_core_reset();
+        "apb_reset": runs.run_apb_reset();
+        "random": runs.run_random();
+        "set_race": runs.run_set_race();
+        "replay_room": runs.run_replay_room();
+        "flush_miss": runs.run_flush_miss();
+        "port_stream": runs.run_port_stream();
+      endcase
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

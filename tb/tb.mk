@@ -1,5 +1,6 @@
 BENCH_DIR := build/bench
-BENCH_RUNS := workload latency misses tables evict crossbar opcodes registers flush core_reset apb_reset random
+BENCH_RUNS := workload latency misses tables evict crossbar opcodes registers flush core_reset apb_reset random \
+  set_race replay_room flush_miss port_stream
 BENCH_PERIOD_NS := 1
 
 # The kit's cell models for the clock gate and the reset synchronizer's test mux
