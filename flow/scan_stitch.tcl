@@ -29,6 +29,23 @@ proc join_chain {term net} {
   $term connect $net
 }
 
+# The RTL gates a block's scan input with the scan enable: the gate's input on the chain head
+proc scan_gate_input {pin head} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "scan_stitch: [[$pin getInst] getName]/[[$pin getMTerm] getName] has no net"
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq $head} {
+        return $input
+      }
+    }
+  }
+  error "scan_stitch: no gate joins [$head getName] to [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
 # Flops by location, in bands across the core that run alternately east and west
 proc snake {insts band} {
   set keyed {}
@@ -91,7 +108,9 @@ foreach chain $own_chains {
   if {$index < [llength $blocks] * $block_chains} {
     set inner [$block findInst [lindex $blocks [expr {$index / $block_chains}]]]
     set inner_index [expr {$index % $block_chains}]
-    join_chain [$inner findITerm scan_in\[$inner_index\]] $tail
+    set gate_input [scan_gate_input [$inner findITerm scan_in\[$inner_index\]] $head]
+    $gate_input disconnect
+    $gate_input connect $tail
     set tail [net_of [$inner findITerm scan_out\[$inner_index\]] "[$inner getName]_scan_out_$inner_index"]
   }
   join_chain [$block findBTerm scan_out\[$index\]] $tail

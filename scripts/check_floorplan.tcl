@@ -151,7 +151,8 @@ if {$level eq "ctc_top"} {
   close $handle
 }
 # The next link of a chain from a net: an SI pin, a scan input of a hardened block or the
-# chain's scan output, through any buffers and inverters that repair put on the way
+# chain's scan output, through the buffers and inverters that repair put on the way and the
+# scan enable's gate in front of a block
 proc next_link {net chain} {
   set block [ord::get_db_block]
   set output [$block findBTerm scan_out\[$chain\]]
@@ -174,7 +175,7 @@ proc next_link {net chain} {
       if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
         return [list block $inst $inner]
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|AND2)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst getFirstOutput] getNet]
       }
     }

@@ -312,12 +312,18 @@ module ctc_top
   );
 
   // SLICES
-  // Chain N of the top ends in chain N % 4 of slice N / 4; the top's own flops are stitched in layout
+  // Chain N of the top ends in chain N % 4 of slice N / 4; the top's own flops are stitched in layout.
+  // Each slice's scan input is held at 0 outside shift, behind a gate that stitching keeps, so
+  // the chain joined to it in layout leaves the slices' functional inputs as the RTL has them.
+  logic [15:0] slice_scan_in;
+
+  assign slice_scan_in = scan_in[15:0] & {16{scan_en}};
+
   ctc_slice u_slice0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[3:0]),
+    .scan_in           (slice_scan_in[3:0]),
     .scan_out          (scan_out[3:0]),
     .idle              (slice_idle[0]),
     .xb_valid          (xb_valid[0]),
@@ -342,7 +348,7 @@ module ctc_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:4]),
+    .scan_in           (slice_scan_in[7:4]),
     .scan_out          (scan_out[7:4]),
     .idle              (slice_idle[1]),
     .xb_valid          (xb_valid[1]),
@@ -367,7 +373,7 @@ module ctc_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[11:8]),
+    .scan_in           (slice_scan_in[11:8]),
     .scan_out          (scan_out[11:8]),
     .idle              (slice_idle[2]),
     .xb_valid          (xb_valid[2]),
@@ -392,7 +398,7 @@ module ctc_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:12]),
+    .scan_in           (slice_scan_in[15:12]),
     .scan_out          (scan_out[15:12]),
     .idle              (slice_idle[3]),
     .xb_valid          (xb_valid[3]),
