@@ -36,9 +36,14 @@ set m5_width 0.12
 set m5_offset 0.3
 set m6_width 0.288
 set m6_offset 0.513
+set m7_width 0.544                   ;# the widest M7 in the width table, under the 0.64 um limit
+set m7_pitch 2.7                     ;# twice as dense as M8 and M9, for the drop into the slices' M6 pins
+set m7_offset 2.7
 set upper_width 1.6
-set upper_pitch 10.8
+set upper_pitch 5.4
 set upper_offset 2.7
+set v6_cut_pitch 0.078               ;# V6 cuts 45 nm apart at least
+set v8_cut_pitch 0.114
 
 # PLACEMENT
 set case_inputs {scan_en test_mode}  ;# held by case analysis in both modes

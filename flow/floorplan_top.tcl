@@ -62,12 +62,21 @@ foreach layer [[ord::get_db_tech] getLayers] {
 odb::dbBlockage_create $block {*}$notch
 
 # SLICE ROW
-# Channel order from the west, slice 3 at the east margin under the notch
+# Channel order from the west, slice 3 at the east margin under the notch. The slices' pins sit
+# on their own M5 tracks, which match the top's only where a slice's origin lies on a multiple of
+# the M5 pitch, so each origin is put on a common multiple of that pitch and the site width.
+# Rounding keeps every channel within slice_channel, which the tap halo clears of rows.
+proc gcd {a b} {
+  expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}
+}
+set track_pitch [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]
+set site_step [expr {round($site_width * $dbu)}]
+set slice_step [microns [expr {$track_pitch * $site_step / [gcd $track_pitch $site_step]}]]
 set y [expr {ceil($slice_south_gap / $row_height - 1e-6) * $row_height}]
-set x [snap [expr {$width - $east_margin - $slice_width}] $site_width]
+set x [snap [expr {$width - $east_margin - $slice_width}] $slice_step]
 foreach name [lreverse $slices] {
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-  set x [snap [expr {$x - $slice_channel - $slice_width}] $site_width]
+  set x [expr {ceil(($x - $slice_channel - $slice_width) / $slice_step - 1e-6) * $slice_step}]
 }
 
 # DESCRIPTOR SRAMS

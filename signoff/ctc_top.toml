@@ -11,6 +11,23 @@ synth = "$build/ctc_top/synth.v"
 def = "$build/ctc_top/final.def"
 gds = "$build/ctc_top/final.gds"
 
+[power]
+# Bump sites of the chip grid every 50 um from (25, 25), each on the nearest M9 strap of its rail
+sources.VDD = [
+  ["M9", 22.68, 25.0], ["M9", 76.68, 25.0], ["M9", 125.28, 25.0], ["M9", 173.88, 25.0], ["M9", 222.48, 25.0], ["M9", 276.48, 25.0], ["M9", 325.08, 25.0], ["M9", 373.68, 25.0], ["M9", 427.68, 25.0], ["M9", 476.28, 25.0],
+  ["M9", 22.68, 75.0], ["M9", 76.68, 75.0], ["M9", 125.28, 75.0], ["M9", 173.88, 75.0], ["M9", 222.48, 75.0], ["M9", 276.48, 75.0], ["M9", 325.08, 75.0], ["M9", 373.68, 75.0], ["M9", 427.68, 75.0], ["M9", 476.28, 75.0],
+  ["M9", 22.68, 125.0], ["M9", 76.68, 125.0], ["M9", 125.28, 125.0], ["M9", 173.88, 125.0], ["M9", 222.48, 125.0], ["M9", 276.48, 125.0], ["M9", 325.08, 125.0], ["M9", 373.68, 125.0], ["M9", 427.68, 125.0], ["M9", 476.28, 125.0],
+  ["M9", 22.68, 175.0], ["M9", 76.68, 175.0], ["M9", 125.28, 175.0], ["M9", 173.88, 175.0], ["M9", 222.48, 175.0], ["M9", 276.48, 175.0], ["M9", 325.08, 175.0],
+  ["M9", 22.68, 225.0], ["M9", 76.68, 225.0], ["M9", 125.28, 225.0], ["M9", 173.88, 225.0], ["M9", 222.48, 225.0], ["M9", 276.48, 225.0], ["M9", 325.08, 225.0]
+]
+sources.VSS = [
+  ["M9", 25.38, 25.0], ["M9", 73.98, 25.0], ["M9", 122.58, 25.0], ["M9", 176.58, 25.0], ["M9", 225.18, 25.0], ["M9", 273.78, 25.0], ["M9", 322.38, 25.0], ["M9", 376.38, 25.0], ["M9", 424.98, 25.0], ["M9", 473.58, 25.0],
+  ["M9", 25.38, 75.0], ["M9", 73.98, 75.0], ["M9", 122.58, 75.0], ["M9", 176.58, 75.0], ["M9", 225.18, 75.0], ["M9", 273.78, 75.0], ["M9", 322.38, 75.0], ["M9", 376.38, 75.0], ["M9", 424.98, 75.0], ["M9", 473.58, 75.0],
+  ["M9", 25.38, 125.0], ["M9", 73.98, 125.0], ["M9", 122.58, 125.0], ["M9", 176.58, 125.0], ["M9", 225.18, 125.0], ["M9", 273.78, 125.0], ["M9", 322.38, 125.0], ["M9", 376.38, 125.0], ["M9", 424.98, 125.0], ["M9", 473.58, 125.0],
+  ["M9", 25.38, 175.0], ["M9", 73.98, 175.0], ["M9", 122.58, 175.0], ["M9", 176.58, 175.0], ["M9", 225.18, 175.0], ["M9", 273.78, 175.0], ["M9", 322.38, 175.0],
+  ["M9", 25.38, 225.0], ["M9", 73.98, 225.0], ["M9", 122.58, 225.0], ["M9", 176.58, 225.0], ["M9", 225.18, 225.0], ["M9", 273.78, 225.0], ["M9", 322.38, 225.0]
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ctc_top.sdc"]
