@@ -535,6 +535,13 @@ x = 398.9 um, east of 2W/3 = 345.6 um, and 40.2 um below the notch. These
 are the figures of the placement run in ``runs/placement.rst``, before the
 outline is frozen.
 
+The slices' pins lie on M5 tracks of their own, which meet the top's tracks
+only where a slice's origin is a multiple of the M5 pitch, so each origin is
+placed on a multiple of 0.432 um (the M5 pitch and the site width together).
+Rounding toward the east keeps each channel at most 10 um, because the tap
+halo leaves slivers of rows in a wider one. The slices start at x = 25.488,
+149.904, 274.32 and 398.736 um, with channels of 9.94 um.
+
 The top's logic is placed by data flow.
 
 * Each client port's P1 to P3 and its descriptor SRAM stand under its pins on
@@ -633,15 +640,24 @@ The top's grid:
 
 * M1 and M2 rails and M5 and M6 straps in the top's own rows, outside the
   slices.
-* M8 and M9 over the whole die, joined to the top's M6 and to the slices' M6
-  pins. M6 and M8 both run horizontally, so the M8 straps over a slice follow
-  the slice's M6 pitch and offset and reach them through via stacks.
+* M7 straps (0.544 um, the widest that M7's width rule allows, at a 2.7 um
+  pitch) and M8 and M9 straps (1.6 um at 5.4 um) over the whole die.
+* Each pair of neighbouring layers from M6 up has a connect of its own. The
+  grid generator leaves a direct M6 to M9 stack out wherever an M8 strap
+  runs over the M6 strap, and the stacks' bar cuts break the V6 spacing, so
+  M6 joins M7 with a cut pitch of 0.078 um and M8 joins M9 at 0.114 um.
+* The slices' M6 pins join the M7 straps through a macro grid with a halo,
+  which keeps the channels' straps clear of the slices' M6 obstruction.
+  The dense M7 pitch is there for this drop, which carries each slice's
+  37 mW (an M7 pitch of 5.4 um gave 2.1% on VDD).
 
 The limit of 3% static IR drop per rail is shared between the levels because
 the drops add. The slice takes 1% from its M6 pins to its cells, and the top
 takes 2% from the bumps to the slices' M6 pins and to its cells. For the
 top's analysis the chip grid is taken to join M9 at bump sites on a 50 um
-grid, and those points are the voltage sources. Each SRAM is taken at
+grid from (25, 25) um, outside the notch, and those points are the voltage
+sources, each on its rail's nearest M9 strap (44 a rail, listed in the
+top's sign-off configuration). Each SRAM is taken at
 2.5 mW (15 mW per slice, 10 mW at the top, 70 mW in the block), and the
 logic's power comes from the activity of the sustained workload. The SRAM
 power is an assumption, so the IR figures are estimates.
