@@ -204,10 +204,12 @@ for both.
 Test ports
 ----------
 
-Every flop is on one of 17 scan chains of at most about 1,600 flops.
-``scan_in[N]`` and ``scan_out[N]`` are the ends of chain N. Chains 0 to 15
-are in the ``clk`` domain and chain 16 is in the ``pclk`` domain, and both
-clocks shift at 100 MHz.
+Every flop is on one of 17 scan chains. ``scan_in[N]`` and ``scan_out[N]``
+are the ends of chain N. Chains 0 to 15 are in the ``clk`` domain and hold
+1,948 to 1,953 flops each, and chain 16 is in the ``pclk`` domain and holds
+85. Both clocks shift at 100 MHz, so one load takes about 20 us. Chain N
+runs through slice N/4, whose scan input is held at 0 while ``scan_en`` is
+0.
 
 .. list-table::
    :header-rows: 1

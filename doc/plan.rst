@@ -687,6 +687,27 @@ From the freeze on, a change of the RTL needs a reason from a report, a
 review or a failing test, written in its commit. The fast-clear revision is
 built in the same slice outline and pins.
 
+Three changes have been made since the freeze, all at the top. None moved an
+outline, and the slice's RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``f136288``
+     - the reset synchronizer's test mux from kit cells
+     - the top's crossing check: synthesis kept ``rst_n`` in the functional
+       reset cone (521 paths)
+   * - ``8aa85be``
+     - crossbar credits returned in the cycle of the pop
+     - ``+test=port_stream``: 85.31 GB/s per slice from one port
+   * - ``bc7e0d3``
+     - the slices' ``scan_in`` gated by ``scan_en``
+     - the top's equivalence and RTL checks: 16 macro inputs rewired by
+       stitching
+
 Targets
 -------
 
