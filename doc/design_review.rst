@@ -57,9 +57,10 @@ and placed timing runs are recorded in ``runs/``.
        sends a read of the same line, and round robin delivers the read
        first. The expected order was not stated.
      - medium
-     - Order to one line is kept within a port and is free between ports.
-       The interface specification states it, and the bench checks order
-       per port.
+     - Order to one line is kept within a port, and between ports it
+       follows the round robin of each slice's arbiter. The interface
+       specification states both, and the bench checks order per port and
+       the round robin after a stall.
      - ``+test=crossbar``
    * - DR6
      - A clock gate opened only by its functional enable stays closed in

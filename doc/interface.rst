@@ -175,6 +175,12 @@ The top delivers requests to slice c on ``xb_valid``, ``xb_ready`` and
 A flush (opcode 7) and, in the fast-clear revision, a clear (opcode 6) come
 only from the top's own path. For a flush only the opcode is defined.
 
+When requests of several client ports wait for the same slice, the top
+passes them to it in round-robin order over ports 0 to 3, starting with the
+port after the one it passed last. The order moves only when a client
+request is passed on. Cycles in which the slice takes nothing, or a flush
+goes in, leave it unchanged.
+
 Controller ports
 ----------------
 
@@ -324,9 +330,10 @@ Order and meeting points
    * - two requests to one data line from one client port
      - commands in port order; the second sees the state the first left
    * - two requests to one data line from two client ports
-     - order between ports is free; the commands follow the order in which
-       the slice accepted them on ``xb_*``, and each sees the state that the
-       one before it in that order left
+     - the slice takes them in the round-robin order of section Slice
+       request; the commands follow the order in which the slice accepted
+       them on ``xb_*``, and each sees the state that the one before it in
+       that order left
    * - two data lines of one metadata line (or word)
      - independent; each state change is kept, so a read of either returns the
        last state written to it
@@ -476,6 +483,12 @@ cache, traffic) is not touched. An access interrupted by ``presetn`` takes
 effect once or not at all. After ``presetn`` rises the slave takes the next
 access; ``pready`` stays 0 until any interrupted handshake with the core has
 finished.
+
+``presetn`` is synchronized to ``pclk`` (2 cycles) before it resets the APB
+side. With ``test_mode`` at 1 the synchronizer is bypassed, and ``presetn``
+resets the APB side at the first ``pclk`` edge at which it is low. An access
+can still complete at that edge, but ``pready`` is 0 at every later edge
+until ``presetn`` rises, even with ``psel`` and ``penable`` held at 1.
 
 Performance
 -----------

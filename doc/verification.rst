@@ -49,7 +49,8 @@ request it gives the port's opcode handling, the channel, the metadata line
 and nibble, and the commands the request must produce from the state its
 data line holds when the slice reaches it, together with the new state and
 whether the line changed. It predicts every register read and the
-``pslverr`` of every access. It also keeps the tags, valid and dirty bits and
+``pslverr`` of every access, and the port that a slice takes next when
+several wait. It also keeps the tags, valid and dirty bits and
 the pseudo-LRU bits of every slice, which the bench uses only where requests
 of a set run one at a time and the replacement is therefore exact.
 
@@ -137,7 +138,10 @@ Runs
        entries that were freed and reused out of arrival order. They must
        replay in port order. The command queue filled with decompress pairs
        and replays while credits are held. Nothing is lost. Then the directed
-       cases 1, 5 and 6 of the protocol model counterexamples below.
+       cases 1, 5 and 6 of the protocol model counterexamples below. Last,
+       every hash mask bit is set and each bit of ``addr[39:9]`` is sent
+       alone from every port to a surface of every layout, so that each bit
+       moves both channel bits, and the scoreboard checks every channel.
      - DR2
    * - ``evict``
      - Every set of every channel taken through one order of state-changing
@@ -154,7 +158,10 @@ Runs
        one request to slice 0 and 48 to the others, which must all complete
        while slice 0 stays stalled. Then three ports, with random gaps and
        credit delays, on one data line and its neighbours in the same word
-       and line, cold and warm.
+       and line, cold and warm. Last, all four ports read one data line of
+       slice 0 with its credits held until every port has stalled for 30
+       cycles, and the credits return 0 to 3 cycles later in four trials.
+       Slice 0 must take the ports in strict round robin, stall included.
      - DR4, DR5
    * - ``opcodes``
      - Reserved, clear and flush codes from every port go on as reads and
@@ -191,6 +198,11 @@ Runs
        different phase, followed by a read in the first ``pclk`` cycle after
        it. The entry holds the old or the new value, the same in all four
        tables. Then an APB reset while idle, and every register read back.
+       Last, with ``test_mode`` at 1, a ``STATUS`` read is timed and then
+       cut by ``presetn`` one and two ``pclk`` edges before it would
+       complete, with ``psel`` and ``penable`` held. ``pready`` must be 0 at
+       every later edge while ``presetn`` is low, and the next read must
+       complete normally.
      - DR7
    * - ``random``
      - 2,000 requests from four ports on two sets of every channel, with
@@ -370,7 +382,7 @@ Figures
      - limit
    * - ``slice_gbps``
      - ``workload``
-     - 127.44
+     - 127.54 (127.44 before the crossbar credit change)
      - at least 126.7
    * - ``hit_latency_cycles``
      - ``latency``
@@ -389,7 +401,8 @@ Figures
 each slice, takes the mean over the four slices and scales by 128 bytes a
 cycle at 1.0 GHz. ``one_port_gbps`` is counted the same way at slice 0 with
 port 0 alone, and ``four_port_gbps`` is the lowest of the four slices with
-every port streaming to its own slice.
+every port streaming to its own slice. The figures are those of the
+sign-off runs of both levels at commit ``8a863be``.
 
 Running
 -------
@@ -402,6 +415,12 @@ together with every core of the machine busy. The longest were
 ``evict,set_race`` at about 13 seconds and ``flush,flush_miss`` at 5 to 7.
 In the four-state simulator no entry took more than 14 seconds, compilation
 included.
+
+The last checks of the ``tables``, ``crossbar`` and ``apb_reset`` runs add
+1,380, 650 and 330 cycles. Alone in Verilator on a loaded machine, their
+entries took 1.85, 2.53 and 1.45 seconds (medians of seven runs) against
+1.45, 2.87 and 1.50 seconds without them, so only the ``tables`` entry grew
+by more than the spread between runs, by about 0.4 seconds.
 
 Interpretations
 ---------------
@@ -426,13 +445,16 @@ What is not checked
 
 * Values of payload outputs while their valid is 0, and ``prdata`` outside
   the completing cycle.
-* ``scan_out`` and scan shift (``scan_en`` and ``test_mode`` stay 0).
+* ``scan_out`` and scan shift. ``scan_en`` stays 0, and ``test_mode`` is 1
+  only around the test-mode check of the ``apb_reset`` run.
 * A descriptor write to a surface in use, and a hash mask change during
   traffic (the specification leaves both open).
-* The order between ports, beyond each port's own order and the consistency
-  of states in the order the slice chose.
-* Fairness of the crossbar arbiters, except that each port keeps up in the
-  workload.
+* The order between ports, beyond each port's own order, the consistency
+  of states in the order the slice chose and the round robin with all four
+  ports waiting in the ``crossbar`` run.
+* The two-cycle synchronizer delay of ``presetn`` in functional operation.
+  There the bench only requires that an interrupted access takes effect
+  once or not at all.
 * Exact replacement when requests to one set overlap with a fill; only the
   states are checked then.
 * The fast-clear revision.
@@ -449,10 +471,12 @@ Open
   starts from random or all-ones states, because it is guarded by the
   synchronized reset, which is itself unknown for two edges. Netlists carry
   no assertions, so gate-level runs are not affected.
-* Four mutants of the top's own logic survive its draw (the slices are left
-  to their own configuration): the APB reset synchronizer's last stage stuck
-  high, which the ``apb_reset`` run does not reveal at the ports; the
-  test-mode reset bypass, which no run drives; hash-mask bit
-  6 of port 1 with address bit 15, since the runs program few mask bits; and
-  the crossbar's round-robin pointer moving without a grant, since fairness
-  is not checked.
+* A mutant of the APB reset synchronizer with its last stage stuck high is
+  not revealed at the ports by the ``apb_reset`` run.
+* Three mutants of the top's own logic survived its draw (the slices are
+  left to their own configuration): address bit 15 left out of port 1's
+  channel hash, the crossbar's round-robin pointer of slice 0 moving in a
+  cycle without a pop, and ``test_mode`` ignored by the APB reset
+  synchronizer. The last checks of the ``tables``, ``crossbar`` and
+  ``apb_reset`` runs were added for them, and each fails on a copy of the
+  RTL with its mutation applied.

@@ -171,6 +171,15 @@ package ctc_ref_model;
     return 1;
   endfunction
 
+  // CROSSBAR ORDER
+  // The port a slice takes next: round robin after the port it took last
+  function automatic int next_port(int last, bit [3:0] waiting);
+    for (int step = 1; step <= 4; step++) begin
+      if (waiting[(last + step) % 4]) return (last + step) % 4;
+    end
+    return -1;
+  endfunction
+
   // BLOCK STATE
   class ctc_model;
 

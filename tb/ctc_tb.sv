@@ -290,6 +290,10 @@ module ctc_tb;
   command_t  second_expected [4];
   bit [3:0]  pair_next = 4'd0;              // the stall left a decompress pair waiting
 
+  // ports in the order their requests reached a watched channel
+  bit [3:0] order_watch = 4'd0;
+  int       served_ports [4][$];
+
   // counts
   int commands_sent [4] = '{0, 0, 0, 0};
   int fill_requests [4] = '{0, 0, 0, 0};
@@ -408,6 +412,15 @@ module ctc_tb;
     record = flight[cmd.txn];
     if (record.route.channel != 2'(channel)) begin
       fail($sformatf("txn %h went to channel %0d, expected %0d", cmd.txn, channel, record.route.channel));
+    end
+    // the watching run keeps all four ports waiting, so the next port is fixed
+    if (order_watch[channel]) begin
+      if (served_ports[channel].size() != 0
+          && record.port != next_port(served_ports[channel][$], 4'b1111)) begin
+        fail($sformatf("channel %0d took port %0d after port %0d with all four ports waiting", channel, record.port,
+                       served_ports[channel][$]));
+      end
+      served_ports[channel].push_back(record.port);
     end
     if (record.has_previous && flight.exists(record.previous)) begin
       fail($sformatf("txn %h of port %0d passed the earlier txn %h to the same data line",
@@ -1567,6 +1580,25 @@ module ctc_tb;
       wait_quiet();
     endtask
 
+    // Every mask bit set, so that each of addr[39:9] alone moves both channel bits
+    task hash_every_bit();
+      logic [39:0] addr;
+      check_status(1, 0);
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) apb_write(hash_register(l, k), 32'h7fff_ffff);
+      end
+      for (int position = 9; position < 40; position++) begin
+        for (int surface = 0; surface < 4; surface++) begin
+          for (int p = 0; p < 4; p++) begin
+            addr = 40'd1 << position;
+            addr[8:0] = 9'(rnd.next());
+            send(p, '{txn: 24'd0, opcode: REQ_READ, sectors: 4'b1111, surface: SURFACE_ID[surface], addr: addr});
+          end
+        end
+      end
+      wait_quiet();
+    endtask
+
     task run_tables();
       int sent_before;
       int fills_before;
@@ -1649,6 +1681,9 @@ module ctc_tb;
 
       // a replay behind a command queue that waits for credits
       for (int offset = 0; offset <= 8; offset++) replay_behind_full_queue(offset);
+
+      // each address bit alone, from every port in every layout
+      hash_every_bit();
 
       flush_and_check();
       pass();
@@ -1862,6 +1897,33 @@ module ctc_tb;
     endtask
 
     // RUN: CROSSBAR QUEUES AND TWO PORTS ON ONE LINE
+    // All four ports read one data line of slice 0 while its credits are held, so every port waits through
+    // the stall; the credits return delay cycles after the ports have stalled
+    task round_robin_stall(input logic [35:0] mline, input int delay);
+      int stalled;
+      int waited;
+      credit_hold[0] = 1'b1;
+      served_ports[0].delete();
+      order_watch[0] = 1'b1;
+      for (int i = 0; i < 20; i++) begin
+        for (int p = 0; p < 4; p++) send_line(p, S_TOP, 2'd0, mline, 5'd0, REQ_READ, 4'b1111);
+      end
+      stalled = 0;
+      waited = 0;
+      while (stalled < 30) begin
+        cycles(1);
+        stalled = (cl_valid == 4'b1111 && cl_ready == 4'b0000) ? stalled + 1 : 0;
+        waited++;
+        if (waited > 1000) fail("the four ports never stalled behind slice 0");
+      end
+      cycles(delay);
+      credit_hold[0] = 1'b0;
+      wait_quiet();
+      order_watch[0] = 1'b0;
+
+      if (served_ports[0].size() != 80) fail($sformatf("slice 0 served %0d of 80 requests", served_ports[0].size()));
+    endtask
+
     task run_crossbar();
       logic [35:0] line [4][8];
       bit [23:0]   watched [$];
@@ -1943,6 +2005,10 @@ module ctc_tb;
         wait_quiet();
       end
       gap_percent = 0;
+
+      // round robin kept across a stall, which ends in each phase of the four ports
+      credit_delay_max = 4;
+      for (int delay = 0; delay < 4; delay++) round_robin_stall(line[0][0], delay);
 
       flush_and_check();
       pass();
@@ -2380,6 +2446,37 @@ module ctc_tb;
     endtask
 
     // RUN: APB RESET ALONE
+    // A STATUS read driven on the bus by hand. With cut > 0, presetn falls before pclk edge cut (edge 1 is the
+    // setup edge) and stays low for three edges, with psel and penable held, so that only the reset can keep
+    // pready at 0. done is the edge at which pready was 1, or 0.
+    task status_read_cut(input int cut, output int done);
+      int position;
+      @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      paddr = REG_STATUS;
+      pstrb = 4'd0;
+      done = 0;
+      position = 0;
+      while (done == 0 && (cut == 0 || position < cut + 2)) begin
+        if (position == 1) penable = 1'b1;
+        if (position + 1 == cut) presetn = 1'b0;
+        @(posedge pclk);
+        position++;
+        if ($isunknown(pready)) fail("pready is unknown during an access");
+        if (cut > 0 && position > cut && pready) begin
+          fail($sformatf("pready is 1 at the pclk edge %0d after presetn fell in test mode", position - cut));
+        end
+        if (presetn && position > 1 && pready) done = position;
+        if (position > apb_timeout) fail("STATUS read did not complete");
+        @(negedge pclk);
+      end
+      presetn = 1'b1;
+      psel = 1'b0;
+      penable = 1'b0;
+    endtask
+
     task run_apb_reset();
       logic [31:0] data;
       logic [31:0] low;
@@ -2394,6 +2491,9 @@ module ctc_tb;
       logic [3:0]  opcode;
       logic [3:0]  sectors;
       int          surface;
+      int          due;
+      int          done;
+      int          cut_reads;
 
       watchdog_limit = 80000;
       start_bench();
@@ -2469,6 +2569,21 @@ module ctc_tb;
         check_register(desc_register(SURFACE_ID[i], 1'b0));
         check_register(desc_register(SURFACE_ID[i], 1'b1));
       end
+
+      // test mode: presetn cuts a read one and two edges before it would complete
+      @(negedge pclk);
+      test_mode = 1'b1;
+      status_read_cut(0, due);
+      if (due < 3) fail($sformatf("STATUS read completed at pclk edge %0d", due));
+      cut_reads = 0;
+      for (int back = 1; back <= 2; back++) begin
+        status_read_cut(due - back, done);
+        if (done == 0) cut_reads++;
+        check_status(1, 0);
+      end
+      if (cut_reads == 0) fail("no read was cut by presetn in test mode");
+      @(negedge pclk);
+      test_mode = 1'b0;
 
       flush_and_check();
       pass();
@@ -3083,6 +3198,8 @@ module ctc_tb;
     end
     second_pending = 4'd0;
     pair_next = 4'd0;
+    order_watch = 4'd0;
+    for (int c = 0; c < 4; c++) served_ports[c].delete();
 
     commands_sent = '{0, 0, 0, 0};
     fill_requests = '{0, 0, 0, 0};
@@ -3112,6 +3229,8 @@ module ctc_tb;
     apb_read_data = 32'd0;
     apb_error = 1'b0;
     apb_aborted = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
   endfunction
 
   // A later run starts a quarter of a clk period into a frame of whole clk and pclk periods, so that it
