@@ -36,3 +36,24 @@ Three mutants survived and need better tests (listed in ``signoff/pending``):
   drain condition: a flush that arrives while a miss is outstanding.
 - ``ctc_slice_state.sv`` line 37, a pseudo-LRU next-state bit: the exact
   victim after a hit sequence in one set.
+
+Top survivors after the second pass
+-----------------------------------
+
+The top's mutation check at commit ``8a863be`` passed by its share but let
+three mutants survive:
+
+- ``ctc_port.sv``, address bit 15 left out of port 1's channel hash;
+- ``ctc_xbar_output.sv``, slice 0's round-robin pointer moving in a cycle
+  in which nothing is popped;
+- ``ctc_reset_sync.sv``, the APB reset's test-mode bypass lost, so
+  ``presetn`` acts two ``pclk`` edges late in test mode.
+
+The bench's ``tables``, ``crossbar`` and ``apb_reset`` runs now check each
+address bit from every port, the round-robin order after a stall and a
+STATUS read cut by ``presetn`` in test mode. Each check failed on a copy of
+the RTL with its mutant applied by hand. At commit ``681da54`` the top's
+mutation check passes 3 of 3 items with no survivor, and the slice's passes
+2 of 2 with the one survivor in the flush's drain condition, whose term is
+implied by the pending-table term (a miss entry always has a parked
+request) and which no test at the ports can reach.

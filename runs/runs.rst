@@ -65,6 +65,14 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - 1 track
      - 9,252 (grid vias)
      - 5,402 um2 cells, 134,369 um2 die
+   * - ``second pass`` top
+     - GDS, sign-off in parts
+     - +22.2
+     - 0
+     - +10.8 (FF)
+     - 0 router violations
+     - 0 judged
+     - 5,426 um2 cells, 25,209 synthesized
    * - ``mutants``
      - mutation check of the slice RTL
      - n/a
@@ -75,5 +83,5 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - 2 of 2 items, 3 survivors
 
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
-``routing.rst``; sign-off excerpts in ``ctc_slice_signoff.txt`` and
-``ctc_top_signoff.txt``.
+``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``; sign-off
+excerpts in ``ctc_slice_signoff.txt`` and ``ctc_top_signoff.txt``.
