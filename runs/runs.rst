@@ -73,6 +73,14 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - 0 router violations
      - 0 judged
      - 5,426 um2 cells, 25,209 synthesized
+   * - ``make signoff`` clean
+     - GDS, whole sign-off of both levels
+     - +59.5 slice, +22.2 top
+     - 0
+     - +8.2 slice, +10.8 top (FF)
+     - 0 router violations
+     - 0 judged
+     - both levels SIGNOFF PASS
    * - ``mutants``
      - mutation check of the slice RTL
      - n/a
