@@ -50,3 +50,11 @@ The verdict lines:
 Excerpts of both reports are in ``ctc_slice_signoff.txt`` and
 ``ctc_top_signoff.txt``. The DRC deck ran on 271 of the top's 1,352 windows
 and 36 of the slice's 144, as the sign-off command samples them.
+
+The bench then gained the checks that catch the top's three surviving
+mutants (``runs/mutants.rst``). The same clone was fast-forwarded to commit
+``c325b11`` and ``make signoff`` was run again. Every layout stage found its
+inputs unchanged and was skipped, and both sign-off runs and the own checks
+ran in full, with the same outcome: both levels SIGNOFF PASS, with no
+surviving mutant at the top, and 13 of 14 own checks passing with the
+chain length open.
