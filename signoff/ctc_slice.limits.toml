@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]                           # frozen outline: 114.48 x 110.16 um, 51% utilization on the base netlist
+figure = "die_area_um2"
+max = 12612

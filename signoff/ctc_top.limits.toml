@@ -75,3 +75,7 @@ min = 126.7
 [[goal]]                           # client port to controller port, no contention
 figure = "bench_hit_latency_cycles"
 max = 11
+
+[[goal]]                           # frozen outline: 518.4 x 259.2 um bounding box of the L, slices at 51%
+figure = "die_area_um2"
+max = 134370
