@@ -176,5 +176,90 @@ fourth failed and was fixed in the RTL.
        request a cycle (128.00 GB/s).
      - ``+test=port_stream``, placed timing of the top
 
-Architecture changes, the fast-clear arbiter among them, are reviewed in the
-same way before their design work starts.
+Fast-clear revision
+-------------------
+
+The plan's fast-clear section was reviewed in the same way before its RTL,
+by reviewers who had only the requirements and the plan. The findings below
+are fixed in the plan and the interface specification. The review also
+recomputed, and found sound, the fit of the clear command in ``xb_data``
+(opcode 6, code in ``sectors``, last nibble in ``addr[4:0]``), utilization in
+the same outline (about 54.7%), the hit latency of 9 of 11 cycles, and the
+hash's property that each 512-byte block holds one line of each channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR17
+     - ``CLEAR_BUSY`` waited for each slice to go idle once after its last
+       clear command. A client that sends slice 0 a request at least every
+       four cycles, or one miss with new requests arriving during its fill,
+       keeps ``idle`` low, so software polls forever and every later clear
+       or flush start is refused.
+     - high
+     - ``CLEAR_BUSY`` falls when every slice has accepted its last clear
+       command. Completion is defined by order at the slice (DR19), and a
+       flush after a clear writes the cleared lines back once the clears
+       have finished.
+     - a clear beside the saturated workload that sees ``CLEAR_BUSY`` fall,
+       then a read of a cleared line
+   * - DR18
+     - The engine read port 0's descriptor only in a cycle with no port 0
+       request. A streaming port 0, or its P2 stalled behind a full crossbar
+       queue, never gives that cycle. The start cannot be refused for a
+       surface that is not compressible without the descriptor, so
+       ``pready`` stays low and the APB bus hangs.
+     - high
+     - The engine's descriptor read takes priority over port 0's P2 for one
+       cycle, and P1 holds its request.
+     - a clear started while port 0 streams and while port 0's queue to a
+       slice is full, each ending within a bounded time
+   * - DR19
+     - With line M missing, read R1 (nibble 4) takes a miss entry, whole
+       clear C of M parks, and partial write W to nibble 9 parks. The
+       same-line check compared C by its first nibble alone and replay
+       order across data lines was free, so W replays first (decompress,
+       write, state 0) and C then overwrites nibble 9, losing W's state. A
+       read of nibble 9 that reaches A after the fill's tag write but before
+       C replays also issues with the old state.
+     - high
+     - A clear matches every entry of its metadata line, every later
+       request of that metadata line matches a parked or in-flight clear
+       whatever its nibble, and a fill replays all its waiters in arrival
+       order.
+     - pipeline Murphi model with a read, a clear and a write on one
+       metadata line of two data lines parked on one fill, and the same
+       sequence as a bench case
+   * - DR20
+     - A range from block 3 of a 16 KB region gives each slice nibbles 3 to
+       28 of one metadata line. T reads one word of the hit way, the SRAM
+       has no write mask, and both words change in part, so a two-word write
+       corrupts nibbles 0 to 2 or 29 to 31, which belong to data lines
+       outside the range. A partial miss that is fetched and replayed has
+       the same fault.
+     - high
+     - The generator sends one command for a whole line and, for a line
+       covered in part, one command per 64-bit word that the range touches.
+       A partial command reads and writes one word, and a whole-line clear
+       writes both without a read.
+     - bench ranges that start and end inside both words of a metadata
+       line, on a hit and on a miss, with the neighbouring nibbles checked
+       afterwards
+   * - DR21
+     - First line 2^33 - 64 with count 128 wraps to line 0 for clients, but
+       the generators walk on into metadata line ``comptag_offset + 2^26``
+       and clear another surface's nibbles, leaving ``comptag_offset + 0``
+       uncleared.
+     - low
+     - A start whose first line plus count is above 2^33 is refused with
+       ``pslverr`` = 1 and starts nothing.
+     - an APB error case with that range
+
+Later architecture changes are reviewed in the same way before their design
+work starts.

@@ -11,6 +11,11 @@ controller. This document gives what is seen at the ports and registers of
 APB ports, which are synchronous to ``pclk``. Bit 0 is the least significant
 bit of every field.
 
+The block is delivered in two revisions with the same ports. The fast-clear
+revision adds a clear engine that writes a cleared compression state into
+the metadata of a range of data lines (section Fast clear). Where this
+document gives no revision, the text holds for both.
+
 Clocks and resets
 -----------------
 
@@ -173,13 +178,55 @@ The top delivers requests to slice c on ``xb_valid``, ``xb_ready`` and
      - ``compressible`` from the descriptor
 
 A flush (opcode 7) and, in the fast-clear revision, a clear (opcode 6) come
-only from the top's own path. For a flush only the opcode is defined.
+only from the top's own path. For a flush only the opcode is defined. A clear
+command carries a nibble range of one metadata line:
+
+.. list-table:: Clear command on ``xb_data`` (fast-clear revision)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - [4:0]
+     - ``last``
+     - last nibble of the range
+   * - [39:5]
+     - 
+     - 0
+   * - [47:40]
+     - ``surface``
+     - the clear's surface (not used by the slice)
+   * - [51:48]
+     - ``code``
+     - cleared code, 1 to 7
+   * - [55:52]
+     - ``opcode``
+     - 6
+   * - [79:56]
+     - ``txn``
+     - 0
+   * - [115:80]
+     - ``mline``
+     - the metadata line
+   * - [120:116]
+     - ``first``
+     - first nibble of the range
+   * - [121]
+     - ``compressible``
+     - 1
+
+The top sends only ranges with ``first`` <= ``last`` that either cover the
+whole line (0 to 31) or lie inside one 64-bit word of it (nibbles 0 to 15 or
+16 to 31). The slice's behaviour for other ranges is not defined.
 
 When requests of several client ports wait for the same slice, the top
 passes them to it in round-robin order over ports 0 to 3, starting with the
 port after the one it passed last. The order moves only when a client
 request is passed on. Cycles in which the slice takes nothing, or a flush
-goes in, leave it unchanged.
+goes in, leave it unchanged. In the fast-clear revision the slice's clear
+commands are a fifth source of this order, after port 3: the order runs over
+ports 0 to 3 and the clear source, starting after the source passed last, and
+moves when a client request or a clear command is passed on.
 
 Controller ports
 ----------------
@@ -224,8 +271,11 @@ is in reset.
      - the request's transaction ID
 
 Compression states: 0 is uncompressed, 8 to 15 are compressed formats and 1 to
-7 are reserved (the fast-clear revision takes one of them). The slice treats
-every nonzero state as compressed.
+7 are reserved. In the fast-clear revision the code that software programs
+into ``CLEAR_CODE`` (1 to 7) is the cleared state. The slice treats every
+nonzero state as compressed, the cleared code included, so a read of a
+cleared data line is sent with the cleared code as its state and a partial
+write to it is sent as a decompress with that state, then the write.
 
 .. list-table:: Commands for a request to a compressible surface
    :header-rows: 1
@@ -354,6 +404,27 @@ Order and meeting points
      - not allowed: software changes masks only while ``STATUS.IDLE`` is 1;
        otherwise the routing of requests in flight, and with it the metadata,
        is undefined
+   * - clear command and a request to one metadata line, at the slice
+     - (fast-clear revision) in the order the slice accepted them on
+       ``xb_*``, whatever the nibbles: an older request sends its commands
+       with the state before the clear, a later one waits and sees the code
+   * - clear command for a line whose fill is outstanding
+     - (fast-clear revision) waits for the fill and replays in arrival order
+       with the requests waiting for it
+   * - clear command for a line whose write-back is not yet accepted
+     - (fast-clear revision) misses; a whole-line clear installs the line
+       without a fill request, and its own later write-back goes out after
+       the waiting one; a partial clear's fill request waits until the
+       write-back is accepted
+   * - client request to a line being cleared, at the client port
+     - (fast-clear revision) the old state or the code, as section Fast
+       clear says
+   * - descriptor write during a clear
+     - (fast-clear revision) the clear keeps the descriptor it read at the
+       start
+   * - clear start while a clear or a flush is busy, or flush while a clear
+       is busy
+     - (fast-clear revision) ``pslverr`` = 1 and no effect
    * - flush during traffic
      - each slice takes the flush between two requests; which requests come
        before it is free; every line dirty when its walk starts is written
@@ -372,6 +443,100 @@ back every dirty line, invalidates every line and then accepts requests again.
 ``STATUS.FLUSH_BUSY`` is 1 from the write until every slice has finished its
 walk and has been idle once after it.
 
+Fast clear
+----------
+
+This section holds for the fast-clear revision only.
+
+Software clears the compression state of a range of data lines of one
+surface: it writes the surface, the first data line, the number of data
+lines and the cleared code into the clear registers, then writes 1 to
+``CLEAR_START``. Every data line ``L`` (``addr[39:7]``) from ``CLEAR_FIRST``
+to ``CLEAR_FIRST + CLEAR_COUNT - 1`` then has its state set to
+``CLEAR_CODE``, at the slice, metadata line and nibble that the address
+arithmetic gives for ``L`` with the surface's descriptor. No other state
+changes, and the clear sends no command to any controller.
+
+Start
+~~~~~
+
+The core checks the start against the clear registers and the surface's
+descriptor, which it reads from port 0's table. That read takes port 0's
+descriptor read slot for one cycle, so port 0's request at P1 waits one
+cycle, whatever the port is doing. The start access completes with
+``pslverr`` = 1 and starts nothing when:
+
+* ``CLEAR_CODE`` is 0 or 8 to 15;
+* ``CLEAR_COUNT`` is 0;
+* ``CLEAR_FIRST + CLEAR_COUNT`` is above 2^33, so the range would run past
+  the top of the address space;
+* the surface's descriptor has ``compressible`` = 0;
+* ``STATUS.CLEAR_BUSY`` or ``STATUS.FLUSH_BUSY`` is 1;
+* the core is in reset or initializing (as for every access).
+
+Otherwise the access completes with ``pslverr`` = 0 and ``STATUS.CLEAR_BUSY``
+is 1 from then on. The clear takes the register values and the descriptor as
+they were at the start, so writes to the clear registers or the descriptor
+table during a clear do not change it.
+
+Commands to the slices
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each 512-byte block (``addr[39:9]``) holds one data line of each channel, so
+slice s owns one data line in every block of the range, except that it may
+have none in the first and the last block. Its share is therefore a run of
+consecutive nibbles over consecutive metadata lines. The top sends each
+slice its share as clear commands, walking the metadata lines in increasing
+``L``:
+
+* a metadata line whose 32 nibbles are all in the share gets one command
+  with ``first`` = 0 and ``last`` = 31;
+* a metadata line that is only partly in the share gets one command for each
+  64-bit word that the share touches, the word of nibbles 0 to 15 first, each
+  with the share's nibbles in that word.
+
+A slice whose share is empty gets no command. ``STATUS.CLEAR_BUSY`` falls when
+every slice has accepted the last clear command of its share on ``xb_*``. It
+does not wait for the slices to finish the clears, since the order at the
+slice defines what later requests see.
+
+At the slice
+~~~~~~~~~~~~
+
+A clear command sets every nibble from ``first`` to ``last`` of its metadata
+line to the code and leaves the line dirty, whether or not a nibble changed.
+It sends no command on ``mc_cmd``. It is ordered against every request to its
+metadata line, whatever the nibble: requests that the slice accepted on
+``xb_*`` before the clear send their commands with the states from before
+it, and requests accepted after it wait until it has written the line and
+see the code in its range.
+
+* A clear of a cached line rewrites the nibbles in the way that holds it.
+* A clear of the whole line (0 to 31) that misses takes a miss entry and
+  installs the line without a fill request, every nibble at the code. The
+  way is chosen as for a fill, a dirty victim is written back, and the line
+  is installed dirty.
+* A clear of part of a line that misses is handled as a miss: the line is
+  requested on ``mc_fill_req_*`` and the clear is applied when it arrives.
+* For the pseudo-LRU a clear counts as a hit, or as a fill when it installs
+  the line.
+* Requests waiting for a fill (clears included) replay in arrival order,
+  whatever their data line.
+
+A clear takes pending and miss entries like a request, so the slice may stop
+accepting on ``xb_*`` while they are full. ``idle`` is 0 while the slice holds
+a clear.
+
+Client traffic during a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top does not hold client requests during a clear. A request to a data
+line in the range that reaches its slice before the clear command for its
+metadata line sees the old state, and one that reaches it after sees the
+code. Every request transferred at a client port after a read of ``STATUS``
+has returned ``CLEAR_BUSY`` = 0 sees the code. Software that needs a defined
+result waits for that read.
+
 APB port
 --------
 
@@ -385,7 +550,10 @@ and no effect when:
 * the address is not in the register map;
 * a write has ``pstrb`` other than 4'b1111;
 * the core is in reset or initializing its descriptor tables when the access
-  reaches it (``STATUS.READY`` = 0).
+  reaches it (``STATUS.READY`` = 0);
+* (fast-clear revision) a write of 1 to ``CLEAR_START`` that section Fast
+  clear refuses, or a write of 1 to ``CTRL.FLUSH`` while
+  ``STATUS.CLEAR_BUSY`` is 1.
 
 A read that completes with ``pslverr`` = 1 returns 0.
 
@@ -409,9 +577,11 @@ Register map
      - ``STATUS``
      - R, W1C
      - see bits
-     - bit 0 ``IDLE`` (R): no request, fill, write-back or flush anywhere in
-       the block; bit 1 ``READY`` (R): descriptor tables initialized; bit 2
-       ``FLUSH_BUSY`` (R); bit 8 ``ERR_OPCODE`` (W1C, sticky): a client sent
+     - bit 0 ``IDLE`` (R): no request, fill, write-back, flush or clear
+       anywhere in the block; bit 1 ``READY`` (R): descriptor tables
+       initialized; bit 2 ``FLUSH_BUSY`` (R); bit 3 ``CLEAR_BUSY`` (R,
+       fast-clear revision, 0 in the base); bit 8 ``ERR_OPCODE`` (W1C,
+       sticky): a client sent
        a reserved, flush or clear opcode; bit 9 ``ERR_NONCOMP`` (W1C, sticky):
        a compressed write to a surface that is not compressible
    * - 0x008
@@ -423,8 +593,8 @@ Register map
      - fast-clear registers
      - R, W
      - 0
-     - kept for the fast-clear revision; in the base they read 0 and writes
-       have no effect (``pslverr`` = 0)
+     - base revision: read 0, and writes have no effect (``pslverr`` = 0);
+       fast-clear revision: the table below
    * - 0x100 + 8l + 4k
      - ``HASH_MASK_l_k``
      - R, W
@@ -443,10 +613,55 @@ Register map
      - descriptor e bits [63:32]; a write stores ``{pwdata, staging}`` into
        entry e of all four tables
 
+.. list-table:: Clear registers (fast-clear revision)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x040
+     - ``CLEAR_SURFACE``
+     - R, W
+     - 0
+     - bits [7:0]: surface ID; bits 31 to 8 read 0
+   * - 0x044
+     - ``CLEAR_FIRST_LO``
+     - R, W
+     - 0
+     - bits [31:0] of ``CLEAR_FIRST``, the first data line (``addr[38:7]``)
+   * - 0x048
+     - ``CLEAR_FIRST_HI``
+     - R, W
+     - 0
+     - bit 0: bit 32 of ``CLEAR_FIRST`` (``addr[39]``); bits 31 to 1 read 0
+   * - 0x04C
+     - ``CLEAR_COUNT``
+     - R, W
+     - 0
+     - bits [31:0]: number of data lines to clear
+   * - 0x050
+     - ``CLEAR_CODE``
+     - R, W
+     - 0
+     - bits [3:0]: the cleared code; any value is stored, and a start
+       accepts only 1 to 7; bits 31 to 4 read 0
+   * - 0x054
+     - ``CLEAR_START``
+     - W, reads 0
+     - 0
+     - bit 0: writing 1 starts a clear; writing 0 has no effect
+   * - 0x058 to 0x07C
+     - reserved
+     - R, W
+     - 0
+     - read 0, and writes have no effect (``pslverr`` = 0)
+
 Reads of ``DESC_LO_e`` and ``DESC_HI_e`` return the stored entry (from port 0's
 table), not the staging register. One staging register serves every entry,
 and it resets to 0 with the core. A write to a read-only register or bit
-completes with ``pslverr`` = 0 and has no effect. ``STATUS`` bits 31 to 10 and 7 to 3 read 0.
+completes with ``pslverr`` = 0 and has no effect. ``STATUS`` bits 31 to 10 and 7 to 4 read 0, and bit 3 reads 0 in the base revision.
 All status bits but the error bits reset to the state of the block.
 
 Reset and initialization
@@ -461,7 +676,9 @@ flip-flop synchronously. While it is low, every ``clN_ready``, ``xb_ready``,
 is 0 within 3 cycles. Cached metadata, dirty lines included, is discarded;
 write-backs not yet accepted are lost. Credits restart at 16, so the
 controller must be reset with the core. Hash masks and the sticky error bits
-return to 0.
+return to 0. In the fast-clear revision a clear in progress ends with no
+further effect, the clear registers return to 0 and ``STATUS.CLEAR_BUSY`` is
+0; clear commands that a slice holds are discarded with its cache.
 
 After ``rst_n`` rises the top writes zeros into every entry of the four
 descriptor tables (256 cycles) and then sets ``STATUS.READY``; each
@@ -479,7 +696,9 @@ APB reset (``presetn`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``presetn`` returns the APB side to idle. Core state (descriptors, masks,
-cache, traffic) is not touched. An access interrupted by ``presetn`` takes
+cache, traffic, and in the fast-clear revision the clear registers and a
+clear in progress) is not touched, and ``STATUS.CLEAR_BUSY`` reads the
+clear's state after ``presetn`` rises. An access interrupted by ``presetn`` takes
 effect once or not at all. After ``presetn`` rises the slave takes the next
 access; ``pready`` stays 0 until any interrupted handshake with the core has
 finished.
@@ -505,3 +724,12 @@ Performance
        state-changing hits all fall in one way, which can halve it
    * - peak rate per client port
      - one request per cycle
+   * - clear rate per slice (fast-clear revision), nothing else running
+     - up to one clear command per cycle on cached lines; a clear that
+       installs a line goes through the fill path, one line at a time, with
+       the write-back of a dirty victim
+   * - hit latency during a clear
+     - the same 9 cycles once the request is at the head of its crossbar
+       queue; the round robin may put one clear command ahead of it at each
+       slice, and a request to a metadata line that a clear holds waits for
+       the clear

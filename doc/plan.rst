@@ -663,6 +663,118 @@ logic's power comes from the activity of the sustained workload. The SRAM
 power is an assumption, so the IR figures are estimates.
 
 
+Fast-clear revision
+-------------------
+
+The fast-clear revision is a rebuild of both levels from changed RTL in the
+base's slice outline, slice placement and pin lists, with no new pin. What
+it does at the ports and registers is given in the interface specification,
+section Fast clear. Both revisions are built, signed off and handed over.
+
+Selection
+~~~~~~~~~
+
+The RTL reads one package, ``ctc_variant_pkg``, that holds the revision's
+parameters (``FAST_CLEAR`` and the ``VERSION`` value). It comes from
+``rtl/variant/ctc_variant_base.sv`` or ``rtl/variant/ctc_variant_fastclear.sv``,
+chosen by make's ``VARIANT`` and by the sign-off configuration's ``variant``
+(``designs/LEVEL-VARIANT.json``). Every clear unit stands behind a generate
+branch on ``FAST_CLEAR``, so the base netlist is the one that was signed off.
+
+Clear engine at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clear registers stand in the core domain beside the hash masks and
+  reset with the core. A write of 1 to ``CLEAR_START`` that reaches the core
+  starts a check, and the APB acknowledge waits for its result.
+* The check reads the surface's descriptor from port 0's table. The engine's
+  read takes port 0's P2 slot for one cycle and P1 holds its request for that
+  cycle, so neither a streaming port 0 nor one stalled on a full crossbar
+  queue can hold off the start (DR18). The check also compares the code,
+  the count, the end of the range (DR21) and the busy flags.
+* A started clear latches the surface's ``comptag_offset`` and the layout's
+  two hash masks, so later writes to the registers, the descriptor tables or
+  the masks do not reach it.
+* The split needs only the hash of the first and the last 512-byte block.
+  With ``B = L[32:2]`` the channel of line ``L`` is ``L[1:0] XOR h(B)``, with
+  ``h(B)[k]`` the parity of ``B`` and bits [30:0] of mask ``M[k]``, so slice
+  s owns the line ``{B, s XOR h(B)}`` of block B. Its share starts at the
+  first block, or the next one when its line there lies below
+  ``CLEAR_FIRST``, and ends at the last block, or the one before when its
+  line there lies above the last line of the range. The two hashes and the
+  four shares are computed in a few cycles after the start.
+* Block ``B`` is nibble ``B[4:0]`` of metadata line ``comptag_offset +
+  B[30:5]``, so a share is a run of nibbles over consecutive metadata lines.
+  One generator per slice walks its run, one command a cycle: a whole line
+  for every fully covered metadata line, and at the ends one command per
+  64-bit word that the run touches (DR20).
+* Each generator is a fifth source of its slice's round-robin arbiter in P5,
+  after port 3, so neither clients nor the clear can starve the other. The
+  flush is still injected ahead of all of them.
+* ``CLEAR_BUSY`` is 1 from the start until each generator's last command has
+  transferred on ``xb_*`` (DR17). A flush start while it is 1, and a clear
+  start while a flush or a clear is busy, are refused with ``pslverr``, so a
+  flush and a clear never run together. A flush started after a clear goes
+  into every slice behind the clear's last command, and the slice starts a
+  flush only when drained, so the cleared lines are written back.
+
+Slice
+~~~~~
+
+A clear command enters the tag pipeline as a request with a nibble range.
+It passes X, A, T and L like a client request and uses the same pending
+entries, miss entries and room checks, so every base rule holds for it.
+
+* Same-line check. A clear matches every pending and miss entry of its
+  metadata line, and a later request matches a parked or in-flight clear of
+  its metadata line whatever its nibble (DR19). Each pending entry carries
+  a clear bit for this, one more term in the compare that the base already
+  makes in A.
+* Replay. The requests parked on one fill replay in arrival order, whatever
+  their data line, so a clear parked between a read and a write of other
+  nibbles replays between them.
+* Hit. A clear of part of a line reads the one word that it changes in T,
+  as a request does, and writes the merged word through the write buffer. A
+  whole-line clear writes both words without a read: the write buffer takes
+  a two-word line write into both of its entries. The line is set dirty.
+* Miss of a whole line. The clear takes a miss entry that sends no fill
+  request. The fill engine takes that entry as a fill whose data is the code
+  in every nibble, with the fill's set lock, victim choice, dirty victim
+  read into the write-back buffer, tag write (the partner way's tag rewritten
+  as read) and replay of its waiters. The line is installed dirty. The
+  arbiter serves this allocation as the fill source, beside the fill from
+  the controller, the victim reads, replays, the flush walk and new requests,
+  with the base's priorities and room checks.
+* Miss of part of a line. The clear is a miss like a write: the line is
+  fetched and the clear replays on it as a parked request.
+* A clear sends no controller command and takes no command queue entry.
+
+Budgets with clears running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hit latency. No stage is added, so a hit with no contention still takes 9
+  of the 11 cycles. A clear command can be passed ahead of a request at P5
+  once per round of the arbiter, and a request to a metadata line that a
+  clear holds waits for the clear.
+* Clear rate. A slice takes one clear command a cycle while they hit. A
+  whole-line clear that misses goes through the fill path, a few cycles a
+  line, and a dirty victim adds its write-back. A clear of n metadata lines
+  per slice therefore takes about n cycles on cached lines.
+* Client throughput. With all five sources busy a slice passes four client
+  requests in five cycles while the clear runs. The sustained workload
+  measures ``slice_gbps`` outside the clear, and the clear beside it must
+  end with ``CLEAR_BUSY`` falling.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The revision adds about 8% of logic at each level. In the slice's frozen
+outline the free core area is 7,893 um2, and 4,320 um2 of cells fill 54.7%
+of it, the expected 55%. The floorplan check reports the measured figure for
+each revision, and the outline, slice placement and pins are held equal to
+the base's by a check that compares the two revisions' slice LEF and the
+slices' placement in the two top DEFs.
+
 RTL freeze
 ----------
 
