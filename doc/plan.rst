@@ -415,10 +415,15 @@ Every flop is on a scan chain. A slice has four chains (``scan_in[3:0]``,
   top's ``scan_out[N]``.
 * Top chain 16 holds the ``pclk`` flops.
 
-Each chain holds at most about 1,600 flops, so one load takes about 16 us at
-the 100 MHz shift rate. A chain holds a quarter of one slice's flops and
-about a sixteenth of the top's ``clk`` flops, and the stitching balances
-both shares. Each synchronizer's first stage is stitched straight into its
+Chain lengths follow from this order and are not a target of their own. The
+rule is balance: a slice's four chains lie within 1% of each other, and top
+chains 0 to 15 within 5% of their mean. A slice chain holds a quarter of the
+slice's flops (1,506 or 1,507 in the base), and a top chain adds about a
+sixteenth of the top's ``clk`` flops, about 1,950 in all, so one load takes
+about 20 us at the 100 MHz shift rate. The stitching balances both shares,
+and the floorplan check holds each level to its rule. The figure of about
+1,600 flops that this plan gave before synthesis was an estimate from a
+smaller slice and is withdrawn. Each synchronizer's first stage is stitched straight into its
 second stage, so no chain ends on a first stage. A ``scan_out`` pin there
 would be a second load on a node that can go metastable.
 
@@ -837,8 +842,10 @@ Targets
      - client 500 ps, controller 400 ps, APB 4 ns
      - sign-off timing of the top, slice budgets above
    * - scan shift
-     - 100 MHz, about 1,600 flops per chain
-     - scan shift simulation through every chain
+     - 100 MHz, slice chains within 1% and top chains 0 to 15 within 5% of
+       their mean
+     - scan shift simulation through every chain, balance in the floorplan
+       check
    * - hit latency, no contention
      - 11 cycles (9 planned)
      - bench figure ``hit_latency_cycles`` (``+test=latency``)

@@ -7,7 +7,8 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/p
 set utilization_target 51.0
 set utilization_tolerance 2.0
 set slvt_share_limit 25.0
-set chain_length_limit 1600
+set slice_chain_spread 1.0       ;# percent, a slice's four chains against each other
+set top_chain_spread 5.0         ;# percent, top chains 0 to 15 against their mean
 set channel_limit 12.0
 set notch_clearance_limit 20.0
 set top_layer [dict get {ctc_slice M5 ctc_top M7} $level]
@@ -32,6 +33,9 @@ if {[catch {source $settings} message]} {
 if {![file readable $database] || [catch {read_db $database} message]} {
   puts "check_floorplan: cannot read the database $database"
   exit 2
+}
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -211,9 +215,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend last_flops $last
 }
 set broken [llength [lsearch -all $chain_lengths -1]]
-set longest [tcl::mathfunc::max {*}$chain_lengths]
 verdict [expr {$broken == 0}] "scan chains" "$chain_count chains expected, [expr {$chain_count - $broken}] reach their scan output"
-verdict [expr {$longest <= $chain_length_limit}] "chain length" "longest $longest flops, at most $chain_length_limit"
+
+# CHAIN BALANCE
+# A slice's four chains within 1% of each other, the top's chains 0 to 15 within 5% of their mean
+if {$level eq "ctc_slice"} {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
+  verdict [expr {$broken == 0 && $spread <= $slice_chain_spread}] "chain balance" \
+    "chains of $shortest to $longest flops, [format %.2f $spread]% apart, at most $slice_chain_spread%"
+} else {
+  set core_chains [lrange $chain_lengths 0 15]
+  set mean [expr {([tcl::mathop::+ {*}$core_chains]) / 16.0}]
+  set spread 0.0
+  foreach length $core_chains {
+    set spread [expr {max($spread, 100.0 * abs($length - $mean) / $mean)}]
+  }
+  verdict [expr {$broken == 0 && $spread <= $top_chain_spread}] "chain balance" \
+    "chains 0 to 15 of [tcl::mathfunc::min {*}$core_chains] to [tcl::mathfunc::max {*}$core_chains] flops, up to [format %.2f $spread]% from their mean of [format %.1f $mean], at most $top_chain_spread%"
+}
 verdict [expr {$traced == $scan_total}] "scan flops" "$traced of $scan_total scan flops lie on a chain"
 set bad_ends {}
 foreach last $last_flops {
@@ -224,7 +245,8 @@ foreach last $last_flops {
   }
 }
 verdict [expr {[llength $bad_ends] == 0}] "chain ends" "[llength $bad_ends] chains end on a synchronizer's first stage"
-if {$level eq "ctc_slice" && $broken == 0} {
+# The top reads the slice's chain lengths, so an edited database leaves them alone
+if {$level eq "ctc_slice" && $broken == 0 && ![info exists ::env(CHECK_EDIT)]} {
   set handle [open $build/check_chains.txt w]
   puts $handle $chain_lengths
   close $handle

@@ -40,6 +40,7 @@ layout_group() {
   step slice-placed-check-bad-input fails make ctc_slice-placed-check CHECK_EDIT=tests/cases/ctc_slice_sram_overlap.tcl
   step slice-floorplan-check make ctc_slice-check
   step slice-floorplan-check-bad-input fails make ctc_slice-check CHECK_SETTINGS=tests/cases/ctc_slice_high_layers.tcl
+  step slice-chain-balance-bad-input fails make ctc_slice-check CHECK_EDIT=tests/cases/scan_unbalance.tcl
   step slice-scan-check make ctc_slice-scan-check
   step slice-scan-check-bad-input make ctc_slice-scan-check-bad-input
   step slice-early signoff run signoff/ctc_slice.toml --early build/ctc_slice/place.def --out "$out/early-slice"
