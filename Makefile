@@ -1,6 +1,21 @@
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+
+# FROZEN SLICE OUTLINE
+# A revision other than the base is laid out in the base's slice outline. Its slice floorplan
+# takes die, rows, SRAM places and pins from the base's floorplan DEF, which is built if missing
+# and never rebuilt from here.
+BASE_BUILD ?= build
+ifneq ($(filter-out base,$(VARIANT)),)
+ifeq ($(abspath $(or $(BUILD),build)),$(abspath $(BASE_BUILD)))
+$(error VARIANT=$(VARIANT) needs a build folder apart from the base's $(BASE_BUILD))
+endif
+frozen_floorplan_ctc_slice = $(BASE_BUILD)/ctc_slice/floorplan.def
+$(frozen_floorplan_ctc_slice):
+	$(MAKE) VARIANT=base BUILD=$(BASE_BUILD) ctc_slice-floorplan
+endif
+
 include flow/flow.mk
 include tests/tests.mk
 -include model/model.mk

@@ -38,10 +38,10 @@ $(BUILD)/$(1)/synth.hash: $$(call rtl_of,$$(FILES_$(1))) FORCE
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$$(call synthesize,$(1),$$(FILES_$(1)),$(BUILD)/$(1))
 
-$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $$(views_$(1)) FORCE
-	@$$(call input_hash,$$< $$(views_$(1)) $$(floorplan_script_$(1)) flow/open.tcl flow/$(1).tcl constraints/$(1).sdc,$$(PNR_VERSION))
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $$(views_$(1)) $$(frozen_floorplan_$(1)) FORCE
+	@$$(call input_hash,$$< $$(views_$(1)) $$(frozen_floorplan_$(1)) $$(floorplan_script_$(1)) flow/open.tcl flow/$(1).tcl constraints/$(1).sdc,$$(PNR_VERSION))
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
-	LEVEL=$(1) $$(call pnr,$$(floorplan_script_$(1)),$(BUILD)/$(1)/floorplan.log)
+	LEVEL=$(1) $$(if $$(frozen_floorplan_$(1)),FROZEN_FLOORPLAN=$$(frozen_floorplan_$(1))) $$(call pnr,$$(floorplan_script_$(1)),$(BUILD)/$(1)/floorplan.log)
 
 $(BUILD)/$(1)/scan.hash: $(BUILD)/$(1)/floorplan.odb FORCE
 	@$$(call input_hash,$$< $$(views_$(1)) flow/scan_swap.tcl flow/open.tcl flow/$(1).tcl constraints/$(1).sdc,$$(PNR_VERSION))

@@ -4,7 +4,8 @@ set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place.odb"}]
 
 # TARGETS OF THE SPECIFICATION
-set utilization_target 51.0
+set revision [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set utilization_targets {base 51.0 fastclear 55.0}   ;# percent at placement, by revision
 set utilization_tolerance 2.0
 set slvt_share_limit 25.0
 set slice_chain_spread 1.0       ;# percent, a slice's four chains against each other
@@ -15,6 +16,11 @@ set top_layer [dict get {ctc_slice M5 ctc_top M7} $level]
 set chain_count [dict get {ctc_slice 4 ctc_top 17} $level]
 
 # INPUTS
+if {![dict exists $utilization_targets $revision]} {
+  puts "check_floorplan: no utilization target for the revision $revision"
+  exit 2
+}
+set utilization_target [dict get $utilization_targets $revision]
 set passed 0
 set failed 0
 proc verdict {ok item detail} {
@@ -262,7 +268,7 @@ if {$level eq "ctc_slice"} {
   set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
   set utilization [expr {100.0 * $cell_area / $free}]
   verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] "utilization" \
-    "[format %.1f $utilization]% of the core less the SRAMs, target $utilization_target +- $utilization_tolerance"
+    "[format %.1f $utilization]% of the core less the SRAMs, target $utilization_target +- $utilization_tolerance for the $revision revision"
 
   # Two columns against the core's west (mirrored) and east (upright) edges, each a tag SRAM under its data SRAMs
   foreach edge {west east} orient {MY R0} {
