@@ -17,6 +17,7 @@ $(frozen_floorplan_ctc_slice):
 endif
 
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 -include model/model.mk
 -include tb/tb.mk

@@ -153,36 +153,97 @@ rail. The chip's own drop to the bump sites is not part of it. Each of the
 28 SRAMs is taken at 2.5 mW (70 mW in all), and logic power comes from the
 sustained workload's activity, so the IR figures are estimates.
 
-Views handed over
------------------
+Hand-off views
+--------------
+
+Each revision's views are written from its routed and signed-off layout
+(``final.odb``, ``final.def`` and ``final.gds`` of each level) into
+``handoff/`` of its build folder, which is ``build/`` for the base revision
+and ``build/fastclear/`` for the fast-clear revision. ``make handoff``
+writes both revisions, and ``make handoff-views VARIANT=base`` (or
+``fastclear``) writes one. Neither target starts a flow stage, so both
+levels must have been built to GDS first, and a missing layout stops the
+run. In the paths below, ``LEVEL`` is ``ctc_slice`` or ``ctc_top``,
+``MODE`` is ``func`` or ``shift`` and ``CORNER`` is SS, TT or FF.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``ctc_slice``
-     - ``ctc_top``
-   * - GDS
-     - yes
-     - yes, with the slices merged
-   * - LEF (outline, pins, blockages)
-     - yes
-     - yes
-   * - Liberty, slow and fast corners
-     - yes
-     - yes
-   * - Verilog netlist
-     - yes
-     - yes
+     - ``make`` target
+     - path under the build folder
+   * - GDS, the top's with the slices merged
+     - ``handoff``
+     - ``handoff/LEVEL.gds``
+   * - LEF abstract (outline, pins, blockages, ``VDD`` and ``VSS``)
+     - ``handoff``
+     - ``handoff/LEVEL.lef``
+   * - Liberty at SS, TT and FF
+     - ``handoff``
+     - ``handoff/LEVEL_CORNER.lib``
+   * - Verilog netlist without power connections
+     - ``handoff``
+     - ``handoff/LEVEL.v``
+   * - Verilog netlist with power connections
+     - ``handoff``
+     - ``handoff/LEVEL_pg.v``
    * - SPEF
-     - yes
-     - yes (top level, with the slices' SPEF)
-   * - SDC for ``func`` and ``shift``
-     - yes
-     - yes
+     - ``handoff``
+     - ``handoff/LEVEL.spef``
+   * - SDC for each mode and corner
+     - ``handoff``
+     - ``handoff/LEVEL_MODE_CORNER.sdc``
+   * - checksums of the layouts the views are taken from
+     - ``handoff``
+     - ``handoff/inputs.sha256``
+   * - slice pin table
+     - ``pin-table``
+     - this document, section Slice pins
+   * - comparison of the two revisions' slice abstracts
+     - ``abstract-check``
+     - printed only
 
-Both revisions are handed over with the same set of views, each signed off at
-both levels.
+Notes on the views:
+
+- The slice's LEF and Liberty views are the flow's own abstract, on which
+  the top was built and timed. The top's LEF is written by the same
+  command. Its
+  blockages cover every layer it uses and follow the L-shaped outline, so
+  chip wiring can cross the notch. The kit's technology LEF has no overlap
+  layer, so the notch can't be given as a placement shape, and the chip
+  must let the copy-engine tile overlap the top's bounding box there.
+- Each Liberty view is written in a session that loads its own corner only,
+  from the functional-mode SDC without the input driving cell, which the
+  timing model would otherwise count into every arc. The top's view reads
+  the slices as their own views of the same corner. The model keeps no
+  exception that ends at a port, so the arcs to ``scan_out[15:0]``, which
+  the functional SDC leaves untimed, stand in the top's view.
+- ASAP7 has one set of extraction rules, which the flow and the sign-off
+  command use at every corner, so each level has one SPEF. The top's SPEF
+  holds the top's own nets, and each slice instance takes the slice's SPEF.
+- The netlist without power connections leaves out tap, decap and filler
+  cells. The one with power connections keeps every cell, for chip-level
+  LVS.
+- The SDC in the repository counts each port delay from the clock arrival at
+  a register near the mean arrival, found by a helper of the sign-off
+  command. The hand-off SDC adds that arrival into each delay as a plain
+  value and sources nothing. Because the arrival depends on the corner,
+  each mode has an SDC per corner, and a comment in it names the register
+  and gives its early and late arrival. A ``-max`` input and a ``-min``
+  output delay hold the late arrival, the other two the early one, as the
+  timer takes them. The driving cell is named without its library. The
+  writer keeps no comments, so the reason for each exception stands only in
+  the repository's constraints.
+
+We compared the port slacks of each level, mode and corner under the
+repository's SDC and under the hand-off SDC on the base revision. Input
+slacks are equal. Output slacks are lower under the hand-off SDC, by 4 to
+8 ps at the slice and by up to 47 ps at the top, because a plain value
+can't carry the clock reconvergence credit between the launching register
+and the reference register. The hand-off SDC is therefore conservative at
+the outputs, and every port still meets timing under it.
+
+Both revisions are handed over with the same views.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +260,18 @@ both levels.
 
 The fast-clear revision keeps the slices' outlines, pins and positions and
 the top's outline and pins, so the chip's floorplan and wiring are the same
-for both.
+for both. ``make abstract-check`` compares the two revisions' slice LEFs
+(size, pins with their directions, layers and shapes, supply pins and
+blockages) and the placements and orientations of the four slices in the
+two tops' DEF. It fails on any difference and on a missing file, and
+``make abstract-check-bad-input`` shows it failing on a copy of the slice
+LEF with one pin moved and on a copy of the top's DEF with one slice moved.
+
+The base revision's views have been written with ``make handoff-views
+VARIANT=base``. The fast-clear revision has not been built yet, so its
+views and the comparison between the revisions have not run. The check has
+run on the base revision against itself, where it passes, and on the two
+bad inputs, where it fails.
 
 Test ports
 ----------
@@ -230,3 +302,582 @@ runs through slice N/4, whose scan input is held at 0 while ``scan_en`` is
    * - ``scan_out[16:0]``
      - chain outputs
      - no function
+
+Slice pins
+----------
+
+Each ``ctc_slice`` has the pins below in both revisions. Positions are in
+um from the slice's lower-left corner, at the centre of each pin shape, and
+every slice is placed in ``ctc_top`` in orientation N.
+
+.. BEGIN SLICE PIN TABLE
+
+This table is generated from the slice's LEF by ``scripts/pin_table.py``, through
+``make pin-table``.
+
+========================  =========  =====  =====  ======  =======
+pin                       direction  edge   layer  x (um)  y (um)
+========================  =========  =====  =====  ======  =======
+``scan_in[3]``            input      north  M5     17.868  110.118
+``scan_in[2]``            input      north  M5     17.964  110.118
+``scan_en``               input      north  M5     26.796  110.118
+``rst_n``                 input      north  M5     39.180  110.118
+``scan_out[0]``           output     north  M5     53.484  110.118
+``scan_out[1]``           output     north  M5     53.772  110.118
+``scan_out[2]``           output     north  M5     53.964  110.118
+``scan_out[3]``           output     north  M5     54.060  110.118
+``scan_in[1]``            input      north  M5     54.924  110.118
+``scan_in[0]``            input      north  M5     55.020  110.118
+``idle``                  output     north  M5     55.212  110.118
+``clk``                   input      north  M5     57.228  110.118
+``xb_data[13]``           input      north  M5     59.244  110.118
+``xb_data[16]``           input      north  M5     59.340  110.118
+``xb_data[17]``           input      north  M5     59.436  110.118
+``xb_data[20]``           input      north  M5     59.532  110.118
+``xb_data[21]``           input      north  M5     59.628  110.118
+``xb_data[0]``            input      north  M5     59.724  110.118
+``xb_data[22]``           input      north  M5     59.820  110.118
+``xb_data[23]``           input      north  M5     59.916  110.118
+``xb_data[27]``           input      north  M5     60.012  110.118
+``xb_data[33]``           input      north  M5     60.108  110.118
+``xb_data[39]``           input      north  M5     60.204  110.118
+``xb_data[47]``           input      north  M5     60.300  110.118
+``xb_data[57]``           input      north  M5     60.396  110.118
+``xb_data[58]``           input      north  M5     60.492  110.118
+``xb_data[60]``           input      north  M5     60.588  110.118
+``xb_data[61]``           input      north  M5     60.684  110.118
+``xb_data[45]``           input      north  M5     60.780  110.118
+``xb_data[1]``            input      north  M5     60.876  110.118
+``xb_data[65]``           input      north  M5     60.972  110.118
+``xb_data[66]``           input      north  M5     61.068  110.118
+``xb_data[67]``           input      north  M5     61.164  110.118
+``xb_data[50]``           input      north  M5     61.260  110.118
+``xb_data[68]``           input      north  M5     61.356  110.118
+``xb_data[78]``           input      north  M5     61.452  110.118
+``xb_data[7]``            input      north  M5     61.548  110.118
+``xb_data[48]``           input      north  M5     61.644  110.118
+``xb_data[37]``           input      north  M5     61.740  110.118
+``xb_data[80]``           input      north  M5     61.836  110.118
+``xb_data[87]``           input      north  M5     61.932  110.118
+``xb_data[88]``           input      north  M5     62.028  110.118
+``xb_data[89]``           input      north  M5     62.124  110.118
+``xb_data[90]``           input      north  M5     62.220  110.118
+``xb_data[49]``           input      north  M5     62.316  110.118
+``xb_data[86]``           input      north  M5     62.412  110.118
+``xb_data[91]``           input      north  M5     62.508  110.118
+``xb_data[84]``           input      north  M5     62.604  110.118
+``xb_data[75]``           input      north  M5     62.700  110.118
+``xb_data[85]``           input      north  M5     62.796  110.118
+``xb_data[92]``           input      north  M5     62.892  110.118
+``xb_ready``              output     north  M5     62.988  110.118
+``xb_valid``              input      north  M5     63.084  110.118
+``xb_data[83]``           input      north  M5     63.372  110.118
+``xb_data[51]``           input      north  M5     63.468  110.118
+``xb_data[2]``            input      north  M5     63.564  110.118
+``xb_data[82]``           input      north  M5     64.524  110.118
+``xb_data[94]``           input      north  M5     64.620  110.118
+``xb_data[55]``           input      north  M5     64.812  110.118
+``xb_data[53]``           input      north  M5     64.908  110.118
+``xb_data[30]``           input      north  M5     65.004  110.118
+``xb_data[54]``           input      north  M5     65.100  110.118
+``xb_data[81]``           input      north  M5     65.196  110.118
+``xb_data[52]``           input      north  M5     65.484  110.118
+``xb_data[95]``           input      north  M5     65.676  110.118
+``xb_data[74]``           input      north  M5     65.868  110.118
+``xb_data[93]``           input      north  M5     66.348  110.118
+``xb_data[25]``           input      north  M5     66.444  110.118
+``xb_data[96]``           input      north  M5     67.020  110.118
+``xb_data[35]``           input      north  M5     67.308  110.118
+``xb_data[121]``          input      north  M5     68.364  110.118
+``xb_data[99]``           input      north  M5     68.460  110.118
+``xb_data[6]``            input      north  M5     68.940  110.118
+``xb_data[72]``           input      north  M5     69.132  110.118
+``xb_data[100]``          input      north  M5     69.228  110.118
+``xb_data[29]``           input      north  M5     69.516  110.118
+``xb_data[43]``           input      north  M5     70.476  110.118
+``xb_data[71]``           input      north  M5     71.052  110.118
+``xb_data[97]``           input      north  M5     71.820  110.118
+``xb_data[120]``          input      north  M5     72.300  110.118
+``xb_data[12]``           input      north  M5     72.396  110.118
+``xb_data[98]``           input      north  M5     73.260  110.118
+``xb_data[41]``           input      north  M5     73.452  110.118
+``xb_data[56]``           input      north  M5     73.548  110.118
+``xb_data[5]``            input      north  M5     73.644  110.118
+``xb_data[14]``           input      north  M5     74.220  110.118
+``xb_data[118]``          input      north  M5     75.180  110.118
+``xb_data[119]``          input      north  M5     75.276  110.118
+``xb_data[15]``           input      north  M5     75.468  110.118
+``xb_data[46]``           input      north  M5     75.948  110.118
+``xb_data[63]``           input      north  M5     76.332  110.118
+``xb_data[117]``          input      north  M5     76.620  110.118
+``xb_data[8]``            input      north  M5     77.292  110.118
+``xb_data[4]``            input      north  M5     78.060  110.118
+``xb_data[70]``           input      north  M5     78.732  110.118
+``xb_data[116]``          input      north  M5     79.212  110.118
+``xb_data[59]``           input      north  M5     79.404  110.118
+``xb_data[32]``           input      north  M5     79.884  110.118
+``xb_data[18]``           input      north  M5     79.980  110.118
+``xb_data[3]``            input      north  M5     80.844  110.118
+``xb_data[113]``          input      north  M5     81.132  110.118
+``xb_data[103]``          input      north  M5     81.324  110.118
+``xb_data[104]``          input      north  M5     81.900  110.118
+``xb_data[76]``           input      north  M5     82.380  110.118
+``xb_data[114]``          input      north  M5     82.476  110.118
+``xb_data[40]``           input      north  M5     83.340  110.118
+``xb_data[11]``           input      north  M5     83.724  110.118
+``xb_data[115]``          input      north  M5     84.108  110.118
+``xb_data[112]``          input      north  M5     84.972  110.118
+``xb_data[44]``           input      north  M5     85.548  110.118
+``xb_data[111]``          input      north  M5     85.836  110.118
+``xb_data[106]``          input      north  M5     86.892  110.118
+``xb_data[105]``          input      north  M5     87.084  110.118
+``xb_data[77]``           input      north  M5     87.180  110.118
+``xb_data[19]``           input      north  M5     87.276  110.118
+``xb_data[26]``           input      north  M5     87.756  110.118
+``xb_data[36]``           input      north  M5     88.044  110.118
+``xb_data[24]``           input      north  M5     88.236  110.118
+``xb_data[108]``          input      north  M5     88.332  110.118
+``xb_data[10]``           input      north  M5     88.428  110.118
+``xb_data[62]``           input      north  M5     88.908  110.118
+``xb_data[42]``           input      north  M5     89.100  110.118
+``xb_data[73]``           input      north  M5     89.292  110.118
+``xb_data[107]``          input      north  M5     89.388  110.118
+``xb_data[9]``            input      north  M5     89.484  110.118
+``xb_data[64]``           input      north  M5     89.580  110.118
+``xb_data[110]``          input      north  M5     89.676  110.118
+``xb_data[109]``          input      north  M5     89.772  110.118
+``xb_data[38]``           input      north  M5     89.868  110.118
+``xb_data[31]``           input      north  M5     89.964  110.118
+``xb_data[28]``           input      north  M5     90.060  110.118
+``xb_data[79]``           input      north  M5     90.156  110.118
+``xb_data[34]``           input      north  M5     90.252  110.118
+``xb_data[101]``          input      north  M5     90.348  110.118
+``xb_data[102]``          input      north  M5     90.444  110.118
+``xb_data[69]``           input      north  M5     90.540  110.118
+``mc_cmd[7]``             output     south  M5     52.908  0.042
+``mc_cmd[72]``            output     south  M5     53.004  0.042
+``mc_cmd[27]``            output     south  M5     53.100  0.042
+``mc_cmd[21]``            output     south  M5     53.196  0.042
+``mc_cmd[69]``            output     south  M5     53.292  0.042
+``mc_cmd[62]``            output     south  M5     53.388  0.042
+``mc_cmd[33]``            output     south  M5     53.484  0.042
+``mc_cmd[65]``            output     south  M5     53.580  0.042
+``mc_cmd[23]``            output     south  M5     53.676  0.042
+``mc_cmd[47]``            output     south  M5     53.772  0.042
+``mc_cmd[17]``            output     south  M5     53.868  0.042
+``mc_cmd[82]``            output     south  M5     53.964  0.042
+``mc_cmd[16]``            output     south  M5     54.060  0.042
+``mc_cmd[22]``            output     south  M5     54.156  0.042
+``mc_cmd[39]``            output     south  M5     54.252  0.042
+``mc_cmd[71]``            output     south  M5     54.348  0.042
+``mc_cmd[61]``            output     south  M5     54.540  0.042
+``mc_cmd[70]``            output     south  M5     55.116  0.042
+``mc_cmd[20]``            output     south  M5     55.788  0.042
+``mc_fill_req_addr[8]``   output     south  M5     56.556  0.042
+``mc_cmd[0]``             output     south  M5     56.652  0.042
+``mc_fill_req_addr[7]``   output     south  M5     56.844  0.042
+``mc_cmd[13]``            output     south  M5     56.940  0.042
+``mc_fill_req_addr[9]``   output     south  M5     57.324  0.042
+``mc_fill_req_addr[1]``   output     south  M5     57.516  0.042
+``mc_cmd[64]``            output     south  M5     57.900  0.042
+``mc_wb_addr[10]``        output     south  M5     57.996  0.042
+``mc_wb_addr[9]``         output     south  M5     58.092  0.042
+``mc_wb_addr[8]``         output     south  M5     58.188  0.042
+``mc_fill_req_addr[6]``   output     south  M5     58.284  0.042
+``mc_wb_addr[6]``         output     south  M5     58.476  0.042
+``mc_fill_req_addr[10]``  output     south  M5     58.572  0.042
+``mc_wb_addr[7]``         output     south  M5     58.668  0.042
+``mc_wb_addr[2]``         output     south  M5     58.764  0.042
+``mc_wb_addr[5]``         output     south  M5     58.860  0.042
+``mc_cmd[55]``            output     south  M5     58.956  0.042
+``mc_cmd[54]``            output     south  M5     59.052  0.042
+``mc_fill_req_addr[2]``   output     south  M5     59.148  0.042
+``mc_wb_addr[1]``         output     south  M5     59.244  0.042
+``mc_fill_req_addr[5]``   output     south  M5     59.436  0.042
+``mc_cmd[45]``            output     south  M5     59.532  0.042
+``mc_cmd[1]``             output     south  M5     59.628  0.042
+``mc_wb_ready``           input      south  M5     59.820  0.042
+``mc_wb_valid``           output     south  M5     59.916  0.042
+``mc_wb_addr[11]``        output     south  M5     60.012  0.042
+``mc_cmd_credit``         input      south  M5     60.108  0.042
+``mc_cmd[50]``            output     south  M5     60.204  0.042
+``mc_fill_req_addr[11]``  output     south  M5     60.300  0.042
+``mc_fill_ready``         output     south  M5     60.492  0.042
+``mc_fill_valid``         input      south  M5     60.588  0.042
+``mc_cmd[48]``            output     south  M5     60.684  0.042
+``mc_wb_addr[12]``        output     south  M5     60.876  0.042
+``mc_wb_addr[3]``         output     south  M5     60.972  0.042
+``mc_fill_req_addr[3]``   output     south  M5     61.068  0.042
+``mc_fill_req_addr[12]``  output     south  M5     61.452  0.042
+``mc_wb_addr[0]``         output     south  M5     61.836  0.042
+``mc_fill_req_addr[0]``   output     south  M5     61.932  0.042
+``mc_cmd_valid``          output     south  M5     62.028  0.042
+``mc_cmd[37]``            output     south  M5     62.124  0.042
+``mc_fill_data[0]``       input      south  M5     62.412  0.042
+``mc_cmd[52]``            output     south  M5     62.508  0.042
+``mc_fill_data[64]``      input      south  M5     62.604  0.042
+``mc_fill_req_addr[4]``   output     south  M5     62.700  0.042
+``mc_wb_addr[4]``         output     south  M5     62.796  0.042
+``mc_cmd[79]``            output     south  M5     62.892  0.042
+``mc_cmd[49]``            output     south  M5     62.988  0.042
+``mc_fill_req_addr[14]``  output     south  M5     63.084  0.042
+``mc_cmd[53]``            output     south  M5     63.180  0.042
+``mc_cmd[59]``            output     south  M5     63.372  0.042
+``mc_cmd[2]``             output     south  M5     63.660  0.042
+``mc_fill_req_addr[13]``  output     south  M5     63.756  0.042
+``mc_fill_data[12]``      input      south  M5     63.852  0.042
+``mc_fill_data[76]``      input      south  M5     63.948  0.042
+``mc_cmd[56]``            output     south  M5     64.332  0.042
+``mc_fill_req_valid``     output     south  M5     64.428  0.042
+``mc_fill_data[65]``      input      south  M5     64.524  0.042
+``mc_cmd[51]``            output     south  M5     64.620  0.042
+``mc_wb_addr[14]``        output     south  M5     64.716  0.042
+``mc_fill_data[1]``       input      south  M5     64.812  0.042
+``mc_wb_addr[13]``        output     south  M5     64.908  0.042
+``mc_cmd[30]``            output     south  M5     65.004  0.042
+``mc_cmd[57]``            output     south  M5     65.388  0.042
+``mc_cmd[58]``            output     south  M5     65.484  0.042
+``mc_fill_data[13]``      input      south  M5     65.676  0.042
+``mc_fill_data[77]``      input      south  M5     65.772  0.042
+``mc_fill_req_addr[15]``  output     south  M5     65.964  0.042
+``mc_cmd[78]``            output     south  M5     66.252  0.042
+``mc_fill_req_ready``     input      south  M5     66.444  0.042
+``mc_wb_addr[15]``        output     south  M5     66.540  0.042
+``mc_fill_data[79]``      input      south  M5     66.732  0.042
+``mc_fill_data[15]``      input      south  M5     66.828  0.042
+``mc_cmd[25]``            output     south  M5     67.020  0.042
+``mc_fill_req_addr[16]``  output     south  M5     67.116  0.042
+``mc_wb_addr[16]``        output     south  M5     67.404  0.042
+``mc_fill_data[68]``      input      south  M5     67.596  0.042
+``mc_fill_data[4]``       input      south  M5     67.692  0.042
+``mc_cmd[35]``            output     south  M5     67.788  0.042
+``mc_fill_req_addr[19]``  output     south  M5     68.172  0.042
+``mc_wb_addr[19]``        output     south  M5     68.364  0.042
+``mc_fill_data[69]``      input      south  M5     68.556  0.042
+``mc_fill_data[5]``       input      south  M5     68.652  0.042
+``mc_cmd[6]``             output     south  M5     68.844  0.042
+``mc_wb_addr[20]``        output     south  M5     69.036  0.042
+``mc_fill_req_addr[17]``  output     south  M5     69.132  0.042
+``mc_fill_data[41]``      input      south  M5     69.228  0.042
+``mc_fill_data[105]``     input      south  M5     69.324  0.042
+``mc_wb_addr[17]``        output     south  M5     69.420  0.042
+``mc_cmd[29]``            output     south  M5     69.516  0.042
+``mc_wb_data[75]``        output     south  M5     69.612  0.042
+``mc_wb_data[74]``        output     south  M5     69.708  0.042
+``mc_fill_req_addr[29]``  output     south  M5     69.804  0.042
+``mc_cmd[75]``            output     south  M5     69.900  0.042
+``mc_fill_data[72]``      input      south  M5     69.996  0.042
+``mc_fill_data[8]``       input      south  M5     70.092  0.042
+``mc_cmd[76]``            output     south  M5     70.188  0.042
+``mc_fill_data[43]``      input      south  M5     70.284  0.042
+``mc_fill_data[107]``     input      south  M5     70.380  0.042
+``mc_fill_req_addr[20]``  output     south  M5     70.476  0.042
+``mc_wb_addr[18]``        output     south  M5     70.572  0.042
+``mc_cmd[43]``            output     south  M5     70.668  0.042
+``mc_wb_data[76]``        output     south  M5     70.764  0.042
+``mc_wb_data[77]``        output     south  M5     70.860  0.042
+``mc_wb_data[78]``        output     south  M5     70.956  0.042
+``mc_wb_data[79]``        output     south  M5     71.052  0.042
+``mc_wb_data[7]``         output     south  M5     71.148  0.042
+``mc_wb_data[8]``         output     south  M5     71.244  0.042
+``mc_wb_data[9]``         output     south  M5     71.340  0.042
+``mc_fill_data[45]``      input      south  M5     71.436  0.042
+``mc_fill_data[109]``     input      south  M5     71.532  0.042
+``mc_fill_req_addr[18]``  output     south  M5     71.628  0.042
+``mc_wb_data[73]``        output     south  M5     71.724  0.042
+``mc_fill_data[44]``      input      south  M5     71.820  0.042
+``mc_cmd[12]``            output     south  M5     71.916  0.042
+``mc_fill_data[108]``     input      south  M5     72.012  0.042
+``mc_wb_addr[29]``        output     south  M5     72.108  0.042
+``mc_wb_data[72]``        output     south  M5     72.204  0.042
+``mc_wb_data[71]``        output     south  M5     72.300  0.042
+``mc_wb_data[70]``        output     south  M5     72.396  0.042
+``mc_wb_data[64]``        output     south  M5     72.492  0.042
+``mc_fill_data[6]``       input      south  M5     72.588  0.042
+``mc_fill_data[70]``      input      south  M5     72.684  0.042
+``mc_wb_data[45]``        output     south  M5     72.780  0.042
+``mc_wb_data[15]``        output     south  M5     72.876  0.042
+``mc_wb_addr[31]``        output     south  M5     72.972  0.042
+``mc_wb_addr[30]``        output     south  M5     73.068  0.042
+``mc_fill_req_addr[30]``  output     south  M5     73.164  0.042
+``mc_fill_req_addr[31]``  output     south  M5     73.260  0.042
+``mc_fill_data[40]``      input      south  M5     73.356  0.042
+``mc_cmd[41]``            output     south  M5     73.452  0.042
+``mc_fill_data[104]``     input      south  M5     73.548  0.042
+``mc_cmd[5]``             output     south  M5     73.644  0.042
+``mc_wb_data[14]``        output     south  M5     73.740  0.042
+``mc_wb_data[13]``        output     south  M5     73.836  0.042
+``mc_wb_data[12]``        output     south  M5     73.932  0.042
+``mc_wb_data[43]``        output     south  M5     74.028  0.042
+``mc_wb_data[109]``       output     south  M5     74.124  0.042
+``mc_wb_addr[32]``        output     south  M5     74.220  0.042
+``mc_fill_req_addr[32]``  output     south  M5     74.316  0.042
+``mc_cmd[60]``            output     south  M5     74.412  0.042
+``mc_fill_data[10]``      input      south  M5     74.508  0.042
+``mc_wb_addr[35]``        output     south  M5     74.604  0.042
+``mc_fill_data[74]``      input      south  M5     74.700  0.042
+``mc_fill_data[67]``      input      south  M5     74.796  0.042
+``mc_fill_req_addr[35]``  output     south  M5     74.892  0.042
+``mc_fill_data[3]``       input      south  M5     74.988  0.042
+``mc_cmd[14]``            output     south  M5     75.084  0.042
+``mc_wb_data[41]``        output     south  M5     75.180  0.042
+``mc_wb_data[0]``         output     south  M5     75.276  0.042
+``mc_wb_data[105]``       output     south  M5     75.372  0.042
+``mc_fill_data[9]``       input      south  M5     75.468  0.042
+``mc_fill_data[78]``      input      south  M5     75.564  0.042
+``mc_fill_data[127]``     input      south  M5     75.660  0.042
+``mc_cmd[67]``            output     south  M5     75.756  0.042
+``mc_fill_data[63]``      input      south  M5     75.852  0.042
+``mc_fill_data[14]``      input      south  M5     75.948  0.042
+``mc_cmd[8]``             output     south  M5     76.044  0.042
+``mc_fill_data[73]``      input      south  M5     76.140  0.042
+``mc_cmd[46]``            output     south  M5     76.236  0.042
+``mc_wb_data[107]``       output     south  M5     76.332  0.042
+``mc_wb_data[40]``        output     south  M5     76.428  0.042
+``mc_wb_data[104]``       output     south  M5     76.524  0.042
+``mc_wb_data[69]``        output     south  M5     76.620  0.042
+``mc_wb_data[68]``        output     south  M5     76.716  0.042
+``mc_wb_data[4]``         output     south  M5     76.812  0.042
+``mc_wb_addr[33]``        output     south  M5     76.908  0.042
+``mc_fill_req_addr[33]``  output     south  M5     77.004  0.042
+``mc_wb_data[65]``        output     south  M5     77.100  0.042
+``mc_wb_data[42]``        output     south  M5     77.196  0.042
+``mc_wb_data[106]``       output     south  M5     77.292  0.042
+``mc_wb_data[5]``         output     south  M5     77.388  0.042
+``mc_wb_data[44]``        output     south  M5     77.484  0.042
+``mc_wb_data[108]``       output     south  M5     77.580  0.042
+``mc_fill_data[111]``     input      south  M5     77.676  0.042
+``mc_fill_data[47]``      input      south  M5     77.772  0.042
+``mc_fill_data[42]``      input      south  M5     77.868  0.042
+``mc_fill_data[106]``     input      south  M5     77.964  0.042
+``mc_cmd[4]``             output     south  M5     78.060  0.042
+``mc_wb_data[1]``         output     south  M5     78.156  0.042
+``mc_wb_addr[34]``        output     south  M5     78.252  0.042
+``mc_cmd[15]``            output     south  M5     78.348  0.042
+``mc_cmd[74]``            output     south  M5     78.444  0.042
+``mc_fill_req_addr[34]``  output     south  M5     78.540  0.042
+``mc_wb_data[6]``         output     south  M5     78.636  0.042
+``mc_wb_data[67]``        output     south  M5     78.732  0.042
+``mc_wb_data[66]``        output     south  M5     78.828  0.042
+``mc_cmd[63]``            output     south  M5     78.924  0.042
+``mc_fill_req_addr[23]``  output     south  M5     79.020  0.042
+``mc_wb_data[47]``        output     south  M5     79.116  0.042
+``mc_wb_data[111]``       output     south  M5     79.212  0.042
+``mc_wb_data[46]``        output     south  M5     79.308  0.042
+``mc_wb_data[3]``         output     south  M5     79.404  0.042
+``mc_wb_data[38]``        output     south  M5     79.500  0.042
+``mc_wb_data[2]``         output     south  M5     79.596  0.042
+``mc_wb_data[11]``        output     south  M5     79.692  0.042
+``mc_wb_data[110]``       output     south  M5     79.788  0.042
+``mc_fill_data[46]``      input      south  M5     79.884  0.042
+``mc_cmd[32]``            output     south  M5     79.980  0.042
+``mc_fill_data[110]``     input      south  M5     80.076  0.042
+``mc_cmd[18]``            output     south  M5     80.172  0.042
+``mc_wb_addr[23]``        output     south  M5     80.268  0.042
+``mc_wb_data[10]``        output     south  M5     80.364  0.042
+``mc_fill_data[71]``      input      south  M5     80.460  0.042
+``mc_fill_data[7]``       input      south  M5     80.556  0.042
+``mc_wb_data[102]``       output     south  M5     80.652  0.042
+``mc_wb_addr[28]``        output     south  M5     80.748  0.042
+``mc_wb_addr[27]``        output     south  M5     80.844  0.042
+``mc_cmd[3]``             output     south  M5     80.940  0.042
+``mc_wb_addr[24]``        output     south  M5     81.036  0.042
+``mc_fill_req_addr[24]``  output     south  M5     81.132  0.042
+``mc_fill_data[66]``      input      south  M5     81.228  0.042
+``mc_fill_data[2]``       input      south  M5     81.324  0.042
+``mc_wb_addr[22]``        output     south  M5     81.420  0.042
+``mc_wb_addr[21]``        output     south  M5     81.516  0.042
+``mc_cmd[80]``            output     south  M5     81.612  0.042
+``mc_wb_addr[26]``        output     south  M5     81.708  0.042
+``mc_fill_data[62]``      input      south  M5     81.804  0.042
+``mc_fill_data[126]``     input      south  M5     81.900  0.042
+``mc_fill_data[101]``     input      south  M5     81.996  0.042
+``mc_fill_data[102]``     input      south  M5     82.092  0.042
+``mc_fill_data[38]``      input      south  M5     82.188  0.042
+``mc_fill_data[37]``      input      south  M5     82.284  0.042
+``mc_wb_addr[25]``        output     south  M5     82.380  0.042
+``mc_fill_req_addr[28]``  output     south  M5     82.476  0.042
+``mc_fill_req_addr[21]``  output     south  M5     82.572  0.042
+``mc_cmd[11]``            output     south  M5     82.668  0.042
+``mc_fill_data[75]``      input      south  M5     82.764  0.042
+``mc_fill_data[11]``      input      south  M5     82.860  0.042
+``mc_wb_data[126]``       output     south  M5     82.956  0.042
+``mc_wb_data[62]``        output     south  M5     83.052  0.042
+``mc_wb_data[101]``       output     south  M5     83.148  0.042
+``mc_wb_data[37]``        output     south  M5     83.244  0.042
+``mc_fill_req_addr[27]``  output     south  M5     83.340  0.042
+``mc_wb_data[36]``        output     south  M5     83.436  0.042
+``mc_wb_data[100]``       output     south  M5     83.532  0.042
+``mc_fill_req_addr[22]``  output     south  M5     83.628  0.042
+``mc_cmd[40]``            output     south  M5     83.724  0.042
+``mc_wb_data[127]``       output     south  M5     83.820  0.042
+``mc_wb_data[63]``        output     south  M5     83.916  0.042
+``mc_fill_req_addr[25]``  output     south  M5     84.012  0.042
+``mc_fill_req_addr[26]``  output     south  M5     84.108  0.042
+``mc_fill_data[100]``     input      south  M5     84.204  0.042
+``mc_wb_data[58]``        output     south  M5     84.300  0.042
+``mc_wb_data[122]``       output     south  M5     84.396  0.042
+``mc_fill_data[36]``      input      south  M5     84.492  0.042
+``mc_cmd[44]``            output     south  M5     84.588  0.042
+``mc_wb_data[103]``       output     south  M5     84.684  0.042
+``mc_wb_data[39]``        output     south  M5     84.780  0.042
+``mc_fill_data[122]``     input      south  M5     84.876  0.042
+``mc_wb_data[123]``       output     south  M5     84.972  0.042
+``mc_wb_data[59]``        output     south  M5     85.068  0.042
+``mc_fill_data[123]``     input      south  M5     85.164  0.042
+``mc_fill_data[58]``      input      south  M5     85.260  0.042
+``mc_fill_data[59]``      input      south  M5     85.356  0.042
+``mc_wb_data[61]``        output     south  M5     85.452  0.042
+``mc_wb_data[125]``       output     south  M5     85.548  0.042
+``mc_wb_data[96]``        output     south  M5     85.644  0.042
+``mc_wb_data[97]``        output     south  M5     85.740  0.042
+``mc_wb_data[121]``       output     south  M5     85.836  0.042
+``mc_wb_data[57]``        output     south  M5     85.932  0.042
+``mc_wb_data[32]``        output     south  M5     86.028  0.042
+``mc_wb_data[33]``        output     south  M5     86.124  0.042
+``mc_wb_data[60]``        output     south  M5     86.220  0.042
+``mc_fill_data[125]``     input      south  M5     86.316  0.042
+``mc_wb_data[124]``       output     south  M5     86.412  0.042
+``mc_wb_data[99]``        output     south  M5     86.508  0.042
+``mc_fill_data[121]``     input      south  M5     86.604  0.042
+``mc_fill_data[61]``      input      south  M5     86.700  0.042
+``mc_fill_data[86]``      input      south  M5     86.796  0.042
+``mc_wb_data[120]``       output     south  M5     86.892  0.042
+``mc_wb_data[34]``        output     south  M5     86.988  0.042
+``mc_fill_data[57]``      input      south  M5     87.084  0.042
+``mc_fill_data[22]``      input      south  M5     87.180  0.042
+``mc_wb_data[21]``        output     south  M5     87.276  0.042
+``mc_fill_data[96]``      input      south  M5     87.372  0.042
+``mc_wb_data[22]``        output     south  M5     87.468  0.042
+``mc_wb_data[35]``        output     south  M5     87.564  0.042
+``mc_wb_data[56]``        output     south  M5     87.660  0.042
+``mc_fill_data[32]``      input      south  M5     87.756  0.042
+``mc_wb_data[115]``       output     south  M5     87.852  0.042
+``mc_wb_data[19]``        output     south  M5     87.948  0.042
+``mc_wb_data[25]``        output     south  M5     88.044  0.042
+``mc_wb_data[51]``        output     south  M5     88.140  0.042
+``mc_fill_data[124]``     input      south  M5     88.236  0.042
+``mc_wb_data[18]``        output     south  M5     88.332  0.042
+``mc_wb_data[119]``       output     south  M5     88.428  0.042
+``mc_fill_data[60]``      input      south  M5     88.524  0.042
+``mc_wb_data[26]``        output     south  M5     88.620  0.042
+``mc_wb_data[29]``        output     south  M5     88.716  0.042
+``mc_fill_data[115]``     input      south  M5     88.812  0.042
+``mc_wb_data[55]``        output     south  M5     88.908  0.042
+``mc_wb_data[82]``        output     south  M5     89.004  0.042
+``mc_wb_data[31]``        output     south  M5     89.100  0.042
+``mc_fill_data[51]``      input      south  M5     89.196  0.042
+``mc_fill_data[85]``      input      south  M5     89.292  0.042
+``mc_fill_data[99]``      input      south  M5     89.388  0.042
+``mc_fill_data[21]``      input      south  M5     89.484  0.042
+``mc_wb_data[116]``       output     south  M5     89.580  0.042
+``mc_wb_data[28]``        output     south  M5     89.676  0.042
+``mc_fill_data[35]``      input      south  M5     89.772  0.042
+``mc_wb_data[118]``       output     south  M5     89.868  0.042
+``mc_wb_data[16]``        output     south  M5     89.964  0.042
+``mc_wb_data[20]``        output     south  M5     90.060  0.042
+``mc_fill_data[97]``      input      south  M5     90.156  0.042
+``mc_wb_data[30]``        output     south  M5     90.252  0.042
+``mc_wb_data[23]``        output     south  M5     90.348  0.042
+``mc_wb_data[117]``       output     south  M5     90.444  0.042
+``mc_fill_data[82]``      input      south  M5     90.540  0.042
+``mc_fill_data[33]``      input      south  M5     90.636  0.042
+``mc_cmd[26]``            output     south  M5     90.732  0.042
+``mc_wb_data[112]``       output     south  M5     90.828  0.042
+``mc_wb_data[113]``       output     south  M5     90.924  0.042
+``mc_wb_data[114]``       output     south  M5     91.020  0.042
+``mc_fill_data[18]``      input      south  M5     91.116  0.042
+``mc_fill_data[116]``     input      south  M5     91.212  0.042
+``mc_wb_data[17]``        output     south  M5     91.308  0.042
+``mc_fill_data[52]``      input      south  M5     91.404  0.042
+``mc_fill_data[120]``     input      south  M5     91.500  0.042
+``mc_cmd[73]``            output     south  M5     91.596  0.042
+``mc_cmd[31]``            output     south  M5     91.692  0.042
+``mc_fill_data[25]``      input      south  M5     91.788  0.042
+``mc_cmd[83]``            output     south  M5     91.884  0.042
+``mc_cmd[77]``            output     south  M5     91.980  0.042
+``mc_cmd[9]``             output     south  M5     92.076  0.042
+``mc_cmd[28]``            output     south  M5     92.172  0.042
+``mc_cmd[19]``            output     south  M5     92.268  0.042
+``mc_cmd[10]``            output     south  M5     92.364  0.042
+``mc_cmd[24]``            output     south  M5     92.460  0.042
+``mc_cmd[34]``            output     south  M5     92.556  0.042
+``mc_cmd[36]``            output     south  M5     92.652  0.042
+``mc_cmd[38]``            output     south  M5     92.748  0.042
+``mc_cmd[42]``            output     south  M5     92.844  0.042
+``mc_cmd[66]``            output     south  M5     92.940  0.042
+``mc_cmd[68]``            output     south  M5     93.036  0.042
+``mc_cmd[81]``            output     south  M5     93.132  0.042
+``mc_fill_data[103]``     input      south  M5     93.228  0.042
+``mc_fill_data[114]``     input      south  M5     93.324  0.042
+``mc_fill_data[118]``     input      south  M5     93.420  0.042
+``mc_fill_data[119]``     input      south  M5     93.516  0.042
+``mc_fill_data[20]``      input      south  M5     93.612  0.042
+``mc_fill_data[113]``     input      south  M5     93.708  0.042
+``mc_fill_data[112]``     input      south  M5     93.804  0.042
+``mc_fill_data[117]``     input      south  M5     93.900  0.042
+``mc_fill_data[27]``      input      south  M5     93.996  0.042
+``mc_fill_data[23]``      input      south  M5     94.092  0.042
+``mc_fill_data[16]``      input      south  M5     94.188  0.042
+``mc_fill_data[17]``      input      south  M5     94.284  0.042
+``mc_fill_data[19]``      input      south  M5     94.380  0.042
+``mc_fill_data[24]``      input      south  M5     94.476  0.042
+``mc_fill_data[26]``      input      south  M5     94.572  0.042
+``mc_fill_data[28]``      input      south  M5     94.668  0.042
+``mc_fill_data[29]``      input      south  M5     94.764  0.042
+``mc_fill_data[30]``      input      south  M5     94.860  0.042
+``mc_fill_data[31]``      input      south  M5     94.956  0.042
+``mc_fill_data[34]``      input      south  M5     95.052  0.042
+``mc_fill_data[39]``      input      south  M5     95.148  0.042
+``mc_fill_data[48]``      input      south  M5     95.244  0.042
+``mc_fill_data[49]``      input      south  M5     95.340  0.042
+``mc_fill_data[50]``      input      south  M5     95.436  0.042
+``mc_fill_data[53]``      input      south  M5     95.532  0.042
+``mc_fill_data[54]``      input      south  M5     95.628  0.042
+``mc_fill_data[55]``      input      south  M5     95.724  0.042
+``mc_fill_data[56]``      input      south  M5     95.820  0.042
+``mc_fill_data[80]``      input      south  M5     95.916  0.042
+``mc_fill_data[81]``      input      south  M5     96.012  0.042
+``mc_fill_data[83]``      input      south  M5     96.108  0.042
+``mc_fill_data[84]``      input      south  M5     96.204  0.042
+``mc_fill_data[87]``      input      south  M5     96.300  0.042
+``mc_fill_data[88]``      input      south  M5     96.396  0.042
+``mc_fill_data[89]``      input      south  M5     96.492  0.042
+``mc_fill_data[90]``      input      south  M5     96.588  0.042
+``mc_fill_data[91]``      input      south  M5     96.684  0.042
+``mc_fill_data[92]``      input      south  M5     96.780  0.042
+``mc_fill_data[93]``      input      south  M5     96.876  0.042
+``mc_fill_data[94]``      input      south  M5     96.972  0.042
+``mc_fill_data[95]``      input      south  M5     97.068  0.042
+``mc_fill_data[98]``      input      south  M5     97.164  0.042
+``mc_wb_data[24]``        output     south  M5     97.260  0.042
+``mc_wb_data[27]``        output     south  M5     97.356  0.042
+``mc_wb_data[48]``        output     south  M5     97.452  0.042
+``mc_wb_data[49]``        output     south  M5     97.548  0.042
+``mc_wb_data[50]``        output     south  M5     97.644  0.042
+``mc_wb_data[52]``        output     south  M5     97.740  0.042
+``mc_wb_data[53]``        output     south  M5     97.836  0.042
+``mc_wb_data[54]``        output     south  M5     97.932  0.042
+``mc_wb_data[80]``        output     south  M5     98.028  0.042
+``mc_wb_data[81]``        output     south  M5     98.124  0.042
+``mc_wb_data[83]``        output     south  M5     98.220  0.042
+``mc_wb_data[84]``        output     south  M5     98.316  0.042
+``mc_wb_data[85]``        output     south  M5     98.412  0.042
+``mc_wb_data[86]``        output     south  M5     98.508  0.042
+``mc_wb_data[87]``        output     south  M5     98.604  0.042
+``mc_wb_data[88]``        output     south  M5     98.700  0.042
+``mc_wb_data[89]``        output     south  M5     98.796  0.042
+``mc_wb_data[90]``        output     south  M5     98.892  0.042
+``mc_wb_data[91]``        output     south  M5     98.988  0.042
+``mc_wb_data[92]``        output     south  M5     99.084  0.042
+``mc_wb_data[93]``        output     south  M5     99.180  0.042
+``mc_wb_data[94]``        output     south  M5     99.276  0.042
+``mc_wb_data[95]``        output     south  M5     99.372  0.042
+``mc_wb_data[98]``        output     south  M5     99.468  0.042
+========================  =========  =====  =====  ======  =======
+
+``VDD`` has 20 horizontal M6 straps, 0.288 um wide, from x = 1.080 to 113.400 um, centred at y = 4.293 to 106.893 um on a 5.400 um pitch.
+
+``VSS`` has 20 horizontal M6 straps, 0.288 um wide, from x = 1.080 to 113.400 um, centred at y = 1.593 to 104.193 um on a 5.400 um pitch.
+
+.. END SLICE PIN TABLE
