@@ -33,6 +33,11 @@ netlist with zero delays sees no races.
   the timeout of 400 ``pclk`` cycles.
 * The monitor checks every rising edge and feeds the scoreboard.
 
+A phase of a run ends when no request, command, fill, credit or predicted
+write-back has been outstanding for 12 cycles. Inside sequences that send one
+request at a time, the next request follows after 2 such cycles, because a lone
+request has nothing left in flight once its commands and write-backs are out.
+
 The bench uses its own random generator, seeded from the run name (and
 ``+seed=N`` when given), so a reseeded ``$urandom`` or a random start state
 does not move the traffic. Every bench variable has an initial value, and no
@@ -115,7 +120,7 @@ Runs
      - Warms every metadata line of four tiled surfaces, one per port, then
        all four ports walk their surface line by line at full rate with
        reads, full writes, partial writes and compressed writes (a decompress
-       in about one request of 200). Over a window of 4,000 cycles no fill is
+       in about one request of 200). Over a window of 2,000 cycles no fill is
        requested, each port moves at least 0.97 requests a cycle, and the
        slices must reach 126.7 GB/s.
      - DR3, DR4
@@ -247,7 +252,7 @@ Runs
      - Port 0 alone streams hits to 64 lines of slice 0 at one request a
        cycle, with reads, full writes and compressed writes and the four ways
        of a set taken in turn. Then each port streams to its own slice (port
-       p to slice p + 1 mod 4) at once. Over a window of 2,000 cycles after
+       p to slice p + 1 mod 4) at once. Over a window of 1,000 cycles after
        300 of warm-up no fill is requested and every slice must reach
        126.7 GB/s.
      - DR3, DR4, DR16
@@ -382,7 +387,7 @@ Figures
      - limit
    * - ``slice_gbps``
      - ``workload``
-     - 127.54 (127.44 before the crossbar credit change)
+     - 127.44
      - at least 126.7
    * - ``hit_latency_cycles``
      - ``latency``
@@ -402,19 +407,133 @@ each slice, takes the mean over the four slices and scales by 128 bytes a
 cycle at 1.0 GHz. ``one_port_gbps`` is counted the same way at slice 0 with
 port 0 alone, and ``four_port_gbps`` is the lowest of the four slices with
 every port streaming to its own slice. The figures are those of the
-sign-off runs of both levels at commit ``8a863be``.
+sign-off bench runs of both levels with the windows given above.
+
+The ``slice_gbps`` window was cut from 4,000 to 2,000 cycles after we checked
+that the figure does not depend on it. With the run's own seed and with
+``+seed=1`` and ``+seed=2`` it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (cycles)
+     - own seed
+     - seed 1
+     - seed 2
+   * - 4,000
+     - 127.54
+     - 127.53
+     - 127.39
+   * - 2,000
+     - 127.58
+     - 127.41
+     - 127.57
+   * - 1,000
+     - 127.62
+     - 127.52
+     - 127.68
+
+The spread comes from the random mix of decompress pairs and is the same at
+every length, about 0.3 GB/s, well clear of the 126.7 limit. The sign-off
+figure of 127.44 differs from the 127.58 above only because the shorter
+quiet spells move the start of the workload. The two ``port_stream`` figures
+read 128.00 with every seed at windows of 2,000, 1,000 and 500 cycles.
 
 Running
 -------
 
 ``make bench`` runs all sixteen runs in the four-state simulator, one
-simulation each, with logs in ``build/bench/RUN.log`` (about 32 seconds).
-The sign-off command builds the bench in Verilator (``--binary --timing``)
-and runs its twelve entries, which took 38 to 39 seconds of simulation
-together with every core of the machine busy. The longest were
-``evict,set_race`` at about 13 seconds and ``flush,flush_miss`` at 5 to 7.
-In the four-state simulator no entry took more than 14 seconds, compilation
-included.
+simulation each, with logs in ``build/bench/RUN.log`` (about 36 seconds on a
+loaded machine). The sign-off command builds the bench in Verilator
+(``--binary --timing``) and runs its twelve entries, which together simulate
+170 us (about 170,000 ``clk`` cycles) where they simulated 196 us before the
+windows and quiet spells were shortened. We measured the twelve entries in
+two sign-off bench runs of the top level on a machine with a layout build
+running (load 15 to 19 on 15 cores). They took 23.4 and 24.9 seconds of wall
+time, or 17.5 and 18.7 seconds of CPU time, against 25.9 and 20.2 seconds for
+the entries before the change in one such run at a lighter load (3 to 10).
+Because the load differed, we also ran both versions back to back from our
+own Verilator build with the same options, twice. The new entries took 0.85
+and 0.87 of the time of the old ones, which matches the ratio of simulated
+cycles. The slice level's bench run took 23.0 seconds. The longest entries
+are ``evict,set_race`` at about 6.4 seconds and ``flush,flush_miss`` at 3.7
+to 4.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - cycles before
+     - cycles after
+     - seconds before
+     - seconds after (two runs)
+   * - ``workload``
+     - 9,564
+     - 7,224
+     - 1.21
+     - 1.20, 1.46
+   * - ``latency``
+     - 5,814
+     - 4,654
+     - 1.13
+     - 0.48, 0.50
+   * - ``misses,replay_room``
+     - 8,548
+     - 8,268
+     - 1.25
+     - 0.86, 1.79
+   * - ``tables``
+     - 9,284
+     - 8,614
+     - 1.74
+     - 1.24, 1.27
+   * - ``evict,set_race``
+     - 71,158
+     - 53,688
+     - 7.83
+     - 6.39, 6.36
+   * - ``crossbar,port_stream``
+     - 13,168
+     - 11,018
+     - 1.46
+     - 1.77, 1.95
+   * - ``opcodes``
+     - 3,534
+     - 3,474
+     - 0.88
+     - 0.95, 0.65
+   * - ``registers``
+     - 15,274
+     - 15,204
+     - 2.05
+     - 1.58, 2.02
+   * - ``flush,flush_miss``
+     - 30,618
+     - 29,508
+     - 3.63
+     - 3.69, 3.98
+   * - ``core_reset``
+     - 15,144
+     - 15,064
+     - 2.00
+     - 2.39, 2.42
+   * - ``apb_reset``
+     - 7,424
+     - 7,344
+     - 1.43
+     - 1.50, 1.47
+   * - ``random``
+     - 5,694
+     - 5,714
+     - 1.28
+     - 1.34, 1.02
+
+The seconds are wall time as the simulator reports it in each run's log.
+Most of the remaining time goes to phases whose length is set by the design
+and not by waiting: the nine passes over every set in ``evict`` (about 12,600
+cycles), the two sweeps of ``set_race``, and a core reset with its 258-cycle
+initialization in each of the 17 trials of ``flush_miss``. The ``registers``,
+``core_reset`` and ``apb_reset`` runs are paced by ``pclk``.
 
 The last checks of the ``tables``, ``crossbar`` and ``apb_reset`` runs add
 1,380, 650 and 330 cycles. Alone in Verilator on a loaded machine, their
@@ -466,7 +585,14 @@ Open
   in the flush's drain condition. Every outstanding miss has a request
   waiting in a pending entry, and the same condition requires the pending
   entries to be empty, so the term is redundant and no test at the ports
-  can catch it. The ``flush`` run covers the case it guards.
+  can catch it. The ``flush`` run covers the case it guards. The slice's
+  drain check (an assertion in ``ctc_slice``, section DRAIN CHECK) states the
+  implication: an empty pending table with T, L and the fill lock idle
+  implies ``miss_used == '0``. It is armed by the first reset and holds in
+  all twelve entries in Verilator, over about 540,000 slice cycles in which
+  the condition held. A copy of it without the pending table term fails in
+  the ``latency`` run, so the check does fire. The mutant stays listed as
+  equivalent.
 * The crossbar queue's assertion fires before the first reset when the RTL
   starts from random or all-ones states, because it is guarded by the
   synchronized reset, which is itself unknown for two edges. Netlists carry

@@ -872,12 +872,12 @@ module ctc_tb;
       return 1'b1;
     endfunction
 
-    task wait_quiet(int limit = 30000);
+    task wait_quiet(int limit = 30000, int settle = 12);
       int waited;
       int calm;
       waited = 0;
       calm = 0;
-      while (calm < 24) begin
+      while (calm < settle) begin
         @(negedge clk);
         if (traffic_done() && controllers_done()) calm++;
         else calm = 0;
@@ -1162,8 +1162,8 @@ module ctc_tb;
 
     // RUN: WORKLOAD
     localparam int WARM_LINES = 64;
-    localparam int STEADY_REQUESTS = 4600;
-    localparam int WINDOW_CYCLES = 4000;
+    localparam int STEADY_REQUESTS = 2600;
+    localparam int WINDOW_CYCLES = 2000;
 
     task run_workload();
       logic [3:0] predicted [data_line_key_t];
@@ -1690,10 +1690,14 @@ module ctc_tb;
     endtask
 
     // RUN: EVICTION AND A STATE CHANGE RACING A FILL
+    // A lone request leaves nothing in flight once its commands and write-backs are out, so the
+    // requests of a sequence need a shorter quiet spell between them than the end of a phase.
+    localparam int SINGLE_SETTLE = 2;
+
     task single(input int port, input int surface, input logic [1:0] channel, input logic [35:0] mline,
                           input logic [4:0] nibble, input logic [3:0] opcode, input logic [3:0] sectors);
       send_line(port, surface, channel, mline, nibble, opcode, sectors);
-      wait_quiet();
+      wait_quiet(30000, SINGLE_SETTLE);
     endtask
 
     // Lines 0 to 3 fill ways 0 to 3, and after the hit on line 0 the misses evict ways 2, 1, 3 and 0
@@ -3003,8 +3007,8 @@ module ctc_tb;
 
     // RUN: HITS STREAMED FROM ONE PORT AND FROM FOUR
     localparam int STREAM_LINES = 64;
-    localparam int STREAM_REQUESTS = 2800;
-    localparam int STREAM_WINDOW = 2000;
+    localparam int STREAM_REQUESTS = 1800;
+    localparam int STREAM_WINDOW = 1000;
 
     // Consecutive line indices take the four ways of a set in turn, so state changes never pile up in one way
     function logic [35:0] stream_line(int surface, int first_set, int index);
