@@ -409,6 +409,22 @@ module ctc_slice
   // FLUSH
   assign drained = (pending_used == '0) & (miss_used == '0) & ~t_valid & ~l_valid & ~lock_valid;
 
+  // DRAIN CHECK
+  // Every miss entry has a request parked on it, so the miss term of drained follows from the
+  // others. The check is armed by the first reset, because a random start state breaks it.
+  bit drain_check_armed;
+
+  initial drain_check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drain_check_armed <= 1'b1;
+    end else if (drain_check_armed && (pending_used == '0) && !t_valid && !l_valid && !lock_valid) begin
+      assert (miss_used == '0)
+        else $error("slice drained with a miss entry and no parked request");
+    end
+  end
+
   ctc_slice_flush u_flush (
     .clk         (clk),
     .rst_n       (rst_n),
