@@ -1,5 +1,20 @@
 .DEFAULT_GOAL := place
 
+# REVISION
+# VARIANT selects the revision: base, or fastclear with the fast-clear engine. Each has its own
+# build folder, and its file lists name its own revision package.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+BUILD ?= build
+else
+BUILD ?= build/$(VARIANT)
+endif
+variant_list = $(if $(filter base,$(VARIANT)),$(1),$(shell mkdir -p $(BUILD)/files \
+	&& sed 's|rtl/variant/ctc_variant_base.sv|rtl/variant/ctc_variant_$(VARIANT).sv|' $(1) > $(BUILD)/files/$(notdir $(1)) \
+	&& echo $(BUILD)/files/$(notdir $(1))))
+FILES_ctc_slice := $(call variant_list,rtl/ctc_slice.f)
+FILES_ctc_top := $(call variant_list,rtl/ctc_top.f)
+
 include tools/tools.mk
 
 # FROZEN SLICE OUTLINE

@@ -1,3 +1,4 @@
+rtl/variant/ctc_variant_base.sv
 rtl/common/ctc_pkg.sv
 rtl/common/ctc_clock_gate.sv
 rtl/common/ctc_skid.sv

@@ -26,8 +26,9 @@ foreach macro {fakeram_256x64 fakeram7_128x64} {
 
 # BOTH NETLISTS
 # The slice's routed netlist stands in each slice instance, so paths cross the level boundary
-read_verilog build/ctc_slice/final.v
-read_verilog build/ctc_top/final.v
+set build $::env(BUILD)
+read_verilog $build/ctc_slice/final.v
+read_verilog $build/ctc_top/final.v
 link_design -hier ctc_top
 
 # CONSTRAINTS AND PARASITICS
@@ -37,14 +38,14 @@ if {[info exists ::env(FLAT_EDIT)]} {
   source $::env(FLAT_EDIT)
 }
 set_propagated_clock [all_clocks]
-read_spef build/ctc_top/final.spef
+read_spef $build/ctc_top/final.spef
 # The link flattens the slices, so their instance names are the first part of their cells' names
 set slices [lsort -unique [lmap cell [get_cells u_slice*] { lindex [split [get_full_name $cell] /] 0 }]]
 if {[llength $slices] != 4} {
   error "flat_timing: expected four slice instances, found [llength $slices]"
 }
 foreach slice $slices {
-  read_spef -path $slice build/ctc_slice/final.spef
+  read_spef -path $slice $build/ctc_slice/final.spef
 }
 
 # REPORT

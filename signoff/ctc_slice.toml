@@ -1,10 +1,10 @@
 include = "signoff/ctc_slice.limits.toml"
 name = "ctc_slice-$variant"
-design = "designs/ctc_slice.json"
+design = "designs/ctc_slice-$variant.json"
 
 [vars]
 variant = "base"
-build = "build"                        # -D build=FOLDER judges another build folder
+build = "build"                        # -D build=FOLDER judges another build folder (build/fastclear for that revision)
 
 [files]
 synth = "$build/ctc_slice/synth.v"

@@ -1,10 +1,10 @@
 include = "signoff/ctc_top.limits.toml"
 name = "ctc_top-$variant"
-design = "designs/ctc_top.json"
+design = "designs/ctc_top-$variant.json"
 
 [vars]
 variant = "base"
-build = "build"                        # -D build=FOLDER judges another build folder
+build = "build"                        # -D build=FOLDER judges another build folder (build/fastclear for that revision)
 
 [files]
 synth = "$build/ctc_top/synth.v"

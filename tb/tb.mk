@@ -1,4 +1,4 @@
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := workload latency misses tables evict crossbar opcodes registers flush core_reset apb_reset random \
   set_race replay_room flush_miss port_stream
 BENCH_PERIOD_NS := 1
@@ -7,13 +7,13 @@ BENCH_PERIOD_NS := 1
 BENCH_CELLS := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 BENCH_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv $(BENCH_CELLS)
 BENCH_SOURCES := tb/ctc_ref_model.sv tb/ctc_tb.sv
-BENCH_RTL_FILES := rtl/ctc_top.f $(shell sed -e 's/\#.*//' -e '/^[-+]/d' rtl/ctc_top.f)
+BENCH_RTL_FILES := $(FILES_ctc_top) $(shell sed -e 's/\#.*//' -e '/^[-+]/d' $(FILES_ctc_top))
 
 .PHONY: bench reset-check
 
 $(BENCH_DIR)/bench.f: $(BENCH_RTL_FILES) tb/tb.mk
 	mkdir -p $(BENCH_DIR)
-	{ cat rtl/ctc_top.f; printf '%s\n' $(BENCH_MODELS); } > $@
+	{ cat $(FILES_ctc_top); printf '%s\n' $(BENCH_MODELS); } > $@
 
 # A run passes when the simulator exits 0 and the last line of the bench is BENCH PASS
 bench: $(BENCH_DIR)/bench.f $(BENCH_SOURCES)

@@ -36,8 +36,6 @@ module ctc_regs
   output logic                 flush_start
 );
 
-  localparam logic [31:0] VERSION = 32'h0000_0001;
-
   logic request_sync;
 
   ctc_sync u_request_sync (
@@ -243,7 +241,7 @@ module ctc_regs
       read_value[9] = sticky_noncompressible;
     end
     if (is_version) begin
-      read_value = VERSION;
+      read_value = ctc_variant_pkg::VERSION;
     end
     if (is_hash) begin
       read_value = {1'b0, hash_mask[word[2:0]]};

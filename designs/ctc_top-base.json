@@ -1,6 +1,7 @@
 {
   "top": "ctc_top",
   "files": [
+    "rtl/variant/ctc_variant_base.sv",
     "rtl/common/ctc_pkg.sv",
     "rtl/common/ctc_sync.sv",
     "rtl/common/ctc_reset_sync.sv",

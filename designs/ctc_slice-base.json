@@ -1,6 +1,7 @@
 {
   "top": "ctc_slice",
   "files": [
+    "rtl/variant/ctc_variant_base.sv",
     "rtl/common/ctc_pkg.sv",
     "rtl/common/ctc_clock_gate.sv",
     "rtl/common/ctc_skid.sv",
