@@ -176,6 +176,24 @@ module ctc_slice
   logic               clear_all;
   logic               drained;
 
+  logic               x_clear;
+  logic               l_clear;
+  logic               l_line_clear;
+  logic               line_write;
+  logic               line_write_ready;
+  logic               alloc_line;
+  logic               install_valid;
+  logic [3:0]         install_code;
+  logic               install_take;
+
+  // CLEAR COMMANDS
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear
+    assign x_clear = x_data[OPCODE_LO +: 4] == OP_CLEAR;
+  end else begin : g_no_clear
+    assign x_clear = 1'b0;
+  end
+  assign line_write_ready = write_buffer_empty & ~may_write;
+
   // STAGE A
   ctc_slice_arbiter #(
     .PENDING_DEPTH (PENDING_DEPTH)
@@ -208,6 +226,7 @@ module ctc_slice
     .l_replay      (l_op.replay),
     .l_mline       (l_op.mline),
     .l_nibble      (l_op.nibble),
+    .l_clear       (l_clear),
     .l_parks       (l_parks),
     .l_allocates   (l_allocates),
     .l_alloc_index (alloc_index),
@@ -232,6 +251,7 @@ module ctc_slice
     .tag_rdata     (tag_rdata),
     .congested     (congested),
     .fill_word     (fill_word),
+    .line_write_ready (line_write_ready),
     .advance       (advance),
     .t_match_hold  (t_match_hold),
     .l_parks       (l_parks),
@@ -247,12 +267,16 @@ module ctc_slice
     .l_op          (l_op),
     .l_match       (l_match),
     .l_hit         (l_hit),
-    .l_way         (l_way)
+    .l_way         (l_way),
+    .l_clear       (l_clear),
+    .l_line_clear  (l_line_clear)
   );
 
   // STAGE L
   ctc_slice_issue u_issue (
     .l_valid         (l_valid),
+    .l_clear         (l_clear),
+    .l_line_clear    (l_line_clear),
     .l_op            (l_op),
     .l_match         (l_match),
     .l_hit           (l_hit),
@@ -262,6 +286,7 @@ module ctc_slice
     .forward_hit     (forward_hit),
     .forward_word    (forward_word),
     .word_write      (word_write),
+    .line_write      (line_write),
     .word_new        (word_new),
     .word_drop       (word_drop),
     .may_write       (may_write),
@@ -270,6 +295,7 @@ module ctc_slice
     .park_miss_index (park_miss_index),
     .alloc_index     (alloc_index),
     .allocates       (l_allocates),
+    .allocates_line  (alloc_line),
     .issue_valid     (issue_valid),
     .issue_cmd       (issue_cmd),
     .issue_pair      (issue_pair),
@@ -331,6 +357,7 @@ module ctc_slice
     .scan_en            (scan_en),
     .x_mline            (x_data[XB_MLINE_LO +: MLINE_W]),
     .x_nibble           (x_data[XB_NIBBLE_LO +: NIBBLE_W]),
+    .x_clear            (x_clear),
     .x_line_parked      (x_line_parked),
     .park_valid         (l_parks),
     .park_op            (l_op),
@@ -356,6 +383,8 @@ module ctc_slice
     .alloc_index       (alloc_index),
     .alloc_valid       (l_allocates),
     .alloc_mline       (l_op.mline),
+    .alloc_line        (alloc_line),
+    .alloc_code        (l_op.request[SECTORS_LO +: 4]),
     .free_valid        (done_valid),
     .free_index        (done_miss_index),
     .mc_fill_req_valid (mc_fill_req_valid),
@@ -367,6 +396,9 @@ module ctc_slice
     .order_index       (order_index),
     .order_mline       (order_mline),
     .order_pop         (order_pop),
+    .install_valid     (install_valid),
+    .install_code      (install_code),
+    .install_take      (install_take),
     .used              (miss_used)
   );
 
@@ -381,6 +413,9 @@ module ctc_slice
     .order_index     (order_index),
     .order_mline     (order_mline),
     .order_pop       (order_pop),
+    .install_valid   (install_valid),
+    .install_code    (install_code),
+    .install_take    (install_take),
     .any_released    (any_released),
     .wb_busy         (wb_busy),
     .t_valid         (t_valid),
@@ -453,6 +488,7 @@ module ctc_slice
     .forward_hit  (forward_hit),
     .forward_word (forward_word),
     .write_valid  (word_write),
+    .line_valid   (line_write),
     .write_word   (word_new),
     .drop_valid   (word_drop),
     .may_write    (may_write),

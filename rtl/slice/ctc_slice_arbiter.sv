@@ -42,6 +42,9 @@ module ctc_slice_arbiter
   input  logic               l_replay,
   input  logic [35:0]        l_mline,
   input  logic [4:0]         l_nibble,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic               l_clear,            // fast-clear revision
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               l_parks,
   input  logic               l_allocates,
   input  logic [MISS_W-1:0]  l_alloc_index,
@@ -77,6 +80,7 @@ module ctc_slice_arbiter
   logic        new_grant;
   logic        grant;
   logic        needs_tags;
+  logic        clear_pair;
 
   // REQUEST IN X
   always_comb begin
@@ -150,11 +154,18 @@ module ctc_slice_arbiter
   assign a_set = winner.mline[SET_W-1:0];
 
   // SAME-LINE RESULT WITH THE DECISION NOW IN L
+  // A clear on either side orders the two by metadata line alone
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear_pair
+    assign clear_pair = l_clear | (x_data[OPCODE_LO +: 4] == OP_CLEAR);
+  end else begin : g_no_clear_pair
+    assign clear_pair = 1'b0;
+  end
+
   always_comb begin
     x_match.line_parked = x_line_parked;
     x_match.miss_live = x_miss_live;
     x_match.miss_index = x_miss_index;
-    if (l_parks && l_mline == x_op.mline && l_nibble == x_op.nibble) begin
+    if (l_parks && l_mline == x_op.mline && (l_nibble == x_op.nibble || clear_pair)) begin
       x_match.line_parked = 1'b1;
     end
     if (l_allocates && l_mline == x_op.mline) begin

@@ -16,6 +16,13 @@ module ctc_slice_fill
   input  logic [35:0]       order_mline,
   output logic              order_pop,
 
+  // MISS THAT A LINE CLEAR INSTALLS
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              install_valid,      // fast-clear revision
+  input  logic [3:0]        install_code,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic              install_take,
+
   // ADMISSION
   input  logic              any_released,
   input  logic              wb_busy,
@@ -69,8 +76,13 @@ module ctc_slice_fill
   logic [MISS_W-1:0] miss_index;
   logic [1:0]        victim;
   logic [TAG_W-1:0]  partner_tag;
+  logic              cleared;       // the line is a line clear's code, not a returned fill
+  logic [3:0]        code;
 
   logic              accept;
+  logic              start;
+  logic              free;
+  logic              take_line;
   logic              set_busy;
   logic [1:0]        choice;
   logic [TAG_W-1:0]  way_tag [WAYS];
@@ -80,8 +92,13 @@ module ctc_slice_fill
   assign lock_set = mline[SET_W-1:0];
 
   // TAKE THE LINE
+  // With line installs the line and its address are loaded in every idle cycle rather than on
+  // the start, which keeps mc_fill_valid off the enable of these flops
+  assign start = accept | install_take;
+  assign take_line = ctc_variant_pkg::FAST_CLEAR ? (state == FILL_IDLE) : accept;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (take_line) begin
       line <= mc_fill_data;
       mline <= order_mline;
       miss_index <= order_index;
@@ -90,13 +107,52 @@ module ctc_slice_fill
   assign order_pop = accept;
 
   // The next fill waits until this one's waiters have replayed and the write-back buffer is free
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mc_fill_ready <= 1'b0;
-    end else begin
-      mc_fill_ready <= (state == FILL_IDLE) & ~accept & ~any_released & ~done_valid & ~wb_busy
-                       & ~wb_reserve & ~(t_valid & t_kind == KIND_FILL);
+  assign free = (state == FILL_IDLE) & ~start & ~any_released & ~done_valid & ~wb_busy
+              & ~wb_reserve & ~(t_valid & t_kind == KIND_FILL);
+
+  // Installs and controller fills take turns: the source served last goes second when both
+  // wait, so neither waits for more than one of the other. The turn is a register beside
+  // mc_fill_ready, so that the two never both open in one cycle.
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_install
+    logic fill_turn;   // the last start was an install
+    logic install_next;
+
+    assign install_next = install_valid & ~(fill_turn & mc_fill_valid);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mc_fill_ready <= 1'b0;
+        install_take <= 1'b0;
+        fill_turn <= 1'b0;
+      end else begin
+        mc_fill_ready <= free & ~install_next;
+        install_take <= free & install_next;
+        if (start) begin
+          fill_turn <= install_take;
+        end
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        cleared <= install_take;
+      end
+      if (install_take) begin
+        code <= install_code;
+      end
+    end
+  end else begin : g_no_install
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mc_fill_ready <= 1'b0;
+      end else begin
+        mc_fill_ready <= free;
+      end
+    end
+
+    assign install_take = 1'b0;
+    assign cleared = 1'b0;
+    assign code = 4'd0;
   end
 
   // The lookup waits until no earlier operation of the set is still in T or L
@@ -144,7 +200,7 @@ module ctc_slice_fill
     end else begin
       case (state)
         FILL_IDLE: begin
-          if (accept) begin
+          if (start) begin
             state <= FILL_LOOKUP;
           end
         end
@@ -233,7 +289,13 @@ module ctc_slice_fill
     end
   end
 
-  assign fill_word = t_high ? line[127:64] : line[63:0];
+  always_comb begin
+    if (cleared) begin
+      fill_word = {16{code}};
+    end else begin
+      fill_word = t_high ? line[127:64] : line[63:0];
+    end
+  end
 
   // INSTALL
   // The valid flop is set a cycle after the tag write, and the set stays locked until then

@@ -6,6 +6,8 @@ module ctc_slice_issue
   // STAGE L
   input  logic                   l_valid,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   l_clear,         // fast-clear revision: decoded in T
+  input  logic                   l_line_clear,
   input  slice_op_t              l_op,            // way and capture flag come from stage T
   /* verilator lint_on UNUSEDSIGNAL */
   input  line_match_t            l_match,
@@ -18,6 +20,7 @@ module ctc_slice_issue
   input  logic                   forward_hit,
   input  logic [WORD_W-1:0]      forward_word,
   output logic                   word_write,
+  output logic                   line_write,      // both words of the line, from a line clear
   output logic [WORD_W-1:0]      word_new,
   output logic                   word_drop,
   output logic                   may_write,
@@ -28,6 +31,7 @@ module ctc_slice_issue
   output logic [MISS_W-1:0]      park_miss_index,
   input  logic [MISS_W-1:0]      alloc_index,
   output logic                   allocates,
+  output logic                   allocates_line,  // the miss entry installs the line without a fill request
 
   // ISSUE
   output logic                   issue_valid,
@@ -60,6 +64,10 @@ module ctc_slice_issue
   logic [3:0]        cmd_opcode;
   logic [3:0]        cmd_state;
   logic [3:0]        cmd_sectors;
+  logic              clear;
+  logic              line_clear;
+  logic              clear_write;
+  logic [15:0]       clear_nibble;
 
   assign request = l_valid & (l_op.kind == KIND_REQUEST);
   assign opcode = l_op.request[OPCODE_LO +: 4];
@@ -67,6 +75,23 @@ module ctc_slice_issue
   assign is_write = opcode == OP_WRITE;
   assign is_cwrite = opcode[3];
   assign full = sectors == 4'hf;
+
+  // CLEAR
+  // The range is first = nibble to last = addr[4:0], and the code travels in the sector field
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear
+    logic [15:0] from_first;
+    logic [15:0] to_last;
+
+    assign clear = l_clear;
+    assign line_clear = l_line_clear;
+    assign from_first = 16'hffff << l_op.nibble[3:0];
+    assign to_last = 16'hffff >> (4'd15 - l_op.request[ADDR_LO +: 4]);
+    assign clear_nibble = {16{clear}} & ({16{line_clear}} | (from_first & to_last));
+  end else begin : g_no_clear
+    assign clear = 1'b0;
+    assign line_clear = 1'b0;
+    assign clear_nibble = '0;
+  end
 
   // NIBBLE SELECT
   // Both sources are narrowed to the nibble before the forwarding choice, which settles late
@@ -85,12 +110,16 @@ module ctc_slice_issue
   end
 
   // PARK OR ISSUE
-  // A replay always hits: its line stays installed until every waiter has replayed
+  // A replay always hits: its line stays installed until every waiter has replayed.
+  // The miss entry of a line clear installs the line from the code, clean, and the clear
+  // replays first among its waiters and sets the line dirty before any eviction can see it.
   assign parks = request & ~l_op.replay & (l_match.line_parked | (l_op.comp & ~l_hit));
   assign allocates = parks & l_op.comp & ~l_hit & ~l_match.miss_live;
   assign park_wait = l_match.miss_live | allocates;
   assign park_miss_index = l_match.miss_live ? l_match.miss_index : alloc_index;
-  assign issue_valid = request & ~parks;
+  assign issue_valid = request & ~parks & ~clear;
+  assign clear_write = request & ~parks & clear & l_hit;
+  assign allocates_line = line_clear;
 
   // COMMAND AND NEW STATE
   always_comb begin
@@ -134,15 +163,21 @@ module ctc_slice_issue
   // took a variable part-select on the left for a different function
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      word_new[4 * i +: 4] = (l_op.nibble[3:0] == 4'(i)) ? new_state : word[4 * i +: 4];
+      if (clear_nibble[i]) begin
+        word_new[4 * i +: 4] = sectors;
+      end else begin
+        word_new[4 * i +: 4] = (l_op.nibble[3:0] == 4'(i)) ? new_state : word[4 * i +: 4];
+      end
     end
   end
-  assign word_write = changed;
-  assign may_write = request & l_op.comp & l_hit & (is_write | is_cwrite)
+  // A clear that hits writes its word and dirties the line even when no nibble changes
+  assign word_write = changed | (clear_write & ~line_clear);
+  assign line_write = clear_write & line_clear;
+  assign may_write = request & l_op.comp & l_hit & (is_write | is_cwrite | clear)
                    & (l_op.replay | ~l_match.line_parked);
 
-  assign hit_update = issue_valid & l_op.comp;
-  assign hit_dirty = changed;
+  assign hit_update = (issue_valid & l_op.comp) | clear_write;
+  assign hit_dirty = changed | clear_write;
 
   // VICTIM AND FLUSH WORDS
   assign wb_write = l_valid & (l_op.kind == KIND_EVICT);

@@ -1,5 +1,6 @@
 // Stage T: tag compare, the one data SRAM access and the load of stage L.
 module ctc_slice_lookup
+  import ctc_pkg::*;
   import ctc_slice_pkg::*;
 (
   input  logic                   clk,
@@ -13,6 +14,7 @@ module ctc_slice_lookup
   input  logic [63:0]            tag_rdata [2],
   input  logic [WAYS-1:0]        congested,
   input  logic [WORD_W-1:0]      fill_word,
+  input  logic                   line_write_ready,  // write buffer empty and no word write in L
   output logic                   advance,
   output line_match_t            t_match_hold,
 
@@ -36,7 +38,9 @@ module ctc_slice_lookup
   output slice_op_t              l_op,
   output line_match_t            l_match,
   output logic                   l_hit,
-  output logic [1:0]             l_way
+  output logic [1:0]             l_way,
+  output logic                   l_clear,         // fast-clear revision: L holds a clear
+  output logic                   l_line_clear     // and it covers the whole line
 );
 
   logic                held;
@@ -51,6 +55,9 @@ module ctc_slice_lookup
   logic                uses_data;
   logic [1:0]          access_way;
   logic [WAYS-1:0]     wanted;
+  logic                t_clear;
+  logic                line_clear;
+  logic                line_hold;
 
   // TAG COMPARE
   // Valid flops gate every compare, so an unwritten tag word never decides a hit
@@ -68,10 +75,33 @@ module ctc_slice_lookup
   assign hit = |hit_vector;
   assign hit_way = {hit_vector[3] | hit_vector[2], hit_vector[3] | hit_vector[1]};
 
+  // CLEARS
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear
+    assign t_clear = is_request & (t_op.request[OPCODE_LO +: 4] == OP_CLEAR);
+    assign line_clear = t_clear & (t_op.nibble == 5'd0) & (t_op.request[ADDR_LO +: 5] == 5'd31);
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        l_clear <= t_clear;
+        l_line_clear <= line_clear;
+      end
+    end
+  end else begin : g_no_clear
+    assign t_clear = 1'b0;
+    assign line_clear = 1'b0;
+    assign l_clear = 1'b0;
+    assign l_line_clear = 1'b0;
+  end
+
+  // A line clear writes both words of its line into the two buffer entries in L, so it waits
+  // here until the buffer is empty and L adds no word. It reads no data: a held read would
+  // keep the buffer from draining into that SRAM.
+  assign line_hold = t_valid & line_clear & ~line_write_ready;
+
   // DATA ACCESS
   assign is_request = t_op.kind == KIND_REQUEST;
   assign lookup_hit = is_request & t_op.comp & hit;
-  assign uses_data = lookup_hit | (t_op.kind == KIND_EVICT) | (t_op.kind == KIND_FILL);
+  assign uses_data = (lookup_hit & ~line_clear) | (t_op.kind == KIND_EVICT) | (t_op.kind == KIND_FILL);
   assign access_way = is_request ? hit_way : t_op.way;
 
   always_comb begin
@@ -80,7 +110,7 @@ module ctc_slice_lookup
   end
 
   // T holds for a cycle when its SRAM must drain the write buffer
-  assign advance = ~|(wanted & congested);
+  assign advance = ~|(wanted & congested) & ~line_hold;
   assign t_access = wanted & ~congested;
   assign t_write = t_op.kind == KIND_FILL;
   assign t_addr = {t_op.mline[SET_W-1:0], t_op.nibble[4]};
@@ -106,7 +136,7 @@ module ctc_slice_lookup
   always_comb begin
     t_match_hold = t_match;
     if (is_request && !t_op.replay) begin
-      if (l_parks && l_op.mline == t_op.mline && l_op.nibble == t_op.nibble) begin
+      if (l_parks && l_op.mline == t_op.mline && (l_op.nibble == t_op.nibble || t_clear || l_clear)) begin
         t_match_hold.line_parked = 1'b1;
       end
       if (l_allocates && l_op.mline == t_op.mline) begin

@@ -15,6 +15,10 @@ module ctc_slice_miss
   output logic [MISS_W-1:0] alloc_index,
   input  logic              alloc_valid,
   input  logic [35:0]       alloc_mline,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              alloc_line,         // fast-clear revision: no fill request, installed with the code
+  input  logic [3:0]        alloc_code,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // RELEASE WHEN THE FILL WRITES ITS TAG
   input  logic              free_valid,
@@ -33,6 +37,11 @@ module ctc_slice_miss
   output logic [35:0]       order_mline,
   input  logic              order_pop,
 
+  // LINES INSTALLED WITHOUT A FILL
+  output logic              install_valid,
+  output logic [3:0]        install_code,
+  input  logic              install_take,       // the fill engine starts on that entry instead of a fill
+
   output logic [MISS_W:0]   used
 );
 
@@ -40,6 +49,8 @@ module ctc_slice_miss
   logic [MISS_DEPTH-1:0] valid;
   logic [MISS_DEPTH-1:0] requested;
   logic [35:0]           entry_mline [MISS_DEPTH];
+  logic [MISS_DEPTH-1:0] entry_line;
+  logic [3:0]            entry_code [MISS_DEPTH];
 
   logic [MISS_DEPTH-1:0] match;
   logic [MISS_DEPTH-1:0] allocate;
@@ -77,7 +88,7 @@ module ctc_slice_miss
   // FILL REQUESTS
   // A line still in the write-back buffer is requested only after its write-back is taken
   for (genvar k = 0; k < MISS_DEPTH; k++) begin : g_wait
-    assign waiting[k] = valid[k] & ~requested[k] & ~(wb_busy & (entry_mline[k] == wb_addr));
+    assign waiting[k] = valid[k] & ~requested[k] & ~entry_line[k] & ~(wb_busy & (entry_mline[k] == wb_addr));
   end
 
   always_comb begin
@@ -148,7 +159,38 @@ module ctc_slice_miss
     end
 
     assign entry_mline[k] = mline_q;
+
+    if (ctc_variant_pkg::FAST_CLEAR) begin : g_line
+      logic       line_q;
+      logic [3:0] code_q;
+
+      always_ff @(posedge entry_clk) begin
+        line_q <= alloc_line;
+        code_q <= alloc_code;
+      end
+
+      assign entry_line[k] = line_q;
+      assign entry_code[k] = code_q;
+    end else begin : g_no_line
+      assign entry_line[k] = 1'b0;
+      assign entry_code[k] = 4'd0;
+    end
   end
+
+  // LINE INSTALLS
+  // The lowest entry goes first; installs of different lines need no order
+  logic [MISS_W-1:0] install_index;
+
+  always_comb begin
+    install_index = '0;
+    for (int k = MISS_DEPTH - 1; k >= 0; k--) begin
+      if (valid[k] && entry_line[k]) begin
+        install_index = MISS_W'(k);
+      end
+    end
+  end
+  assign install_valid = |(valid & entry_line);
+  assign install_code = entry_code[install_index];
 
   // FILL ORDER
   // Fills return in the order of their requests, so the indices sent wait in a queue
@@ -190,7 +232,7 @@ module ctc_slice_miss
   end
 
   assign order_valid = order_count != '0;
-  assign order_index = order[order_head];
+  assign order_index = (ctc_variant_pkg::FAST_CLEAR && install_take) ? install_index : order[order_head];
   assign order_mline = entry_mline[order_index];
 
   // COUNT

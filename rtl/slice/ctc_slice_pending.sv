@@ -13,6 +13,9 @@ module ctc_slice_pending
   // SAME-LINE CHECK OF THE REQUEST IN X
   input  logic [35:0]        x_mline,
   input  logic [4:0]         x_nibble,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic               x_clear,            // fast-clear revision: matches the whole metadata line
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic               x_line_parked,
 
   // PARK FROM L
@@ -56,8 +59,15 @@ module ctc_slice_pending
   logic [DEPTH-1:0]  match;
 
   // SAME-LINE CHECK
+  // A parked clear, or a clear in X, widens the match to every nibble of the metadata line
   for (genvar i = 0; i < DEPTH; i++) begin : g_match
-    assign match[i] = valid[i] & (entry_mline[i] == x_mline) & (entry_nibble[i] == x_nibble);
+    logic any_nibble;
+    if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear
+      assign any_nibble = x_clear | (entry_request[i][OPCODE_LO +: 4] == OP_CLEAR);
+    end else begin : g_base
+      assign any_nibble = 1'b0;
+    end
+    assign match[i] = valid[i] & (entry_mline[i] == x_mline) & ((entry_nibble[i] == x_nibble) | any_nibble);
   end
   assign x_line_parked = |match;
 

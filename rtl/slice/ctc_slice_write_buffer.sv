@@ -11,6 +11,7 @@ module ctc_slice_write_buffer
   output logic                   forward_hit,
   output logic [WORD_W-1:0]      forward_word,
   input  logic                   write_valid,
+  input  logic                   line_valid,     // both words of the line, into an empty buffer
   input  logic [WORD_W-1:0]      write_word,
   input  logic                   drop_valid,
   input  logic                   may_write,      // L holds a request that can change its word
@@ -68,6 +69,7 @@ module ctc_slice_write_buffer
   end
 
   // MERGE OR ALLOCATE
+  // A line write finds the buffer empty, because stage T holds a line clear until it is
   assign merge = write_valid ? same_word : '0;
   always_comb begin
     allocate = '0;
@@ -77,6 +79,9 @@ module ctc_slice_write_buffer
       end else begin
         allocate[1] = 1'b1;
       end
+    end
+    if (ctc_variant_pkg::FAST_CLEAR && line_valid) begin
+      allocate = '1;
     end
   end
 
@@ -101,7 +106,7 @@ module ctc_slice_write_buffer
       end
       if (allocate[e]) begin
         entry_way[e] <= l_way;
-        entry_addr[e] <= l_addr;
+        entry_addr[e] <= (ctc_variant_pkg::FAST_CLEAR && line_valid) ? {l_addr[WORD_ADDR_W-1:1], 1'(e)} : l_addr;
       end
     end
   end
