@@ -26,4 +26,6 @@ rtl/top/ctc_port.sv
 rtl/top/ctc_xbar_queue.sv
 rtl/top/ctc_xbar_output.sv
 rtl/top/ctc_crossbar.sv
+rtl/top/ctc_clear_generator.sv
+rtl/top/ctc_clear.sv
 rtl/top/ctc_top.sv

@@ -25,6 +25,10 @@ package ctc_pkg;
   localparam int MLINE_W = 36;
   localparam int NIBBLE_W = 5;
 
+  // FAST CLEAR
+  localparam int LINE_ADDR_W = 33;       // data line, addr[39:7]
+  localparam int CLEAR_COUNT_W = 32;
+
   // CONTROLLER COMMAND
   localparam int CMD_W = 84;
   localparam int CMD_ADDR_LO = 0;        // addr[39:0]
@@ -55,6 +59,12 @@ package ctc_pkg;
   localparam logic [11:0] REG_STATUS = 12'h004;
   localparam logic [11:0] REG_VERSION = 12'h008;
   localparam logic [11:0] REG_CLEAR_BASE = 12'h040;   // 0x040 to 0x07c, fast-clear revision
+  localparam logic [11:0] REG_CLEAR_SURFACE = 12'h040;
+  localparam logic [11:0] REG_CLEAR_FIRST_LO = 12'h044;
+  localparam logic [11:0] REG_CLEAR_FIRST_HI = 12'h048;
+  localparam logic [11:0] REG_CLEAR_COUNT = 12'h04c;
+  localparam logic [11:0] REG_CLEAR_CODE = 12'h050;
+  localparam logic [11:0] REG_CLEAR_START = 12'h054;
   localparam logic [11:0] REG_HASH_BASE = 12'h100;    // 0x100 to 0x11c
   localparam logic [11:0] REG_DESC_BASE = 12'h800;    // 0x800 to 0xffc
 

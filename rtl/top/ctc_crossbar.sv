@@ -16,6 +16,12 @@ module ctc_crossbar
   output logic [3:0][XB_W-1:0] xb_data,
   input  logic [3:0]           slice_idle,
 
+  // CLEAR GENERATORS, INDEXED BY SLICE, UNUSED IN THE BASE REVISION
+  input  logic [3:0]           clear_valid,
+  input  logic [3:0][XB_W-1:0] clear_data,
+  output logic [3:0]           clear_pop,
+  output logic [3:0]           clear_taken,
+
   input  logic                 flush_start,
   output logic                 flush_busy,
   output logic                 empty
@@ -55,6 +61,10 @@ module ctc_crossbar
       .xb_ready    (xb_ready[slice]),
       .xb_data     (xb_data[slice]),
       .slice_idle  (slice_idle[slice]),
+      .clear_valid (clear_valid[slice]),
+      .clear_data  (clear_data[slice]),
+      .clear_pop   (clear_pop[slice]),
+      .clear_taken (clear_taken[slice]),
       .empty       (output_empty[slice])
     );
   end

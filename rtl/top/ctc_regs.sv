@@ -33,7 +33,18 @@ module ctc_regs
   input  logic [3:0]           ports_empty,
   input  logic                 crossbar_empty,
   input  logic                 crossbar_flush_busy,
-  output logic                 flush_start
+  output logic                 flush_start,
+  output logic                 flush_busy,
+
+  // FAST CLEAR, UNUSED IN THE BASE REVISION
+  output logic                     clear_check,      // start written, the engine checks it
+  output logic [7:0]               clear_surface,
+  output logic [LINE_ADDR_W-1:0]   clear_first,
+  output logic [CLEAR_COUNT_W-1:0] clear_count,
+  output logic [3:0]               clear_code,
+  input  logic                     clear_done,       // check finished, refused or started
+  input  logic                     clear_refused,
+  input  logic                     clear_busy
 );
 
   logic request_sync;
@@ -50,7 +61,8 @@ module ctc_regs
     CORE_DECODE,
     CORE_TABLE,       // descriptor read in port 0's SRAM
     CORE_READ,
-    CORE_ACK          // acknowledge high, waiting for the request to fall
+    CORE_ACK,         // acknowledge high, waiting for the request to fall
+    CORE_CLEAR        // clear start waiting for the engine's check
   } core_state_t;
 
   core_state_t state;
@@ -98,9 +110,16 @@ module ctc_regs
   assign is_hash = (word[9:3] == REG_HASH_BASE[11:5]);
   assign is_descriptor = (word[9] == REG_DESC_BASE[11]);
 
+  // Fast-clear status, constant 0 in the base revision
+  logic clearing;
+
+  assign clearing = ctc_variant_pkg::FAST_CLEAR & clear_busy;
+
+  // A flush is refused while a clear runs, so the two never overlap
   assign refused = ~ready
                  | ~(is_control | is_status | is_version | is_clear | is_hash | is_descriptor)
-                 | (write & ~strobe_full);
+                 | (write & ~strobe_full)
+                 | (write & is_control & write_data[0] & clearing);
 
   assign decode = (state == CORE_DECODE) & ~refused;
 
@@ -118,7 +137,6 @@ module ctc_regs
 
   // STATUS
   logic idle;
-  logic flush_busy;
   logic sticky_opcode;
   logic sticky_noncompressible;
 
@@ -131,7 +149,7 @@ module ctc_regs
       sticky_opcode <= 1'b0;
       sticky_noncompressible <= 1'b0;
     end else begin
-      idle <= (ports_empty == 4'b1111) & crossbar_empty & ~flush_busy;
+      idle <= (ports_empty == 4'b1111) & crossbar_empty & ~flush_busy & ~clearing;
       flush_start <= decode & write & is_control & write_data[0] & ~flush_busy;
 
       // A new error wins over a clear in the same cycle
@@ -163,6 +181,98 @@ module ctc_regs
     end
 
     assign hash_mask[index] = mask;
+  end
+
+  // CLEAR REGISTERS
+  logic [31:0] clear_read_value;
+
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear
+    logic       clear_write;
+    logic [4:0] clear_enable;
+
+    assign clear_write = decode & write & is_clear;
+
+    for (genvar index = 0; index < 5; index++) begin : g_enable
+      assign clear_enable[index] = clear_write & (word[3:0] == 4'(index));
+    end
+
+    assign clear_check = clear_write & (word[3:0] == REG_CLEAR_START[5:2]) & write_data[0];
+
+    logic [4:0] clear_clock;
+
+    for (genvar index = 0; index < 5; index++) begin : g_gate
+      ctc_clock_gate u_clear_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (clear_enable[index]),
+        .scan_en (scan_en),
+        .gclk    (clear_clock[index])
+      );
+    end
+
+    always_ff @(posedge clear_clock[REG_CLEAR_SURFACE[4:2]]) begin
+      if (!rst_n) begin
+        clear_surface <= 8'd0;
+      end else begin
+        clear_surface <= write_data[7:0];
+      end
+    end
+
+    logic [31:0] first_low;
+    logic        first_high;
+
+    always_ff @(posedge clear_clock[REG_CLEAR_FIRST_LO[4:2]]) begin
+      if (!rst_n) begin
+        first_low <= 32'd0;
+      end else begin
+        first_low <= write_data;
+      end
+    end
+
+    always_ff @(posedge clear_clock[REG_CLEAR_FIRST_HI[4:2]]) begin
+      if (!rst_n) begin
+        first_high <= 1'b0;
+      end else begin
+        first_high <= write_data[0];
+      end
+    end
+
+    assign clear_first = {first_high, first_low};
+
+    always_ff @(posedge clear_clock[REG_CLEAR_COUNT[4:2]]) begin
+      if (!rst_n) begin
+        clear_count <= '0;
+      end else begin
+        clear_count <= write_data;
+      end
+    end
+
+    always_ff @(posedge clear_clock[REG_CLEAR_CODE[4:2]]) begin
+      if (!rst_n) begin
+        clear_code <= 4'd0;
+      end else begin
+        clear_code <= write_data[3:0];
+      end
+    end
+
+    // CLEAR_START and the reserved words read 0
+    always_comb begin
+      case (word[3:0])
+        REG_CLEAR_SURFACE[5:2]:  clear_read_value = {24'd0, clear_surface};
+        REG_CLEAR_FIRST_LO[5:2]: clear_read_value = clear_first[31:0];
+        REG_CLEAR_FIRST_HI[5:2]: clear_read_value = {31'd0, clear_first[32]};
+        REG_CLEAR_COUNT[5:2]:    clear_read_value = clear_count;
+        REG_CLEAR_CODE[5:2]:     clear_read_value = {28'd0, clear_code};
+        default:                 clear_read_value = 32'd0;
+      endcase
+    end
+  end else begin : g_no_clear
+    assign clear_check = 1'b0;
+    assign clear_surface = 8'd0;
+    assign clear_first = '0;
+    assign clear_count = '0;
+    assign clear_code = 4'd0;
+    assign clear_read_value = 32'd0;
   end
 
   // DESCRIPTOR STAGING
@@ -204,14 +314,14 @@ module ctc_regs
         init_count <= init_count + 8'd1;
       end
       table_write <= ~ready | descriptor_write;
-      table_read <= descriptor_read;
+      table_read <= descriptor_read | clear_check;
     end
   end
 
   ctc_clock_gate u_table_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .en      (~ready | descriptor_write | descriptor_read),
+    .en      (~ready | descriptor_write | descriptor_read | clear_check),
     .scan_en (scan_en),
     .gclk    (table_clock)
   );
@@ -221,7 +331,7 @@ module ctc_regs
       table_address <= init_count;
       table_write_data <= '0;
     end else begin
-      table_address <= word[8:1];
+      table_address <= (ctc_variant_pkg::FAST_CLEAR && is_clear) ? clear_surface : word[8:1];
       table_write_data <= {write_data, staging};
     end
   end
@@ -237,6 +347,7 @@ module ctc_regs
       read_value[0] = idle;
       read_value[1] = ready;
       read_value[2] = flush_busy;
+      read_value[3] = clearing;
       read_value[8] = sticky_opcode;
       read_value[9] = sticky_noncompressible;
     end
@@ -246,13 +357,18 @@ module ctc_regs
     if (is_hash) begin
       read_value = {1'b0, hash_mask[word[2:0]]};
     end
+    if (ctc_variant_pkg::FAST_CLEAR && is_clear) begin
+      read_value = clear_read_value;
+    end
   end
 
   // Neither reset nor opened by reset, so a core reset cannot change a word that the APB side is sampling
   logic result_clock;
   logic result_load;
+  logic clear_finish;
 
-  assign result_load = (state == CORE_DECODE) | (state == CORE_READ);
+  assign clear_finish = ctc_variant_pkg::FAST_CLEAR & (state == CORE_CLEAR) & clear_done;
+  assign result_load = (state == CORE_DECODE) | (state == CORE_READ) | clear_finish;
 
   ctc_clock_gate u_result_gate (
     .clk     (clk),
@@ -268,44 +384,91 @@ module ctc_regs
       result_error <= 1'b0;
     end else begin
       result_data <= (refused | write) ? 32'd0 : read_value;
-      result_error <= refused;
+      result_error <= refused | (clear_finish & clear_refused);
     end
   end
 
   // HANDSHAKE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= CORE_IDLE;
-      acknowledge <= 1'b0;
-    end else begin
-      case (state)
-        CORE_IDLE: begin
-          if (request_sync) begin
-            state <= CORE_DECODE;
+  // The fast-clear revision holds a clear start in CORE_CLEAR until the engine has checked it
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear_handshake
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= CORE_IDLE;
+        acknowledge <= 1'b0;
+      end else begin
+        case (state)
+          CORE_IDLE: begin
+            if (request_sync) begin
+              state <= CORE_DECODE;
+            end
           end
-        end
-        CORE_DECODE: begin
-          if (descriptor_read) begin
-            state <= CORE_TABLE;
-          end else begin
+          CORE_DECODE: begin
+            if (descriptor_read) begin
+              state <= CORE_TABLE;
+            end else if (clear_check) begin
+              state <= CORE_CLEAR;
+            end else begin
+              acknowledge <= 1'b1;
+              state <= CORE_ACK;
+            end
+          end
+          CORE_TABLE: begin
+            state <= CORE_READ;
+          end
+          CORE_READ: begin
             acknowledge <= 1'b1;
             state <= CORE_ACK;
           end
-        end
-        CORE_TABLE: begin
-          state <= CORE_READ;
-        end
-        CORE_READ: begin
-          acknowledge <= 1'b1;
-          state <= CORE_ACK;
-        end
-        default: begin
-          if (!request_sync) begin
-            acknowledge <= 1'b0;
-            state <= CORE_IDLE;
+          CORE_CLEAR: begin
+            if (clear_done) begin
+              acknowledge <= 1'b1;
+              state <= CORE_ACK;
+            end
           end
-        end
-      endcase
+          default: begin
+            if (!request_sync) begin
+              acknowledge <= 1'b0;
+              state <= CORE_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end else begin : g_handshake
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= CORE_IDLE;
+        acknowledge <= 1'b0;
+      end else begin
+        case (state)
+          CORE_IDLE: begin
+            if (request_sync) begin
+              state <= CORE_DECODE;
+            end
+          end
+          CORE_DECODE: begin
+            if (descriptor_read) begin
+              state <= CORE_TABLE;
+            end else begin
+              acknowledge <= 1'b1;
+              state <= CORE_ACK;
+            end
+          end
+          CORE_TABLE: begin
+            state <= CORE_READ;
+          end
+          CORE_READ: begin
+            acknowledge <= 1'b1;
+            state <= CORE_ACK;
+          end
+          default: begin
+            if (!request_sync) begin
+              acknowledge <= 1'b0;
+              state <= CORE_IDLE;
+            end
+          end
+        endcase
+      end
     end
   end
 

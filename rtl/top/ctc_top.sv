@@ -164,6 +164,15 @@ module ctc_top
   logic                      crossbar_empty;
   logic                      crossbar_flush_busy;
   logic                      flush_start;
+  logic                      flush_busy;
+  logic                      clear_check;
+  logic [7:0]                clear_surface;
+  logic [LINE_ADDR_W-1:0]    clear_first;
+  logic [CLEAR_COUNT_W-1:0]  clear_count;
+  logic [3:0]                clear_code;
+  logic                      clear_done;
+  logic                      clear_refused;
+  logic                      clear_busy;
 
   ctc_regs u_regs (
     .clk                   (clk),
@@ -189,7 +198,16 @@ module ctc_top
     .ports_empty           (ports_empty),
     .crossbar_empty        (crossbar_empty),
     .crossbar_flush_busy   (crossbar_flush_busy),
-    .flush_start           (flush_start)
+    .flush_start           (flush_start),
+    .flush_busy            (flush_busy),
+    .clear_check           (clear_check),
+    .clear_surface         (clear_surface),
+    .clear_first           (clear_first),
+    .clear_count           (clear_count),
+    .clear_code            (clear_code),
+    .clear_done            (clear_done),
+    .clear_refused         (clear_refused),
+    .clear_busy            (clear_busy)
   );
 
   // Only port 0's table answers register reads
@@ -295,6 +313,10 @@ module ctc_top
   logic [3:0]           xb_ready;
   logic [3:0][XB_W-1:0] xb_data;
   logic [3:0]           slice_idle;
+  logic [3:0]           clear_valid;
+  logic [3:0][XB_W-1:0] clear_data;
+  logic [3:0]           clear_pop;
+  logic [3:0]           clear_taken;
 
   ctc_crossbar u_crossbar (
     .clk           (clk),
@@ -306,10 +328,47 @@ module ctc_top
     .xb_ready      (xb_ready),
     .xb_data       (xb_data),
     .slice_idle    (slice_idle),
+    .clear_valid   (clear_valid),
+    .clear_data    (clear_data),
+    .clear_pop     (clear_pop),
+    .clear_taken   (clear_taken),
     .flush_start   (flush_start),
     .flush_busy    (crossbar_flush_busy),
     .empty         (crossbar_empty)
   );
+
+  // FAST CLEAR
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear
+    ctc_clear u_clear (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .check         (clear_check),
+      .surface       (clear_surface),
+      .first         (clear_first),
+      .count         (clear_count),
+      .code          (clear_code),
+      .flush_busy    (flush_busy),
+      .done          (clear_done),
+      .refused       (clear_refused),
+      .busy          (clear_busy),
+      .descriptor    (table_read_data[0]),
+      .hash_mask     (hash_mask),
+      .command_valid (clear_valid),
+      .command_data  (clear_data),
+      .command_pop   (clear_pop),
+      .command_taken (clear_taken)
+    );
+  end else begin : g_no_clear
+    logic unused_clear;
+
+    assign unused_clear = clear_check ^ (^clear_surface) ^ (^clear_first) ^ (^clear_count) ^ (^clear_code)
+                        ^ flush_busy ^ (^clear_pop) ^ (^clear_taken);
+    assign clear_done = 1'b0;
+    assign clear_refused = 1'b0;
+    assign clear_busy = 1'b0;
+    assign clear_valid = 4'b0000;
+    assign clear_data = '0;
+  end
 
   // SLICES
   // Chain N of the top ends in chain N % 4 of slice N / 4; the top's own flops are stitched in layout.

@@ -20,6 +20,12 @@ module ctc_xbar_output
   output logic [XB_W-1:0]      xb_data,
   input  logic                 slice_idle,
 
+  // CLEAR GENERATOR OF THE SLICE, UNUSED IN THE BASE REVISION
+  input  logic                 clear_valid,
+  input  logic [XB_W-1:0]      clear_data,
+  output logic                 clear_pop,
+  output logic                 clear_taken,      // a clear command transferred to the slice
+
   output logic                 empty
 );
 
@@ -84,30 +90,81 @@ module ctc_xbar_output
   assign flush_busy = (flush_state != FLUSH_IDLE);
 
   // ROUND-ROBIN ARBITER
-  logic [1:0] last_grant;
-  logic [3:0] grant;
+  // The fast-clear revision adds the slice's clear generator as source 4, after port 3
+  localparam int SOURCES = ctc_variant_pkg::FAST_CLEAR ? 5 : 4;
 
-  always_comb begin
-    grant = 4'b0000;
-    for (int offset = 1; offset <= 4; offset++) begin
-      if (head_valid[2'(last_grant + offset)] && (grant == 4'b0000)) begin
-        grant[2'(last_grant + offset)] = 1'b1;
-      end
-    end
-  end
+  logic [$clog2(SOURCES)-1:0] last_grant;
+  logic [SOURCES-1:0]         grant;
 
-  assign pop = (skid_in_ready && !flush_inject) ? grant : 4'b0000;
+  if (ctc_variant_pkg::FAST_CLEAR) begin : g_clear_arbiter
+    logic [4:0]      source_valid;
+    logic [4:0][4:0] ahead;          // [source][other source served before it]
+    logic            pass;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_grant <= 2'd3;
-    end else if (pop != 4'b0000) begin
-      for (int port = 0; port < 4; port++) begin
-        if (grant[port]) begin
-          last_grant <= 2'(port);
+    assign source_valid = {clear_valid, head_valid};
+
+    // The order starts after the source passed last, so each row depends on last_grant alone
+    always_comb begin
+      for (int source = 0; source < 5; source++) begin
+        for (int other = 0; other < 5; other++) begin
+          ahead[source][other] = ((other - int'(last_grant) + 4) % 5) < ((source - int'(last_grant) + 4) % 5);
         end
       end
     end
+
+    always_comb begin
+      for (int source = 0; source < 5; source++) begin
+        grant[source] = source_valid[source] & ((source_valid & ahead[source]) == 5'b00000);
+      end
+    end
+
+    assign pass = skid_in_ready & ~flush_inject;
+    assign pop = pass ? grant[3:0] : 4'b0000;
+    assign clear_pop = pass & grant[4];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_grant <= 3'd4;
+      end else if (pass && (source_valid != 5'b00000)) begin
+        for (int source = 0; source < 5; source++) begin
+          if (grant[source]) begin
+            last_grant <= 3'(source);
+          end
+        end
+      end
+    end
+
+    // Only the generator sends opcode 6, because P1 turns a client's clear into a read
+    assign clear_taken = transfer & (xb_data[OPCODE_LO +: 4] == OP_CLEAR);
+  end else begin : g_arbiter
+    always_comb begin
+      grant = 4'b0000;
+      for (int offset = 1; offset <= 4; offset++) begin
+        if (head_valid[2'(last_grant + offset)] && (grant == 4'b0000)) begin
+          grant[2'(last_grant + offset)] = 1'b1;
+        end
+      end
+    end
+
+    assign pop = (skid_in_ready && !flush_inject) ? grant : 4'b0000;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_grant <= 2'd3;
+      end else if (pop != 4'b0000) begin
+        for (int port = 0; port < 4; port++) begin
+          if (grant[port]) begin
+            last_grant <= 2'(port);
+          end
+        end
+      end
+    end
+
+    logic unused_clear;
+
+    assign unused_clear = clear_valid ^ (^clear_data);
+    assign clear_pop = 1'b0;
+    assign clear_taken = 1'b0;
   end
 
   // PAYLOAD MUX
@@ -119,18 +176,21 @@ module ctc_xbar_output
     flush_word[OPCODE_LO +: 4] = OP_FLUSH;
   end
 
-  logic [3:0] data_select;
+  logic [SOURCES-1:0] data_select;
 
-  assign data_select = flush_inject ? 4'b0000 : grant;
+  assign data_select = flush_inject ? '0 : grant;
 
   always_comb begin
     selected = flush_inject ? flush_word : '0;
     for (int port = 0; port < 4; port++) begin
       selected = selected | (data_select[port] ? head_data[port] : '0);
     end
+    if (ctc_variant_pkg::FAST_CLEAR) begin
+      selected = selected | (data_select[SOURCES-1] ? clear_data : '0);
+    end
   end
 
-  assign skid_in_valid = flush_inject | (head_valid != 4'b0000);
+  assign skid_in_valid = flush_inject | (head_valid != 4'b0000) | (ctc_variant_pkg::FAST_CLEAR & clear_valid);
 
   // SKID BUFFER TO THE SLICE
   ctc_skid #(
