@@ -55,17 +55,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,clear_lines",
       "+test=misses,replay_room",
-      "+test=tables",
+      "+test=tables,clear_order",
       "+test=evict,set_race",
-      "+test=crossbar,port_stream",
-      "+test=opcodes",
+      "+test=crossbar,port_stream,clear_start",
+      "+test=opcodes,clear_errors",
       "+test=registers",
       "+test=flush,flush_miss",
       "+test=core_reset",
-      "+test=apb_reset",
-      "+test=random"
+      "+test=apb_reset,clear_reset",
+      "+test=random,clear_traffic"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

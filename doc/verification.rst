@@ -9,6 +9,12 @@ not from the RTL. The bench runs in Verilator (``--binary --timing``), the way
 the sign-off command runs it, and in the four-state simulator listed in
 ``tools/``.
 
+Both revisions run the same bench. It imports the revision package
+``ctc_variant_pkg`` and takes ``FAST_CLEAR`` and ``VERSION`` from it. Where
+``FAST_CLEAR`` is 1 the clear runs check the clear engine. Where it is 0 they
+check the base behaviour of the clear registers instead, in about 1,800
+cycles each. Every other run is the same in both revisions.
+
 Bench structure
 ---------------
 
@@ -59,6 +65,35 @@ several wait. It also keeps the tags, valid and dirty bits and
 the pseudo-LRU bits of every slice, which the bench uses only where requests
 of a set run one at a time and the replacement is therefore exact.
 
+In the fast-clear revision the model also holds the clear registers and
+applies the start checks of the interface specification (section Fast
+clear, Start) to predict each start's ``pslverr``. It takes ``CLEAR_BUSY``
+and ``FLUSH_BUSY`` as busy from an accepted start or flush until a
+``STATUS`` read shows them at 0. An accepted start is split as the top must
+split it. For each slice the model finds the first and last 512-byte block
+whose line of that channel lies in the range, using the hash masks and the
+descriptor as they stood at the start. It then walks the metadata lines from
+the one to the other and gives one command for a whole line, or one for each
+64-bit word that the share covers in part, word 0 first. The bench uses these
+commands to decide which fill requests and write-backs the clear may cause,
+and to predict victims where the replacement is exact. A clear hit then
+counts for the pseudo-LRU like a hit. A whole-line miss installs the line
+dirty, as a fill, without a fill request. A partial miss is fetched and
+leaves the line dirty once the fill arrives.
+
+The model does not know when a slice applies a clear, so a started clear
+stays pending. While it is pending, a request to a data line in the range may
+be ordered before or after it at the slice. The model keeps, for each such
+data line that traffic touches, the states it may hold with and without the
+clear applied, and each observed command keeps only those it agrees with.
+The bench marks a request as older when the slice has shown that it took it
+first, and as later when it was transferred after a ``STATUS`` read had
+returned ``CLEAR_BUSY`` = 0. A later request is compared with the code alone.
+When the last request that was in flight at that read completes, the clear
+settles. Every data line of the range then holds the code, or the state a
+later request left, and a data line that two orders still leave open keeps
+both states until a read or write-back decides it.
+
 Scoreboard
 ----------
 
@@ -88,6 +123,29 @@ whatever order the slice chose. The checks are made in every run:
 * from the fourth edge of a core reset, ``clN_ready``, ``mc_cmd_valid``,
   ``mc_fill_req_valid``, ``mc_fill_ready`` and ``mc_wb_valid`` are 0;
 * no valid, ready or payload of a valid transfer is unknown.
+
+In the fast-clear revision the scoreboard adds these checks:
+
+* a fill request names a line that a request in flight needs or that a
+  partial clear command covers, so a whole-line clear never fetches its line;
+* a line that a clear covers may be written back without a fill or a
+  changed state. In the write-back, each 64-bit word that the clear writes
+  holds either its copy from before the clear, whole, or the cleared word.
+  Every other nibble holds the model's state;
+* after the flush that ends a run, memory holds the cleared state, so the
+  copy from before a clear can only be written back ahead of the cleared one;
+* a command for a request marked older carries the state from before the
+  clear, and one for a later request the code or what the requests after the
+  clear left.
+
+We saw these checks fail on copies of the bench with one rule of the model
+changed, run against the fast-clear RTL. With each slice's share one block
+too long, a read of the next data line failed on its state. A clear hit that
+leaves the pseudo-LRU alone, and a clear install that does, each made a
+write-back fail as out of turn. With every request in flight taken as older
+than the clear, a read that carried the code failed. With the rule of DR21
+left out, the bench stopped because it would have expected the start to be
+taken.
 
 Every run ends with a flush, waits until ``STATUS.FLUSH_BUSY`` is 0 and
 ``STATUS.IDLE`` is 1, checks that the memory holds the model's state of every
@@ -177,8 +235,13 @@ Runs
    * - ``registers``
      - Reset values, read back of every register kind, unmapped addresses,
        partial strobes, ``paddr[1:0]``, the descriptor staging register,
-       read-only and reserved registers. Then random addresses on the
-       descriptor entries just written, so every port's table is checked.
+       read-only and reserved registers. ``VERSION`` must read the value of
+       the revision package. The clear window is written with all ones and
+       with patterns, partial strobes and ``CLEAR_START`` writes. In the
+       fast-clear revision it reads back its fields, and a start with a zero
+       count fails. In the base it reads 0 and every write has
+       ``pslverr`` = 0. Then random addresses on the descriptor entries just
+       written, so every port's table is checked.
      -
    * - ``flush``
      - Writing 0 to ``CTRL`` starts nothing. A flush with write-backs held
@@ -256,16 +319,104 @@ Runs
        300 of warm-up no fill is requested and every slice must reach
        126.7 GB/s.
      - DR3, DR4, DR16
+   * - ``clear_lines``
+     - Lines 0 to 3 of a set are cached dirty on every channel. A whole-line
+       clear of line 0 hits, with no fill, write-back or command, and as a
+       hit for the pseudo-LRU it makes line 2 the victim of the next miss. A
+       whole-line clear of line 5 misses. It installs the line without a fill
+       request and writes back the dirty victim, and as a fill it makes line
+       3 the victim of the next miss. Every victim is predicted. Next, a
+       whole-line clear and a clear of word 0 of a line whose write-back is
+       held in the port. The whole line is never fetched, the partial one
+       only after the write-back. A flush then queues the cleared line behind
+       the waiting copy, and memory must end with the cleared line. A partial
+       clear parked on a held fill must keep ``IDLE`` at 0 after
+       ``CLEAR_BUSY`` has fallen. Last, 14 ranges, cached and dirty or not
+       cached. They are nibbles 3 to 28 (both words in part), ranges that end
+       inside a 512-byte block, nibbles 3 to 12 and 18 to 29 (one word each),
+       two lines inside one block, a single line, ranges across a metadata
+       line boundary, a whole line between two partial ones, and three random
+       ranges. Each line that a partial command missed must be fetched once.
+       Every nibble of the lines and of the next line is read back on all
+       four channels.
+     - DR20
+   * - ``clear_order``
+     - A read misses with its fill held, and a whole-line clear of its
+       metadata line parks behind it. Once ``CLEAR_BUSY`` has fallen, a
+       partial write to another data line, a read behind it and reads of two
+       more data lines are queued. The fill is let through -4 to 8 cycles
+       after them, and three more trials clear word 0 only. The read keeps the
+       old state, the write decompresses with the code, and nothing is
+       answered before the fill. Next, four requests of a cached line wait for
+       credits, with their commands decided, when a clear of the line starts.
+       They keep their states, and reads after ``CLEAR_BUSY`` falls see the
+       code. Then, with slice 0 stalled and all four ports reading one data
+       line of it, the clear must be taken in its turn after port 3: the last
+       read with the old state comes from port 3 and the first with the code
+       from port 0. Last, three ports send random requests to four data lines
+       of one metadata line on every channel while a clear starts, cached and
+       not cached. Requests sent before ``CLEAR_BUSY`` reads 0 may see either
+       side and must see both, and later ones see the code.
+     - DR19
+   * - ``clear_start``
+     - The start access is timed alone at three phases of the clocks, beside
+       port 0 streaming hits to slice 0 at one request a cycle, and with
+       port 0's queue to slice 0 full behind held credits. In the last case a
+       start for a surface without compression is refused before an accepted
+       one. Each start must complete within one ``pclk`` period of the start
+       alone, and ``CLEAR_BUSY`` must fall while the stream still runs.
+     - DR18
+   * - ``clear_errors``
+     - Each of these starts must end with ``pslverr`` = 1 and no effect:
+       codes 0 and 8 to 15, a zero count, the range of DR21 (first line
+       2^33 - 64, 128 lines), a range one line past the top through a carry
+       out of bit 31, and surfaces without compression, entry 0 among them.
+       The same holds for a start with a partial strobe, and a ``CLEAR_START``
+       write with bit 0 clear must have ``pslverr`` = 0 and no effect. No
+       effect means that ``CLEAR_BUSY`` reads 0, no fill, write-back or
+       command follows, and the cached lines of the range keep their states.
+       The last 64 lines of the address space, and then its last line alone,
+       are cleared. Slice 2 is then blocked by eight held misses and a ninth
+       line behind them, so a clear stays busy. During it a flush and a
+       second start are refused and do nothing, and new register values and
+       a moved descriptor must not change the running clear. Last, a start
+       while a flush waits for held write-backs is refused.
+     - DR21
+   * - ``clear_reset``
+     - A core reset while a clear waits for a blocked slice, with a request
+       on every port and a clear register write in the first cycle after it.
+       The write is refused during initialization. ``CLEAR_BUSY`` and the
+       clear registers then read 0, memory holds only what was written back,
+       and a new clear works. An APB reset during a clear, with a ``STATUS``
+       read in the first ``pclk`` cycle after it: ``CLEAR_BUSY`` reads 1, the
+       registers keep their values, and the clear then completes. Last,
+       ``presetn`` cuts the start access 1 and 2 ``pclk`` edges in, with
+       slice 1 blocked. The ``STATUS`` read after the reset shows whether the
+       clear started, and the lines must agree with it.
+     -
+   * - ``clear_traffic``
+     - The workload's saturated traffic, four ports with 2,400 requests each.
+       ``slice_gbps`` is taken over 1,000 cycles before the clear and must
+       reach 126.7. A clear of 512 cached lines of port 0's surface then
+       starts. ``CLEAR_BUSY`` must fall within 20 ``STATUS`` reads while every
+       port still has traffic queued. A read of a cleared line put at the
+       head of port 1's queue must then carry the code.
+     - DR17
 
 The review findings are those of the design review. DR6 is covered here
 only through runs from random start states.
 
-The sign-off command takes at most twelve bench entries, so each of the four
-newer runs shares an entry with an older run on the same subject:
-``evict,set_race``, ``misses,replay_room``, ``flush,flush_miss`` and
-``crossbar,port_stream``. The other eight runs have an entry each. In both
-simulators every run of these four entries prints the same lines, figures
-and cycle count as it does alone.
+The sign-off command takes at most twelve bench entries, so the newer runs
+share entries with older runs on the same subject or with short ones:
+``latency,clear_lines``, ``misses,replay_room``, ``tables,clear_order``,
+``evict,set_race``, ``crossbar,port_stream,clear_start``,
+``opcodes,clear_errors``, ``flush,flush_miss``, ``apb_reset,clear_reset`` and
+``random,clear_traffic``. ``workload``, ``registers`` and ``core_reset`` have
+an entry each. Every run of a shared entry prints the same lines, figures and
+cycle count as it does alone. ``clear_traffic`` prints its rate as a plain
+line and not as a figure, so ``slice_gbps`` still comes from ``workload``
+alone. The clear runs are named so that no entry but the first matches
+``workload``.
 
 Protocol model counterexamples
 ------------------------------
@@ -402,6 +553,9 @@ Figures
      - 128.00
      - at least 126.7
 
+``clear_traffic`` prints the same rate, over its window before the clear, as
+a plain line. It read 127.94 in the fast-clear revision.
+
 ``slice_gbps`` counts requests, not decompress commands, over the window at
 each slice, takes the mean over the four slices and scales by 128 bytes a
 cycle at 1.0 GHz. ``one_port_gbps`` is counted the same way at slice 0 with
@@ -442,104 +596,109 @@ read 128.00 with every seed at windows of 2,000, 1,000 and 500 cycles.
 Running
 -------
 
-``make bench`` runs all sixteen runs in the four-state simulator, one
-simulation each, with logs in ``build/bench/RUN.log`` (about 36 seconds on a
-loaded machine). The sign-off command builds the bench in Verilator
-(``--binary --timing``) and runs its twelve entries, which together simulate
-170 us (about 170,000 ``clk`` cycles) where they simulated 196 us before the
-windows and quiet spells were shortened. We measured the twelve entries in
-two sign-off bench runs of the top level on a machine with a layout build
-running (load 15 to 19 on 15 cores). They took 23.4 and 24.9 seconds of wall
-time, or 17.5 and 18.7 seconds of CPU time, against 25.9 and 20.2 seconds for
-the entries before the change in one such run at a lighter load (3 to 10).
-Because the load differed, we also ran both versions back to back from our
-own Verilator build with the same options, twice. The new entries took 0.85
-and 0.87 of the time of the old ones, which matches the ratio of simulated
-cycles. The slice level's bench run took 23.0 seconds. The longest entries
-are ``evict,set_race`` at about 6.4 seconds and ``flush,flush_miss`` at 3.7
-to 4.0.
+``make bench`` runs all 22 runs in the four-state simulator, one simulation
+each, with logs in ``build/bench/RUN.log``. ``make VARIANT=fastclear bench``
+does the same for the fast-clear revision, in its own build folder. On the
+loaded build machine each took 22 to 33 seconds. The sign-off command builds
+the bench in Verilator (``--binary --timing``) and runs its twelve entries.
+
+We measured the entries of both revisions in two sign-off bench runs of the
+top level, made back to back at a load of 9 to 17 on 15 cores, the base
+first. The fast-clear run used the fast-clear RTL as it stood while this
+bench was written, before its integration. In that run
+``apb_reset,clear_reset`` stopped at its first failure (section Open). Run to
+the end with its failures reported but not fatal, it takes 13,728 cycles, and
+the table gives that figure with no time.
 
 .. list-table::
    :header-rows: 1
 
    * - entry
-     - cycles before
-     - cycles after
-     - seconds before
-     - seconds after (two runs)
+     - base cycles
+     - base seconds
+     - fast-clear cycles
+     - fast-clear seconds
    * - ``workload``
-     - 9,564
      - 7,224
-     - 1.21
-     - 1.20, 1.46
-   * - ``latency``
-     - 5,814
-     - 4,654
-     - 1.13
-     - 0.48, 0.50
+     - 0.70
+     - 7,224
+     - 0.75
+   * - ``latency,clear_lines``
+     - 6,428
+     - 0.58
+     - 20,158
+     - 1.70
    * - ``misses,replay_room``
-     - 8,548
      - 8,268
-     - 1.25
-     - 0.86, 1.79
-   * - ``tables``
-     - 9,284
-     - 8,614
-     - 1.74
-     - 1.24, 1.27
+     - 0.69
+     - 8,268
+     - 0.86
+   * - ``tables,clear_order``
+     - 10,398
+     - 0.93
+     - 16,658
+     - 1.40
    * - ``evict,set_race``
-     - 71,158
      - 53,688
-     - 7.83
-     - 6.39, 6.36
-   * - ``crossbar,port_stream``
-     - 13,168
-     - 11,018
-     - 1.46
-     - 1.77, 1.95
-   * - ``opcodes``
-     - 3,534
-     - 3,474
-     - 0.88
-     - 0.95, 0.65
+     - 4.19
+     - 53,688
+     - 4.21
+   * - ``crossbar,port_stream,clear_start``
+     - 12,802
+     - 1.16
+     - 16,812
+     - 1.65
+   * - ``opcodes,clear_errors``
+     - 5,258
+     - 0.48
+     - 12,268
+     - 1.07
    * - ``registers``
-     - 15,274
-     - 15,204
-     - 2.05
-     - 1.58, 2.02
+     - 16,914
+     - 1.56
+     - 16,914
+     - 1.42
    * - ``flush,flush_miss``
-     - 30,618
      - 29,508
-     - 3.63
-     - 3.69, 3.98
+     - 2.20
+     - 29,508
+     - 2.83
    * - ``core_reset``
-     - 15,144
      - 15,064
-     - 2.00
-     - 2.39, 2.42
-   * - ``apb_reset``
-     - 7,424
-     - 7,344
-     - 1.43
-     - 1.50, 1.47
-   * - ``random``
-     - 5,694
-     - 5,714
-     - 1.28
-     - 1.34, 1.02
+     - 1.09
+     - 15,064
+     - 1.61
+   * - ``apb_reset,clear_reset``
+     - 9,128
+     - 0.68
+     - 13,728
+     - (failed)
+   * - ``random,clear_traffic``
+     - 7,498
+     - 0.64
+     - 11,058
+     - 1.02
+   * - total
+     - 182,178
+     - 14.89
+     - 221,348
+     - 18.52 for eleven entries
 
-The seconds are wall time as the simulator reports it in each run's log.
-Most of the remaining time goes to phases whose length is set by the design
-and not by waiting: the nine passes over every set in ``evict`` (about 12,600
-cycles), the two sweeps of ``set_race``, and a core reset with its 258-cycle
-initialization in each of the 17 trials of ``flush_miss``. The ``registers``,
-``core_reset`` and ``apb_reset`` runs are paced by ``pclk``.
+The seconds are wall time as the simulator reports it in each run's log. In
+both runs the wall time equalled the CPU time. The base entries simulate
+12,000 cycles more than before the clear runs were added. This comes from the
+clear window in ``registers`` and from the base checks of the six clear runs.
+The fast-clear entries simulate 39,000 cycles more than the base ones, and
+each of their cycles takes about 9% more CPU time. At the rate of that run,
+the twelfth entry adds about 1.2 seconds, for about 19.7 seconds in all.
 
-The last checks of the ``tables``, ``crossbar`` and ``apb_reset`` runs add
-1,380, 650 and 330 cycles. Alone in Verilator on a loaded machine, their
-entries took 1.85, 2.53 and 1.45 seconds (medians of seven runs) against
-1.45, 2.87 and 1.50 seconds without them, so only the ``tables`` entry grew
-by more than the spread between runs, by about 0.4 seconds.
+In an earlier pair of runs at a load of 13 to 17, with a bench that differed
+only by 840 cycles in ``tables,clear_order``, the base took 22.3 seconds
+(17.0 of CPU) and the eleven fast-clear entries 35.0 (21.5 of CPU). Under
+that load the fast-clear entries come to about 37 seconds, inside the
+sign-off command's limit of 40 seconds with 3 to spare. The slice level's
+bench runs the same entries and took 16.6 seconds in the base. In the
+fast-clear revision it fails in the same entry as the top level.
 
 Interpretations
 ---------------
@@ -558,6 +717,27 @@ readings:
 * With no other traffic, the ``STATUS`` read that first returns
   ``FLUSH_BUSY`` = 0 also returns ``IDLE`` = 1, because every slice has been
   idle after its walk and nothing else is in flight.
+* A request transferred 60 cycles or more before a clear starts has been
+  taken by its slice, provided the slice's tables and command queue have room.
+  Such a request is older than the clear. Only the four requests waiting for
+  credits in ``clear_order`` rely on this. A read whose miss has already
+  requested its line is older on the specification's own terms.
+* A slice without credits need not take a clear command. The clear sends no
+  command, but the specification does not say whether the rule for a full
+  command queue counts it, so ``clear_order`` returns the credits before it
+  waits for ``CLEAR_BUSY``.
+* A slice whose eight miss entries all wait for held fills, with a request
+  for a ninth line behind them, takes nothing on ``xb_*``. A clear with a
+  command for that slice therefore stays busy. ``clear_errors`` and
+  ``clear_reset`` hold a clear busy in this way.
+* A write-back of a line that a clear covers may carry the line from before
+  the clear, as the waiting write-back of the meeting-point table does.
+  Memory must hold the cleared line after the next flush.
+* A start cut by ``presetn``: the next access completes only after the
+  interrupted handshake has finished, and an accepted start keeps
+  ``CLEAR_BUSY`` at 1 until every slice has taken its share. So when the
+  first ``STATUS`` read after the reset returns ``CLEAR_BUSY`` = 0 while a
+  slice of the clear is blocked, the start had no effect.
 
 What is not checked
 -------------------
@@ -576,11 +756,39 @@ What is not checked
   once or not at all.
 * Exact replacement when requests to one set overlap with a fill; only the
   states are checked then.
-* The fast-clear revision.
+* The clear rate per slice and the hit latency during a clear. The latency
+  run has no clear, and ``clear_traffic`` measures its rate before the clear.
+* The order in which the top interleaves clear commands for different
+  slices. The specification leaves it free.
+* The round robin with the clear source, beyond the case of all four ports
+  waiting on slice 0 in ``clear_order``.
 
 Open
 ----
 
+* ``clear_reset`` fails on the fast-clear RTL, in both simulators and at both
+  levels, and stays in as a listed miss. ``presetn`` cuts the start access
+  with slice 1 blocked. The first ``STATUS`` read after the reset returns
+  ``CLEAR_BUSY`` = 0 and ``READY`` = 1, and so do six more reads over the
+  next 360 cycles, so the bench takes the start as refused. Reads of the
+  line on channels 0 and 3 still return the old states 1,100 cycles after
+  the cut. Once slice 1 is let go, every channel's line reads the code of
+  the cut start. By the specification, a start that takes effect does so
+  before the next access completes, and ``CLEAR_BUSY`` then stays 1 while a
+  slice holds back its share. In Verilator the fault shows with the cut at
+  2 ``pclk`` edges (cycle 5,861 of the run), and in the four-state simulator
+  with the cut at 1 edge.
+* Gate-level runs, coverage and mutants were not run with these entries in
+  either revision. Only the design and bench checks of the sign-off command
+  were run.
+* Under a load of 13 to 17 the fast-clear entries take about 37 seconds,
+  close to the sign-off command's limit of 40 (section Running).
+* The DR19 sweep lets the fill through -4 to 8 cycles after the requests.
+  We have not traced which of these offsets reach the collision in the
+  slice, because the specification gives no timing for a clear's replay.
+* The protocol models' notes list no counterexample of the fast-clear
+  revision yet, so none has a directed case. The DR19 sequence of the design
+  review is a directed case in ``clear_order``.
 * One mutant of the slice's draw survives, ``miss_used == '0`` stuck at 1
   in the flush's drain condition. Every outstanding miss has a request
   waiting in a pending entry, and the same condition requires the pending

@@ -232,6 +232,7 @@ module ctc_tb;
     bit          has_previous;
     logic [23:0] previous;
     bit          measure;
+    int          clear_order;    // against the pending clear: -1 before, 1 after, 0 either
   } flight_t;
 
   flight_t flight [bit [23:0]];
@@ -280,6 +281,17 @@ module ctc_tb;
   bit expected_wb [line_key_t];
   bit track_cache = 1'b0;
 
+  // clears: lines a clear may write back without a fill, partial clears that may fetch their line,
+  // and the requests in flight when CLEAR_BUSY was seen to fall
+  int clears_started = 0;
+  bit clear_lines [line_key_t];
+  int clear_fill_ok [line_key_t];
+  bit clear_fill_dirty [line_key_t];
+  bit clear_watch [bit [23:0]];
+  bit status_paused = 1'b0;
+  bit [23:0] probe_txn = 24'd0;
+  command_t  probe_command = '0;
+
   bit [3:0]     fill_req_waiting = 4'd0;
   logic [35:0]  fill_req_held [4];
   bit [3:0]     wb_waiting = 4'd0;
@@ -293,6 +305,7 @@ module ctc_tb;
   // ports in the order their requests reached a watched channel
   bit [3:0] order_watch = 4'd0;
   int       served_ports [4][$];
+  logic [3:0] served_states [4][$];
 
   // counts
   int commands_sent [4] = '{0, 0, 0, 0};
@@ -338,6 +351,7 @@ module ctc_tb;
     record.measure = measure_latency;
     record.has_previous = 1'b0;
     record.previous = 24'd0;
+    record.clear_order = model.clear_pending && !model.clear_busy ? 1 : 0;
     order_key = {2'(port), data_line_key(record.route)};
     if (last_txn.exists(order_key) && flight.exists(last_txn[order_key])) begin
       record.has_previous = 1'b1;
@@ -370,6 +384,58 @@ module ctc_tb;
     end
     flight.delete(txn);
     outstanding--;
+    if (clear_watch.exists(txn)) begin
+      clear_watch.delete(txn);
+      if (clear_watch.size() == 0) model.settle_clear();
+    end
+  endfunction
+
+  // CLEARS
+  // The slices can act on a clear before its start access completes, so its lines are
+  // registered first
+  function automatic void on_clear_started();
+    clear_command_t command;
+    line_key_t      key;
+    bit             victim_valid;
+    bit             victim_dirty;
+    bit [35:0]      victim_line;
+    int             way;
+    int             set;
+    clears_started++;
+    foreach (model.pending_commands[i]) begin
+      command = model.pending_commands[i];
+      key = line_key(command.channel, command.mline);
+      clear_lines[key] = 1'b1;
+      if (!whole_line(command)) clear_fill_ok[key] += 1;
+      if (!track_cache) continue;
+      set = int'(command.mline[6:0]);
+      way = model.find_way(command.channel, command.mline);
+      if (way >= 0) begin
+        model.touch(command.channel, set, way);
+        model.way_dirty[command.channel][set][way] = 1'b1;
+      end else if (whole_line(command)) begin
+        way = model.install(command.channel, command.mline, victim_valid, victim_dirty, victim_line);
+        if (victim_dirty) expected_wb[line_key(command.channel, victim_line)] = 1'b1;
+        model.way_dirty[command.channel][set][way] = 1'b1;
+      end else begin
+        clear_fill_dirty[key] = 1'b1;
+      end
+    end
+  endfunction
+
+  // CLEAR_BUSY read 0: requests transferred from now on see the code, and the clear settles once
+  // the requests in flight now have completed
+  function automatic void on_clear_fell();
+    model.clear_busy = 1'b0;
+    if (!model.clear_pending) return;
+    clear_watch.delete();
+    foreach (flight[txn]) clear_watch[txn] = 1'b1;
+    if (clear_watch.size() == 0) model.settle_clear();
+  endfunction
+
+  function automatic void observe_status(logic [31:0] data);
+    if (!data[STATUS_FLUSH_BUSY]) model.flush_busy = 1'b0;
+    if (HAS_CLEAR && model.clear_busy && !data[STATUS_CLEAR_BUSY]) on_clear_fell();
   endfunction
 
   function automatic void on_command(int channel, command_t cmd);
@@ -421,14 +487,15 @@ module ctc_tb;
                        served_ports[channel][$]));
       end
       served_ports[channel].push_back(record.port);
+      served_states[channel].push_back(cmd.state);
     end
     if (record.has_previous && flight.exists(record.previous)) begin
       fail($sformatf("txn %h of port %0d passed the earlier txn %h to the same data line",
                      cmd.txn, record.port, record.previous));
     end
 
-    count = model.issue(record.route, first, second, changed);
-    if (cmd !== first) begin
+    if (cmd.txn == probe_txn) probe_command = cmd;
+    if (!model.issue(record.route, cmd, record.clear_order, count, first, second, changed)) begin
       fail($sformatf("channel %0d: expected %s, got %s", channel, show_command(first), show_command(cmd)));
     end
 
@@ -468,8 +535,13 @@ module ctc_tb;
     fill_t     entry;
     longint    due;
     key = line_key(channel[1:0], mline);
-    if (!inflight_line.exists(key)) begin
-      fail($sformatf("channel %0d requested line %h, which no request in flight needs", channel, mline));
+    if (!inflight_line.exists(key) && !clear_fill_ok.exists(key)) begin
+      fail($sformatf("channel %0d requested line %h, which no request in flight or partial clear needs", channel,
+                     mline));
+    end
+    if (clear_fill_ok.exists(key)) begin
+      clear_fill_ok[key] -= 1;
+      if (clear_fill_ok[key] == 0) clear_fill_ok.delete(key);
     end
     if (fill_open.exists(key)) begin
       fail($sformatf("channel %0d requested line %h again before its fill", channel, mline));
@@ -499,6 +571,7 @@ module ctc_tb;
     bit        victim_valid;
     bit        victim_dirty;
     bit [35:0] victim_line;
+    int        way;
     if (fill_queue[channel].size() == 0) fail($sformatf("channel %0d took a fill that was not offered", channel));
     entry = fill_queue[channel].pop_front();
     key = line_key(channel[1:0], entry.mline);
@@ -507,31 +580,29 @@ module ctc_tb;
     changed_line[key] = 1'b0;
     fill_taken[channel] = 1'b1;
     if (track_cache) begin
-      void'(model.install(channel[1:0], entry.mline, victim_valid, victim_dirty, victim_line));
+      way = model.install(channel[1:0], entry.mline, victim_valid, victim_dirty, victim_line);
       if (victim_dirty) expected_wb[line_key(channel[1:0], victim_line)] = 1'b1;
+      if (clear_fill_dirty.exists(key)) begin
+        model.way_dirty[channel][entry.mline[6:0]][way] = 1'b1;
+        clear_fill_dirty.delete(key);
+      end
     end
   endfunction
 
   function automatic void on_writeback(int channel, logic [35:0] mline, logic [127:0] data);
     line_key_t      key;
-    data_line_key_t data_key;
-    bit [127:0]     expected;
+    bit [31:0]      skip;
+    string          error;
     key = line_key(channel[1:0], mline);
-    if (!cached.exists(key)) begin
+    if (!cached.exists(key) && !clear_lines.exists(key)) begin
       fail($sformatf("channel %0d wrote back line %h, which it never filled", channel, mline));
     end
-    if (!inflight_line.exists(key) && !changed_line[key]) begin
+    if (!inflight_line.exists(key) && !changed_line[key] && !clear_lines.exists(key)) begin
       fail($sformatf("channel %0d wrote back line %h, which no request changed", channel, mline));
     end
-    expected = model.line(channel[1:0], mline);
-    for (int n = 0; n < 32; n++) begin
-      data_key = {channel[1:0], mline, 5'(n)};
-      if (inflight_data.exists(data_key)) continue;
-      if (data[4*n +: 4] !== expected[4*n +: 4]) begin
-        fail($sformatf("channel %0d wrote back line %h with nibble %0d = %h, expected %h", channel, mline, n,
-                       data[4*n +: 4], expected[4*n +: 4]));
-      end
-    end
+    for (int n = 0; n < 32; n++) skip[n] = inflight_data.exists({channel[1:0], mline, 5'(n)});
+    error = model.writeback_error(channel[1:0], mline, data, skip);
+    if (error != "") fail($sformatf("channel %0d wrote back line %h with %s", channel, mline, error));
     if (track_cache) begin
       if (!expected_wb.exists(key)) fail($sformatf("channel %0d wrote back line %h out of turn", channel, mline));
       expected_wb.delete(key);
@@ -562,6 +633,10 @@ module ctc_tb;
     cached.delete();
     changed_line.delete();
     expected_wb.delete();
+    clear_lines.delete();
+    clear_fill_ok.delete();
+    clear_fill_dirty.delete();
+    clear_watch.delete();
     model.reset_core();
   endfunction
 
@@ -969,6 +1044,9 @@ module ctc_tb;
       read_data = apb_read_data;
       error = apb_error;
       aborted = apb_aborted;
+      if (!write && {address[11:2], 2'b00} == REG_STATUS && !error && !aborted && !status_paused) begin
+        observe_status(read_data);
+      end
     endtask
 
     task apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
@@ -977,7 +1055,7 @@ module ctc_tb;
     endtask
 
     task apb_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                 output logic error);
+                       output logic error);
       logic [31:0] unused;
       bit aborted;
       apb_access(1'b1, address, data, strobe, 1'b0, unused, error, aborted);
@@ -1002,12 +1080,19 @@ module ctc_tb;
       logic error;
       logic expected_error;
       bit   flush;
+      bit   start;
 
-      // The walk can start before the access completes
-      if ({address[11:2], 2'b00} == REG_CTRL && data[0] && strobe == 4'hf) on_flush_written();
-
-      apb_write_raw(address, data, strobe, error);
-      expected_error = model.register_write(address, data, strobe, flush);
+      if (HAS_CLEAR && {address[11:2], 2'b00} == REG_CLEAR_START && data[0] && strobe == 4'hf) begin
+        if (model.clear_pending && !model.start_refused()) fail("bench: a clear started before the last one settled");
+        expected_error = model.register_write(address, data, strobe, flush, start);
+        if (start) on_clear_started();
+        apb_write_raw(address, data, strobe, error);
+      end else begin
+        // The walk can start before the access completes
+        if ({address[11:2], 2'b00} == REG_CTRL && data[0] && strobe == 4'hf && !model.clear_busy) on_flush_written();
+        apb_write_raw(address, data, strobe, error);
+        expected_error = model.register_write(address, data, strobe, flush, start);
+      end
       if (error !== expected_error) begin
         fail($sformatf("write of %h to %h (strobe %b) ended with pslverr %b", data, address, strobe, error));
       end
@@ -1131,13 +1216,18 @@ module ctc_tb;
     // END OF A RUN
     task check_memory();
       bit [127:0] stored;
+      bit [127:0] expected;
       int count;
       count = 0;
+      if (model.clear_pending) fail("bench: memory checked with a clear still pending");
       foreach (model.lines[key]) begin
         stored = model.memory_line(key[37:36], key[35:0]);
-        if (stored !== model.lines[key]) begin
-          fail($sformatf("after the flush channel %0d line %h holds %h, expected %h", key[37:36], key[35:0], stored,
-                         model.lines[key]));
+        expected = model.lines[key];
+        for (int n = 0; n < 32; n++) begin
+          if (!model.allows({key, 5'(n)}, expected[4*n +: 4], stored[4*n +: 4])) begin
+            fail($sformatf("after the flush channel %0d line %h holds %h, expected %h", key[37:36], key[35:0], stored,
+                           expected));
+          end
         end
         count++;
       end
@@ -1145,9 +1235,14 @@ module ctc_tb;
     endtask
 
     task flush_and_check();
+      if (clears_started != 0) begin
+        wait_clear_done();
+        wait_quiet();
+      end
       apb_write(REG_CTRL, 32'h0000_0001);
       wait_flush_done();
       wait_quiet();
+      if (clears_started != 0) flush_closes_clears();
       check_status(1, 0);
       check_memory();
     endtask
@@ -2104,7 +2199,7 @@ module ctc_tb;
       check_status(1, 0);
       check_register(REG_CTRL);
       check_register(REG_VERSION);
-      for (logic [11:0] a = REG_CLEAR_FIRST; a <= REG_CLEAR_LAST; a += 12'd4) check_register(a);
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_TOP; a += 12'd4) check_register(a);
       for (int l = 0; l < 4; l++) begin
         for (int k = 0; k < 2; k++) check_register(hash_register(l, k));
       end
@@ -2157,10 +2252,24 @@ module ctc_tb;
       // read-only and reserved registers
       apb_write(REG_VERSION, 32'hffff_ffff);
       check_register(REG_VERSION);
-      apb_write(REG_CLEAR_FIRST, 32'hffff_ffff);
-      apb_write(REG_CLEAR_LAST, 32'hffff_ffff);
-      check_register(REG_CLEAR_FIRST);
-      check_register(REG_CLEAR_LAST);
+
+      // the fast-clear window: its fields in the fast-clear revision, zeros in the base
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_CODE; a += 12'd4) apb_write(a, 32'hffff_ffff);
+      apb_write(REG_CLEAR_START + 12'd4, 32'hffff_ffff);
+      apb_write(REG_CLEAR_TOP, 32'hffff_ffff);
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_START + 12'd4; a += 12'd4) check_register(a);
+      check_register(REG_CLEAR_TOP);
+      apb_write(REG_CLEAR_SURFACE, 32'h1234_56a5);
+      apb_write(REG_CLEAR_FIRST_LO, 32'h89ab_cdef);
+      apb_write(REG_CLEAR_FIRST_HI, 32'hffff_fffe);
+      apb_write(REG_CLEAR_COUNT, 32'h0000_0000);
+      apb_write(REG_CLEAR_CODE, 32'h5a5a_5a53);
+      apb_write(REG_CLEAR_COUNT, 32'h0bad_f00d, 4'b0111);
+      apb_write(REG_CLEAR_CODE, 32'h0000_0004, 4'b1110);
+      apb_write(REG_CLEAR_START, 32'hffff_fffe);
+      apb_write(REG_CLEAR_START, 32'h0000_0001);
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_START; a += 12'd4) check_register(a);
+      check_status(1, 0);
       apb_write(REG_CTRL, 32'hffff_fffe);
       check_register(REG_CTRL);
       apb_write(REG_STATUS, 32'hffff_ffff);
@@ -2708,6 +2817,7 @@ module ctc_tb;
       logic        expected_error;
       bit          aborted;
       bit          flush;
+      bit          started;
       bit          done;
       longint      start;
       int          fills_before;
@@ -2731,7 +2841,7 @@ module ctc_tb;
         begin
           repeat (5) @(negedge pclk);
           apb_access(1'b1, REG_CTRL, 32'h0000_0001, 4'hf, 1'b1, unused, error, aborted);
-          expected_error = model.register_write(REG_CTRL, 32'h0000_0001, 4'hf, flush);
+          expected_error = model.register_write(REG_CTRL, 32'h0000_0001, 4'hf, flush, started);
           if (error !== expected_error) fail("flush write ended with pslverr");
           wait_flush_done();
           wait_quiet();
@@ -3112,14 +3222,1026 @@ module ctc_tb;
       pass();
     endtask
 
+
+    // FAST CLEAR TASKS
+    int clear_reads = 0;
+
+    // First data line (addr[39:7]) of the 16 KB region that a metadata line of a surface covers
+    function logic [32:0] region_of(int surface, logic [35:0] mline);
+      logic [35:0] high;
+      high = mline - model.descriptor[SURFACE_ID[surface]][35:0];
+      return {high[25:0], 7'd0};
+    endfunction
+
+    // Only the registers that change are written
+    task write_clear(input logic [7:0] surface, input logic [32:0] first, input logic [31:0] count,
+                     input logic [3:0] code);
+      if (!HAS_CLEAR || model.clear_surface != surface) apb_write(REG_CLEAR_SURFACE, {24'd0, surface});
+      if (!HAS_CLEAR || model.clear_first[31:0] != first[31:0]) apb_write(REG_CLEAR_FIRST_LO, first[31:0]);
+      if (!HAS_CLEAR || model.clear_first[32] != first[32]) apb_write(REG_CLEAR_FIRST_HI, {31'd0, first[32]});
+      if (!HAS_CLEAR || model.clear_count != count) apb_write(REG_CLEAR_COUNT, count);
+      if (!HAS_CLEAR || model.clear_code != code) apb_write(REG_CLEAR_CODE, {28'd0, code});
+    endtask
+
+    task start_accepted(input logic [7:0] surface, input logic [32:0] first, input logic [31:0] count,
+                        input logic [3:0] code);
+      write_clear(surface, first, count, code);
+      if (model.start_refused()) fail($sformatf("bench: the clear of %0d lines from %h would be refused", count, first));
+      apb_write(REG_CLEAR_START, 32'h0000_0001);
+    endtask
+
+    task wait_clear_done(int polls = 60);
+      logic [31:0] data;
+      logic        error;
+      for (int i = 1; i <= polls; i++) begin
+        apb_read(REG_STATUS, data, error);
+        if (error) fail("STATUS read ended with pslverr");
+        if (!data[STATUS_CLEAR_BUSY]) begin
+          clear_reads = i;
+          return;
+        end
+      end
+      fail($sformatf("CLEAR_BUSY still 1 after %0d reads", polls));
+    endtask
+
+    task wait_idle(int polls = 40);
+      logic [31:0] data;
+      logic        error;
+      for (int i = 0; i < polls; i++) begin
+        apb_read(REG_STATUS, data, error);
+        if (error) fail("STATUS read ended with pslverr");
+        if (data[STATUS_IDLE]) return;
+      end
+      fail($sformatf("STATUS.IDLE still 0 after %0d reads", polls));
+    endtask
+
+    // CLEAR_BUSY and IDLE read now
+    task check_clear_busy(input bit busy, input int idle = -1);
+      logic [31:0] data;
+      logic        error;
+      apb_read(REG_STATUS, data, error);
+      if (error) fail("STATUS read ended with pslverr");
+      if (data[STATUS_CLEAR_BUSY] !== busy) fail($sformatf("STATUS.CLEAR_BUSY is %b", data[STATUS_CLEAR_BUSY]));
+      if (idle >= 0 && data[STATUS_IDLE] !== idle[0]) fail($sformatf("STATUS.IDLE is %b", data[STATUS_IDLE]));
+    endtask
+
+    // A clear and the write-backs and fills it causes are over
+    task clear_settled();
+      wait_clear_done();
+      wait_quiet();
+      wait_idle();
+      wait_quiet(30000, SINGLE_SETTLE);
+    endtask
+
+    // The whole cache is written back: every word a clear wrote has reached memory
+    function void flush_closes_clears();
+      model.close_clears();
+      clear_lines.delete();
+      clear_fill_ok.delete();
+      clear_fill_dirty.delete();
+    endfunction
+
+    // Reads of nibbles first to last of lines metadata lines from mline on every channel
+    task read_lines(input int surface, input logic [35:0] mline, input int lines = 1, input int first = 0,
+                    input int last = 31);
+      for (int k = 0; k < lines; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int n = first; n <= last; n++) begin
+            send_line((c + n) % 4, surface, 2'(c), mline + 36'(k), 5'(n), REQ_READ, 4'b1111);
+          end
+        end
+      end
+      wait_quiet();
+    endtask
+
+    // Compressed writes to a few nibbles of each line on every channel, so lines are dirty and differ
+    // from memory
+    task dirty_lines(input int surface, input logic [35:0] mline, input int lines, input int writes);
+      for (int k = 0; k < lines; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int i = 0; i < writes; i++) begin
+            send_line(i % 4, surface, 2'(c), mline + 36'(k), 5'(rnd.below(32)), 4'(8 + rnd.below(8)), 4'b1111);
+          end
+        end
+      end
+      wait_quiet();
+    endtask
+
+    // Slice c takes nothing: eight misses with their fills held and a ninth line behind them
+    task block_slice(input int channel, input int first_set);
+      int waited;
+      fill_hold[channel] = 1'b1;
+      for (int k = 0; k < 9; k++) begin
+        send_line(1 + k % 3, S_WIDE, 2'(channel), mline_in_set(S_WIDE, first_set + k, 1), 5'(k), REQ_READ, 4'b1111);
+      end
+      waited = 0;
+      while (fill_queue[channel].size() < MISS_ENTRIES) begin
+        cycles(1);
+        waited++;
+        if (waited > 500) fail($sformatf("channel %0d requested %0d of 8 lines", channel, fill_queue[channel].size()));
+      end
+      cycles(40);
+    endtask
+
+    // The base revision has no clear engine: the window reads 0, a start does nothing, and
+    // STATUS.CLEAR_BUSY stays 0
+    task base_clear_checks();
+      logic [35:0] line;
+      line = mline_in_set(S_LOW, 5, 0);
+      configure_surface(S_LOW);
+      for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line, 5'(3 * c), REQ_READ, 4'b1111);
+      wait_quiet();
+      write_clear(SURFACE_ID[S_LOW], region_of(S_LOW, line), 128, 4'd5);
+      apb_write(REG_CLEAR_START, 32'h0000_0001);
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_START; a += 12'd4) check_register(a);
+      check_status(1, 0);
+      for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line, 5'(3 * c), REQ_READ, 4'b1111);
+      wait_quiet();
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: CLEARS OF WHOLE AND PARTIAL METADATA LINES
+    // Lines 0 to 3 of a set are cached dirty on every channel, so line 0 is the victim. A clear of
+    // line 0 hits and makes line 2 the victim, which the miss of line 4 then evicts. A whole-line
+    // clear of line 5 misses, installs without a fill and writes back line 1, and as a fill it
+    // makes line 3 the victim of the miss of line 6.
+    task whole_line_clears();
+      logic [35:0] line [7];
+      logic [3:0]  s;
+      int          fills;
+      int          written;
+      int          sent;
+
+      for (int j = 0; j < 7; j++) line[j] = mline_in_set(S_LOW, 10, j);
+      track_cache = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line[j], 5'(j), REQ_READ, 4'b1111);
+        wait_quiet(30000, SINGLE_SETTLE);
+      end
+      for (int j = 0; j < 4; j++) begin
+        for (int c = 0; c < 4; c++) begin
+          s = model.state_of(2'(c), line[j], 5'(j + 8));
+          send_line(c, S_LOW, 2'(c), line[j], 5'(j + 8), other_format(s), 4'b1111);
+        end
+        wait_quiet(30000, SINGLE_SETTLE);
+      end
+
+      fills = fill_requests.sum();
+      written = writebacks.sum();
+      sent = commands_sent.sum();
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line[0]), 128, 4'd3);
+      clear_settled();
+      if (fill_requests.sum() != fills || writebacks.sum() != written || commands_sent.sum() != sent) begin
+        fail("a clear of cached lines fetched, wrote back or sent a command");
+      end
+      for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line[4], 5'd1, REQ_READ, 4'b1111);
+      wait_quiet();
+
+      fills = fill_requests.sum();
+      written = writebacks.sum();
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line[5]), 128, 4'd6);
+      clear_settled();
+      if (fill_requests.sum() != fills) fail("a whole-line clear that missed requested its line");
+      if (writebacks.sum() - written != 4) fail($sformatf("%0d dirty victims written back for 4 installs",
+                                                          writebacks.sum() - written));
+      for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line[6], 5'd2, REQ_READ, 4'b1111);
+      wait_quiet();
+      fills = fill_requests.sum();
+      read_lines(S_LOW, line[5]);
+      read_lines(S_LOW, line[0]);
+      if (fill_requests.sum() != fills) fail("a line that a clear left cached missed");
+      track_cache = 1'b0;
+    endtask
+
+    // A clear of a line whose write-back waits in the port. A whole-line clear installs the line
+    // without a fill, a clear of word 0 requests it only after the write-back has gone. A flush
+    // then queues the cleared line's write-back behind the waiting one, and memory must end with
+    // the cleared line.
+    task clear_behind_writeback(input bit whole, input int set);
+      logic [35:0]  line [5];
+      logic [35:0]  evicted;
+      logic [3:0]   s;
+      logic [127:0] stored;
+      int           fills;
+      int           waited;
+
+      for (int j = 0; j < 5; j++) line[j] = mline_in_set(S_LOW, set, j);
+      track_cache = 1'b1;
+      for (int j = 0; j < 4; j++) single(j, S_LOW, 2'd1, line[j], 5'(j), REQ_READ, 4'b1111);
+      for (int j = 0; j < 4; j++) begin
+        s = model.state_of(2'd1, line[j], 5'(j));
+        single(j, S_LOW, 2'd1, line[j], 5'(j), other_format(s), 4'b1111);
+      end
+      evicted = model.way_line[1][set][model.victim_way(2'd1, set)];
+      track_cache = 1'b0;
+
+      wb_hold[1] = 1'b1;
+      send_line(0, S_LOW, 2'd1, line[4], 5'd0, REQ_READ, 4'b1111);
+      waited = 0;
+      while (!(mc_wb_valid[1] && mc_wb_addr[1] == evicted)) begin
+        cycles(1);
+        waited++;
+        if (waited > 500) fail($sformatf("channel 1 never offered the write-back of line %h", evicted));
+      end
+      fills = fill_requests[1];
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, evicted), whole ? 128 : 64, 4'd5);
+      wait_clear_done();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      cycles(60);
+      if (fill_requests[1] != fills) fail($sformatf("channel 1 requested line %h before its write-back", evicted));
+      wb_hold[1] = 1'b0;
+      wait_flush_done();
+      wait_quiet();
+      if (fill_requests[1] - fills != (whole ? 0 : 1)) begin
+        fail($sformatf("channel 1 requested line %h %0d times for a %s clear", evicted, fill_requests[1] - fills,
+                       whole ? "whole-line" : "partial"));
+      end
+      stored = model.memory_line(2'd1, evicted);
+      if (stored !== model.line(2'd1, evicted)) begin
+        fail($sformatf("line %h of channel 1 holds %h after the flush, expected %h", evicted, stored,
+                       model.line(2'd1, evicted)));
+      end
+      read_lines(S_LOW, evicted, 1, 0, 7);
+    endtask
+
+    // A partial clear waits for its held fill after CLEAR_BUSY has fallen: IDLE stays 0 until the
+    // fill is let through
+    task clear_holds_idle();
+      logic [35:0] line;
+      line = mline_in_set(S_LOW, 16, 0);
+      fill_hold = 4'hf;
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line) + 33'd8, 8, 4'd7);
+      for (int c = 0; c < 4; c++) begin
+        for (int waited = 0; fill_queue[c].size() == 0; waited++) begin
+          if (waited > 500) fail($sformatf("channel %0d never requested line %h for a partial clear", c, line));
+          cycles(1);
+        end
+      end
+      wait_clear_done();
+      cycles(60);
+      check_clear_busy(1'b0, 0);
+      fill_hold = 4'd0;
+      clear_settled();
+      read_lines(S_LOW, line, 1, 0, 3);
+    endtask
+
+    // A clear of count lines from line offset of mline's region. With cached set, the lines it
+    // touches are cached and dirtied first. Each line that a partial command missed is fetched once,
+    // and every nibble of the lines and of the next one is read back on every channel.
+    task range_clear(input logic [35:0] mline, input int offset, input int count, input bit cached,
+                     input logic [3:0] code);
+      clear_command_t command;
+      bit             fetched [line_key_t];
+      int             lines;
+      int             fills [4];
+      int             expected [4];
+
+      lines = (offset + count - 1) / 128 + 1;
+      if (cached) begin
+        for (int k = 0; k < lines; k++) begin
+          for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), mline + 36'(k), 5'(rnd.below(32)), REQ_READ, 4'b1111);
+        end
+        wait_quiet();
+        dirty_lines(S_LOW, mline, lines, 6);
+      end
+      fills = fill_requests;
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, mline) + 33'(offset), 32'(count), code);
+      expected = '{0, 0, 0, 0};
+      foreach (model.pending_commands[i]) begin
+        command = model.pending_commands[i];
+        if (!cached && !whole_line(command) && !fetched.exists(line_key(command.channel, command.mline))) begin
+          fetched[line_key(command.channel, command.mline)] = 1'b1;
+          expected[command.channel]++;
+        end
+      end
+      clear_settled();
+      for (int c = 0; c < 4; c++) begin
+        if (fill_requests[c] - fills[c] != expected[c]) begin
+          fail($sformatf("clear of %0d lines from %0d: channel %0d made %0d fill requests, expected %0d", count, offset,
+                         c, fill_requests[c] - fills[c], expected[c]));
+        end
+      end
+      read_lines(S_LOW, mline, lines + 1);
+    endtask
+
+    task run_clear_lines();
+      logic [35:0] mline;
+      int          offset;
+      int          count;
+
+      watchdog_limit = 100000;
+      start_bench();
+      if (!HAS_CLEAR) begin
+        base_clear_checks();
+        return;
+      end
+      configure_surface(S_LOW);
+      credit_delay_max = 3;
+      fill_delay_min = 2;
+      fill_delay_max = 8;
+
+      whole_line_clears();
+      clear_behind_writeback(1'b1, 12);
+      clear_behind_writeback(1'b0, 14);
+      clear_holds_idle();
+
+      // partial words at both ends and in both halves, on hits and on misses (DR20)
+      mline = mline_in_set(S_LOW, 40, 1);
+      range_clear(mline, 12, 104, 1'b1, 4'd1);
+      range_clear(mline + 36'd4, 12, 104, 1'b0, 4'd2);
+      range_clear(mline + 36'd8, 14, 103, 1'b1, 4'd3);
+      range_clear(mline + 36'd12, 14, 103, 1'b0, 4'd4);
+      range_clear(mline + 36'd16, 12, 40, 1'b1, 4'd5);
+      range_clear(mline + 36'd20, 72, 48, 1'b0, 4'd6);
+
+      // one 512-byte block, one line, and ranges across metadata line boundaries
+      range_clear(mline + 36'd24, 29, 2, 1'b1, 4'd7);
+      range_clear(mline + 36'd28, 87, 1, 1'b0, 4'd1);
+      range_clear(mline + 36'd32, 117, 20, 1'b1, 4'd2);
+      range_clear(mline + 36'd36, 117, 20, 1'b0, 4'd3);
+      range_clear(mline + 36'd40, 80, 216, 1'b0, 4'd4);
+
+      for (int i = 0; i < 3; i++) begin
+        offset = rnd.below(256);
+        count = 1 + rnd.below(300);
+        range_clear(mline + 36'(44 + 8 * i), offset, count, rnd.chance(50), 4'(1 + rnd.below(7)));
+      end
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: ORDER BETWEEN A CLEAR AND THE REQUESTS OF ITS METADATA LINE
+    // DR19: a read misses and parks on its held fill, a clear of the line parks behind it, and
+    // once CLEAR_BUSY has fallen a partial write to another data line, a read behind it and reads
+    // of two more data lines are queued. The fill is let through offset cycles after they are.
+    task parked_clear(input int trial, input int offset, input bit whole);
+      logic [1:0]  channel;
+      logic [35:0] line;
+      logic [3:0]  code;
+      bit [23:0]   older;
+      int          sent_before;
+      int          waited;
+
+      channel = 2'(trial % 4);
+      line = mline_in_set(S_TOP, 20 + 2 * trial, 0);
+      code = whole ? 4'd3 : 4'd6;
+      fill_hold[channel] = 1'b1;
+      send_line(0, S_TOP, channel, line, 5'd4, REQ_READ, 4'b1111);
+      older = send_queue[0][$].txn;
+      waited = 0;
+      while (fill_queue[channel].size() == 0) begin
+        cycles(1);
+        waited++;
+        if (waited > 500) fail($sformatf("channel %0d never requested line %h", channel, line));
+      end
+      flight[older].clear_order = -1;
+      start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, line), whole ? 128 : 64, code);
+      wait_clear_done();
+
+      sent_before = commands_sent[channel];
+      fork
+        begin
+          cycles(8 + offset);
+          if (commands_sent[channel] != sent_before) fail("a request of a line with a held fill was answered");
+          fill_hold[channel] = 1'b0;
+        end
+        begin
+          cycles(8);
+          send_line(1, S_TOP, channel, line, 5'd9, REQ_WRITE, 4'b0110);
+          send_line(1, S_TOP, channel, line, 5'd9, REQ_READ, 4'b1111);
+          send_line(2, S_TOP, channel, line, 5'd12, REQ_READ, 4'b1111);
+          send_line(3, S_TOP, channel, line, 5'd4, REQ_READ, 4'b1111);
+        end
+      join
+      wait_quiet();
+    endtask
+
+    // Four requests of a cached line wait for credits with their commands decided when the clear
+    // of the line starts. They keep their states, and reads after CLEAR_BUSY has fallen see the code.
+    task older_requests_keep_state();
+      logic [35:0] line;
+      logic [35:0] hit_line;
+      logic [3:0]  s;
+      bit [23:0]   older [$];
+
+      line = mline_in_set(S_TOP, 70, 0);
+      hit_line = mline_in_set(S_TOP, 71, 0);
+      single(0, S_TOP, 2'd1, line, 5'd0, REQ_READ, 4'b1111);
+      single(0, S_TOP, 2'd1, hit_line, 5'd0, REQ_READ, 4'b1111);
+      if (model.state_of(2'd1, line, 5'd6) == 4'd0) single(0, S_TOP, 2'd1, line, 5'd6, 4'd9, 4'b1111);
+
+      credit_hold[1] = 1'b1;
+      credit_allow[1] = 0;
+      for (int i = 0; i < CMD_CREDITS; i++) send_line(3, S_TOP, 2'd1, hit_line, 5'(i), REQ_READ, 4'b1111);
+      wait_sent();
+      wait_outstanding(0);
+
+      s = model.state_of(2'd1, line, 5'd5);
+      send_line(0, S_TOP, 2'd1, line, 5'd4, REQ_READ, 4'b1111);
+      older.push_back(send_queue[0][$].txn);
+      send_line(1, S_TOP, 2'd1, line, 5'd5, other_format(s), 4'b1111);
+      older.push_back(send_queue[1][$].txn);
+      send_line(2, S_TOP, 2'd1, line, 5'd6, REQ_WRITE, 4'b0011);
+      older.push_back(send_queue[2][$].txn);
+      send_line(1, S_TOP, 2'd1, line, 5'd5, REQ_READ, 4'b1111);
+      older.push_back(send_queue[1][$].txn);
+      cycles(60);
+      foreach (older[i]) begin
+        if (!flight.exists(older[i])) fail($sformatf("txn %h completed on held credits", older[i]));
+        flight[older[i]].clear_order = -1;
+      end
+
+      start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, line), 128, 4'd7);
+      send_line(3, S_TOP, 2'd1, line, 5'd7, REQ_READ, 4'b1111);
+      send_line(3, S_TOP, 2'd1, line, 5'd4, REQ_READ, 4'b1111);
+      cycles(100);
+      credit_hold[1] = 1'b0;
+      wait_clear_done();
+      for (int n = 4; n <= 8; n++) send_line(n % 4, S_TOP, 2'd1, line, 5'(n), REQ_READ, 4'b1111);
+      wait_quiet();
+    endtask
+
+    // Three ports send random requests to four data lines of one metadata line on every channel
+    // while a clear of it starts, and more follow once CLEAR_BUSY has fallen. Each request may see
+    // either side of the clear until then; the reads at the end fix every state.
+    task clear_races(input int round);
+      logic [35:0] line;
+      logic [4:0]  nibbles [4];
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      logic [32:0] first;
+      int          count;
+
+      line = mline_in_set(S_WIDE, 90 + round, 0);
+      nibbles = '{5'd4, 5'd5, 5'd20, 5'd21};
+      if (round == 0) begin
+        for (int c = 0; c < 4; c++) send_line(c, S_WIDE, 2'(c), line, 5'd0, REQ_READ, 4'b1111);
+        wait_quiet();
+      end
+      first = region_of(S_WIDE, line) + (round == 0 ? 33'd0 : 33'd17);
+      count = round == 0 ? 128 : 90;
+      write_clear(SURFACE_ID[S_WIDE], first, count, 4'(2 + round));
+      model.raced_before = 0;
+      model.raced_after = 0;
+      gap_percent = 30;
+      credit_delay_max = 12;
+      for (int i = 0; i < 600; i++) begin
+        random_operation(3, opcode, sectors);
+        send_line(i % 3, S_WIDE, 2'(rnd.below(4)), line, nibbles[rnd.below(4)], opcode, sectors);
+      end
+      cycles(40);
+      start_accepted(SURFACE_ID[S_WIDE], first, count, 4'(2 + round));
+      wait_clear_done();
+      for (int i = 0; i < 60; i++) begin
+        random_operation(3, opcode, sectors);
+        send_line(i % 4, S_WIDE, 2'(rnd.below(4)), line, nibbles[rnd.below(4)], opcode, sectors);
+      end
+      wait_quiet();
+      gap_percent = 0;
+      credit_delay_max = 3;
+      read_lines(S_WIDE, line);
+      $display("clear race %0d: %0d commands of requests sent before CLEAR_BUSY read 0 saw the old state, %0d the code",
+               round, model.raced_before, model.raced_after);
+      if (model.raced_before == 0 || model.raced_after == 0) fail("the requests did not meet the clear on both sides");
+    endtask
+
+    // All four ports read one data line of slice 0 while its credits are held, and a clear of the
+    // line starts once every port has stalled. Slice 0 must take the clear command in its turn
+    // after port 3: the last read with the old state comes from port 3, the first with the code
+    // from port 0.
+    task clear_round_robin(input int trial);
+      logic [35:0] line;
+      logic [4:0]  nibble;
+      logic [3:0]  code;
+      int          stalled;
+      int          waited;
+      int          turn;
+
+      line = mline_in_set(S_TOP, 80 + trial, 0);
+      nibble = 5'(3 + trial);
+      code = 4'(5 + trial);
+      single(0, S_TOP, 2'd0, line, nibble, REQ_READ, 4'b1111);
+      credit_hold[0] = 1'b1;
+      served_ports[0].delete();
+      served_states[0].delete();
+      order_watch[0] = 1'b1;
+      for (int i = 0; i < 20; i++) begin
+        for (int p = 0; p < 4; p++) send_line(p, S_TOP, 2'd0, line, nibble, REQ_READ, 4'b1111);
+      end
+      stalled = 0;
+      waited = 0;
+      while (stalled < 30) begin
+        cycles(1);
+        stalled = (cl_valid == 4'b1111 && cl_ready == 4'b0000) ? stalled + 1 : 0;
+        waited++;
+        if (waited > 1000) fail("the four ports never stalled behind slice 0");
+      end
+      start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, line), 128, code);
+      cycles(20 * trial);
+      credit_hold[0] = 1'b0;
+      wait_clear_done();
+      wait_quiet();
+      order_watch[0] = 1'b0;
+
+      turn = -1;
+      foreach (served_states[0][i]) begin
+        if (served_states[0][i] == code && turn < 0) turn = i;
+        if (turn >= 0 && served_states[0][i] != code) fail("a read of slice 0 saw the old state after one saw the code");
+      end
+      if (turn <= 0) fail("no read of slice 0 came before or after the clear");
+      $display("slice 0 took the clear after %0d of %0d reads of the line, between ports %0d and %0d", turn,
+               served_ports[0].size(), served_ports[0][turn - 1], served_ports[0][turn]);
+      if (served_ports[0][turn - 1] != 3 || served_ports[0][turn] != 0) begin
+        fail($sformatf("slice 0 took the clear between ports %0d and %0d", served_ports[0][turn - 1],
+                       served_ports[0][turn]));
+      end
+    endtask
+
+    task run_clear_order();
+      watchdog_limit = 100000;
+      start_bench();
+      if (!HAS_CLEAR) begin
+        base_clear_checks();
+        return;
+      end
+      configure_surface(S_TOP);
+      configure_surface(S_WIDE);
+      credit_delay_max = 3;
+      fill_delay_min = 2;
+      fill_delay_max = 6;
+
+      for (int offset = -4; offset <= 8; offset++) parked_clear(offset + 4, offset, 1'b1);
+      for (int offset = 0; offset <= 6; offset += 3) parked_clear(13 + offset / 3, offset, 1'b0);
+      older_requests_keep_state();
+      for (int trial = 0; trial < 2; trial++) clear_round_robin(trial);
+      clear_races(0);
+      clear_races(1);
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: CLEAR STARTS BESIDE PORT 0 (DR18)
+    task timed_start(input logic [7:0] surface, input logic [32:0] first, input logic [31:0] count,
+                     input logic [3:0] code, output int took);
+      longint begun;
+      write_clear(surface, first, count, code);
+      begun = cycle;
+      apb_write(REG_CLEAR_START, 32'h0000_0001);
+      took = int'(cycle - begun);
+    endtask
+
+    task run_clear_start();
+      logic [35:0] target;
+      logic [32:0] first;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      int          alone;
+      int          took;
+      int          stalled;
+      int          waited;
+
+      watchdog_limit = 60000;
+      start_bench();
+      if (!HAS_CLEAR) begin
+        base_clear_checks();
+        return;
+      end
+      configure_surface(0);
+      configure_surface(S_LOW);
+      configure_surface(S_PLAIN);
+      credit_delay_max = 4;
+      fill_delay_min = 4;
+      fill_delay_max = 12;
+
+      // the start alone, at three phases of the two clocks
+      target = mline_in_set(S_LOW, 80, 0);
+      first = region_of(S_LOW, target);
+      alone = 0;
+      for (int i = 0; i < 3; i++) begin
+        cycles(3 * i);
+        timed_start(SURFACE_ID[S_LOW], first + 33'(8 * i), 8, 4'(1 + i), took);
+        if (took > alone) alone = took;
+        clear_settled();
+      end
+      $display("clear start alone: %0d cycles", alone);
+
+      // port 0 streams hits to slice 0
+      for (int i = 0; i < STREAM_LINES; i++) send_line(0, 0, 2'd0, stream_line(0, 0, i), 5'd0, REQ_READ, 4'b1111);
+      wait_quiet();
+      for (int i = 0; i < 1500; i++) begin
+        sectors = 4'(rnd.below(16));
+        case (rnd.below(10))
+          6, 7: opcode = 4'(8 + rnd.below(8));
+          8, 9: begin
+            opcode = REQ_WRITE;
+            sectors = 4'b1111;
+          end
+          default: opcode = REQ_READ;
+        endcase
+        send_line(0, 0, 2'd0, stream_line(0, 0, i % STREAM_LINES), 5'(i / STREAM_LINES), opcode, sectors);
+      end
+      cycles(300);
+      timed_start(SURFACE_ID[S_LOW], first + 33'd64, 8, 4'd5, took);
+      $display("clear start beside port 0's stream: %0d cycles", took);
+      if (took > alone + 10) fail($sformatf("a clear start took %0d cycles beside port 0's stream, %0d alone", took, alone));
+      wait_clear_done(10);
+      if (send_queue[0].size() == 0) fail("port 0's stream ended before CLEAR_BUSY fell");
+      wait_quiet();
+      wait_idle();
+      read_lines(S_LOW, target, 1, 0, 23);
+
+      // port 0's queue to slice 0 full behind held credits
+      credit_hold[0] = 1'b1;
+      for (int i = 0; i < 60; i++) send_line(0, 0, 2'd0, stream_line(0, 0, i), 5'd1, REQ_READ, 4'b1111);
+      stalled = 0;
+      waited = 0;
+      while (stalled < 40) begin
+        cycles(1);
+        stalled = (cl_valid[0] && !cl_ready[0]) ? stalled + 1 : 0;
+        waited++;
+        if (waited > 1000) fail("port 0 never stalled behind slice 0");
+      end
+      timed_start(SURFACE_ID[S_PLAIN], first + 33'd128, 8, 4'd6, took);
+      $display("refused clear start with port 0 stalled: %0d cycles", took);
+      if (took > alone + 10) fail($sformatf("a refused clear start took %0d cycles with port 0 stalled", took));
+      timed_start(SURFACE_ID[S_LOW], first + 33'd128, 8, 4'd6, took);
+      $display("clear start with port 0 stalled: %0d cycles", took);
+      if (took > alone + 10) fail($sformatf("a clear start took %0d cycles with port 0 stalled", took));
+      cycles(50);
+      credit_hold[0] = 1'b0;
+      clear_settled();
+      read_lines(S_LOW, target, 1, 0, 23);
+      read_lines(S_LOW, target + 36'd1, 1, 0, 3);
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: REFUSED STARTS, AND CLEAR AND FLUSH EXCLUDING EACH OTHER
+    task refused_start(input logic [7:0] surface, input logic [32:0] first, input logic [31:0] count,
+                       input logic [3:0] code);
+      write_clear(surface, first, count, code);
+      if (!model.start_refused()) fail($sformatf("bench: the clear of %0d lines from %h would start", count, first));
+      apb_write(REG_CLEAR_START, 32'h0000_0001);
+      check_clear_busy(1'b0);
+    endtask
+
+    task run_clear_errors();
+      logic [35:0] line;
+      logic [35:0] busy_line;
+      logic [35:0] top_line;
+      logic [32:0] region;
+      logic [63:0] moved;
+      int          fills;
+      int          written;
+      int          sent;
+
+      watchdog_limit = 80000;
+      start_bench();
+      if (!HAS_CLEAR) begin
+        base_clear_checks();
+        return;
+      end
+      configure_surface(S_LOW);
+      configure_surface(S_WIDE);
+      configure_surface(S_PLAIN);
+
+      // lines of the range cached, so a start that went through would change them in place
+      line = mline_in_set(S_LOW, 20, 0);
+      region = region_of(S_LOW, line);
+      read_lines(S_LOW, line, 1, 0, 7);
+      fills = fill_requests.sum();
+      written = writebacks.sum();
+      sent = commands_sent.sum();
+
+      refused_start(SURFACE_ID[S_LOW], region, 32, 4'd0);
+      for (int code = 8; code < 16; code++) refused_start(SURFACE_ID[S_LOW], region, 32, 4'(code));
+      refused_start(SURFACE_ID[S_LOW], region, 0, 4'd5);
+      refused_start(SURFACE_ID[S_LOW], 33'h1_ffff_ffc0, 128, 4'd5);
+      refused_start(SURFACE_ID[S_LOW], 33'h1_8000_0000, 32'h8000_0001, 4'd5);
+      refused_start(SURFACE_ID[S_PLAIN], region, 32, 4'd5);
+      refused_start(SURFACE_ID[S_ZERO], region, 32, 4'd5);
+      write_clear(SURFACE_ID[S_LOW], region, 32, 4'd5);
+      apb_write(REG_CLEAR_START, 32'h0000_0001, 4'b0001);
+      apb_write(REG_CLEAR_START, 32'hffff_fffe);
+      check_clear_busy(1'b0);
+      cycles(50);
+      if (fill_requests.sum() != fills || writebacks.sum() != written || commands_sent.sum() != sent) begin
+        fail("a refused clear start fetched, wrote back or sent");
+      end
+      read_lines(S_LOW, line, 1, 0, 7);
+
+      // the top of the address space: its last 64 lines, then its last line alone
+      top_line = model.descriptor[SURFACE_ID[S_LOW]][35:0] + 36'h3ff_ffff;
+      start_accepted(SURFACE_ID[S_LOW], 33'h1_ffff_ffc0, 64, 4'd6);
+      clear_settled();
+      read_lines(S_LOW, top_line, 1, 12, 31);
+      start_accepted(SURFACE_ID[S_LOW], 33'h1_ffff_ffff, 1, 4'd2);
+      clear_settled();
+      read_lines(S_LOW, top_line, 1, 30, 31);
+
+      // a flush while a clear waits for slice 2, then a second start, and new register and
+      // descriptor values that the running clear must not take
+      busy_line = mline_in_set(S_LOW, 30, 0);
+      block_slice(2, 100);
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, busy_line), 256, 4'd4);
+      cycles(60);
+      check_clear_busy(1'b1, 0);
+      written = writebacks.sum();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      apb_write(REG_CLEAR_START, 32'h0000_0001);
+      write_clear(SURFACE_ID[S_WIDE], region_of(S_LOW, busy_line) + 33'd1024, 64, 4'd7);
+      moved = surface_descriptor(S_LOW);
+      moved[35:0] = moved[35:0] + 36'd16;
+      write_descriptor(SURFACE_ID[S_LOW], moved);
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_START; a += 12'd4) check_register(a);
+      cycles(100);
+      check_status(0, 0);
+      check_clear_busy(1'b1, 0);
+      if (writebacks.sum() != written) fail("a flush refused during a clear wrote lines back");
+      fill_hold[2] = 1'b0;
+      clear_settled();
+      write_descriptor(SURFACE_ID[S_LOW], surface_descriptor(S_LOW));
+      read_lines(S_LOW, busy_line, 2);
+      read_lines(S_LOW, busy_line + 36'd8, 1, 0, 3);
+
+      // a clear while a flush waits for a held write-back
+      dirty_lines(S_LOW, line, 1, 4);
+      wb_hold = 4'hf;
+      apb_write(REG_CTRL, 32'h0000_0001);
+      cycles(40);
+      check_status(0, 1);
+      refused_start(SURFACE_ID[S_LOW], region_of(S_LOW, line) + 33'd256, 128, 4'd3);
+      wb_hold = 4'd0;
+      wait_flush_done();
+      wait_quiet();
+      read_lines(S_LOW, line + 36'd2, 1, 0, 7);
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: CORE RESET AND APB RESET DURING A CLEAR
+    task clear_core_reset();
+      request_t    first [4];
+      logic [35:0] line;
+      logic [31:0] data;
+      logic        error;
+      bit          aborted;
+
+      line = mline_in_set(S_LOW, 90, 0);
+      for (int k = 0; k < 4; k++) begin
+        for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line + 36'(k), 5'(k), REQ_READ, 4'b1111);
+      end
+      wait_quiet();
+      dirty_lines(S_LOW, line, 4, 4);
+      block_slice(2, 100);
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line), 512, 4'd5);
+      cycles(100);
+      check_clear_busy(1'b1, 0);
+
+      // a request on every port and a clear register write in the first cycle after the reset
+      for (int p = 0; p < 4; p++) begin
+        first[p].addr = {rnd.next(), rnd.next()};
+        first[p].surface = SURFACE_ID[S_ZERO];
+        first[p].sectors = 4'(rnd.below(16));
+        first[p].opcode = p == 1 ? REQ_WRITE : REQ_READ;
+        first[p].txn = next_txn(p);
+      end
+      core_reset(10, 1'b1, 4'hf, first);
+      apb_access(1'b1, REG_CLEAR_CODE, 32'h0000_0005, 4'hf, 1'b0, data, error, aborted);
+      if (error !== 1'b1) fail("a clear register write during initialization ended without pslverr");
+      wait_ready();
+      fill_hold = 4'd0;
+      wait_quiet();
+      check_clear_busy(1'b0, 1);
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_START; a += 12'd4) check_register(a);
+
+      // memory holds what was written back before the reset, and a new clear works
+      configure_surface(S_LOW);
+      configure_surface(S_WIDE);
+      read_lines(S_LOW, line, 4);
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line), 128, 4'd2);
+      clear_settled();
+      read_lines(S_LOW, line, 1, 0, 7);
+    endtask
+
+    task presetn_pulse();
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (3) @(negedge pclk);
+      presetn = 1'b1;
+    endtask
+
+    task clear_apb_reset();
+      logic [35:0] line;
+      logic [31:0] data;
+      logic [31:0] unused;
+      logic        error;
+      logic        write_error;
+      bit          aborted;
+      bit          write_aborted;
+      bit          flush;
+      bit          start;
+
+      line = mline_in_set(S_LOW, 96, 0);
+      block_slice(1, 110);
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line), 256, 4'd3);
+      cycles(60);
+      check_clear_busy(1'b1, 0);
+      presetn_pulse();
+      apb_access(1'b0, REG_STATUS, 32'd0, 4'd0, 1'b1, data, error, aborted);
+      if (error !== 1'b0 || data[STATUS_CLEAR_BUSY] !== 1'b1 || data[STATUS_READY] !== 1'b1) begin
+        fail($sformatf("STATUS reads %h in the first access after an APB reset during a clear", data));
+      end
+      for (logic [11:0] a = REG_CLEAR_BASE; a <= REG_CLEAR_START; a += 12'd4) check_register(a);
+      fill_hold[1] = 1'b0;
+      clear_settled();
+      read_lines(S_LOW, line, 2);
+
+      // presetn cuts the start access itself: the clear starts once or not at all
+      for (int cut = 1; cut <= 2; cut++) begin
+        line = mline_in_set(S_LOW, 98 + cut, 0);
+        block_slice(1, 110 + 10 * cut);
+        write_clear(SURFACE_ID[S_LOW], region_of(S_LOW, line), 128, 4'(4 + cut));
+        if (model.register_write(REG_CLEAR_START, 32'h0000_0001, 4'hf, flush, start) !== 1'b0) begin
+          fail("bench: the cut start would be refused");
+        end
+        on_clear_started();
+        fork
+          apb_access(1'b1, REG_CLEAR_START, 32'h0000_0001, 4'hf, 1'b0, unused, write_error, write_aborted);
+          begin
+            repeat (cut) @(negedge pclk);
+            presetn = 1'b0;
+            psel = 1'b0;
+            penable = 1'b0;
+            repeat (3) @(negedge pclk);
+            presetn = 1'b1;
+            status_paused = 1'b1;
+            apb_access(1'b0, REG_STATUS, 32'd0, 4'd0, 1'b1, data, error, aborted);
+            status_paused = 1'b0;
+          end
+        join
+        if (!write_aborted && write_error !== 1'b0) fail("clear start ended with pslverr");
+        if (error !== 1'b0) fail("first read after APB reset ended with pslverr");
+        $display("start cut by presetn %0d pclk edges in: %s", cut, data[STATUS_CLEAR_BUSY] ? "started" : "not started");
+        if (!data[STATUS_CLEAR_BUSY]) begin
+          if (!write_aborted) fail("a start that completed left CLEAR_BUSY at 0 with slice 1 blocked");
+          model.clear_pending = 1'b0;
+          model.clear_busy = 1'b0;
+          model.pending_commands.delete();
+        end
+        fill_hold[1] = 1'b0;
+        if (data[STATUS_CLEAR_BUSY]) clear_settled();
+        else wait_quiet();
+        read_lines(S_LOW, line, 1, 0, 7);
+      end
+    endtask
+
+    task run_clear_reset();
+      watchdog_limit = 80000;
+      start_bench();
+      if (!HAS_CLEAR) begin
+        base_clear_checks();
+        return;
+      end
+      configure_surface(S_LOW);
+      configure_surface(S_WIDE);
+      credit_delay_max = 3;
+
+      clear_core_reset();
+      clear_apb_reset();
+
+      flush_and_check();
+      pass();
+    endtask
+
+    // RUN: A CLEAR BESIDE THE SATURATED WORKLOAD (DR17)
+    // slice_gbps is taken over a window before the clear. The clear then covers lines 2,048 to
+    // 2,559 of port 0's surface while all four ports stay saturated, CLEAR_BUSY must fall before
+    // the traffic ends, and a read of a cleared line follows at once.
+    localparam int CLEAR_STEADY_REQUESTS = 2400;
+    localparam int CLEAR_WINDOW = 1000;
+
+    task run_clear_traffic();
+      logic [3:0]     predicted [data_line_key_t];
+      data_line_key_t key;
+      request_t       req;
+      route_t         r;
+      logic [3:0]     s;
+      int             pick;
+      real            gbps;
+      real            total;
+      longint         begun;
+      int             waited;
+
+      watchdog_limit = 40000;
+      start_bench();
+      if (!HAS_CLEAR) begin
+        base_clear_checks();
+        return;
+      end
+      for (int p = 0; p < 4; p++) configure_surface(p);
+      credit_delay_min = 1;
+      credit_delay_max = 4;
+      fill_delay_min = 4;
+      fill_delay_max = 12;
+      gap_percent = 0;
+
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < 24; j++) begin
+          for (int c = 0; c < 4; c++) send_line(p, p, 2'(c), SURFACE_MLINE[p] + 36'(j), 5'(rnd.below(32)), REQ_READ, 4'b1111);
+        end
+      end
+      wait_quiet();
+
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < CLEAR_STEADY_REQUESTS; i++) begin
+          req.addr = {SURFACE_HIGH[p], 14'd0} + 40'(i) * 40'd128 + 40'(rnd.below(128));
+          req.surface = SURFACE_ID[p];
+          req.txn = 24'd0;
+          r = model.route(req);
+          key = data_line_key(r);
+          if (!predicted.exists(key)) predicted[key] = model.state_of(r.channel, r.mline, r.nibble);
+          s = predicted[key];
+          pick = rnd.below(20);
+          req.sectors = 4'(rnd.below(16));
+          case (pick)
+            9, 10, 11: begin
+              req.opcode = REQ_WRITE;
+              req.sectors = 4'b1111;
+              s = 4'd0;
+            end
+            12, 13, 14, 15: begin
+              req.opcode = 4'(8 + rnd.below(8));
+              s = req.opcode;
+            end
+            16, 17, 18, 19: begin
+              if (s == 4'd0) begin
+                req.opcode = REQ_WRITE;
+                req.sectors = partial_sectors();
+              end else begin
+                req.opcode = REQ_READ;
+              end
+            end
+            default: req.opcode = REQ_READ;
+          endcase
+          predicted[key] = s;
+          send(p, req);
+        end
+      end
+      window_start = cycle + 200;
+      window_end = window_start + CLEAR_WINDOW;
+      while (cycle < window_end) cycles(1);
+      total = 0.0;
+      for (int c = 0; c < 4; c++) total += real'(window_count[c]);
+      gbps = total / 4.0 / real'(CLEAR_WINDOW) * 128.0;
+      $display("clear_traffic: %0.2f GB/s per slice over %0d cycles before the clear", gbps, CLEAR_WINDOW);
+      if (gbps < 126.7) fail($sformatf("sustained hit rate %0.2f GB/s per slice, below 126.7", gbps));
+
+      write_clear(SURFACE_ID[0], {SURFACE_HIGH[0], 7'd0} + 33'd2048, 512, 4'd5);
+      begun = cycle;
+      start_accepted(SURFACE_ID[0], {SURFACE_HIGH[0], 7'd0} + 33'd2048, 512, 4'd5);
+      wait_clear_done(20);
+      $display("clear_traffic: CLEAR_BUSY read 0 %0d cycles after the start began, at STATUS read %0d",
+               cycle - begun, clear_reads);
+      for (int p = 0; p < 4; p++) begin
+        if (send_queue[p].size() == 0) fail($sformatf("port %0d ran dry before CLEAR_BUSY fell", p));
+      end
+
+      // a read of a cleared line ahead of port 1's queue
+      req.addr = {SURFACE_HIGH[0], 14'd0} + 40'(2048 + 300) * 40'd128;
+      req.surface = SURFACE_ID[0];
+      req.sectors = 4'b1111;
+      req.opcode = REQ_READ;
+      req.txn = next_txn(1);
+      probe_txn = req.txn;
+      probe_command = '0;
+      send_queue[1].push_front(req);
+      waited = 0;
+      while (probe_command.txn != probe_txn) begin
+        cycles(1);
+        waited++;
+        if (waited > 400) fail("the read of a cleared line got no command");
+      end
+      if (probe_command.state != 4'd5) fail($sformatf("the read right after the clear carried state %0d", probe_command.state));
+      wait_quiet();
+      flush_and_check();
+      pass();
+    endtask
+
   endclass
 
   // RUN SELECTION
   // +test takes one run or a comma-separated list, which one simulation runs in turn
-  localparam int RUNS = 16;
+  localparam int RUNS = 22;
   localparam string RUN_NAMES [RUNS] = '{
     "workload", "latency", "misses", "tables", "evict", "crossbar", "opcodes", "registers", "flush", "core_reset",
-    "apb_reset", "random", "set_race", "replay_room", "flush_miss", "port_stream"};
+    "apb_reset", "random", "set_race", "replay_room", "flush_miss", "port_stream", "clear_lines", "clear_order",
+    "clear_start", "clear_errors", "clear_reset", "clear_traffic"};
 
   bench_sequence runs;
 
@@ -3191,6 +4313,14 @@ module ctc_tb;
     changed_line.delete();
     expected_wb.delete();
     track_cache = 1'b0;
+    clears_started = 0;
+    clear_lines.delete();
+    clear_fill_ok.delete();
+    clear_fill_dirty.delete();
+    clear_watch.delete();
+    status_paused = 1'b0;
+    probe_txn = 24'd0;
+    probe_command = '0;
 
     fill_req_waiting = 4'd0;
     wb_waiting = 4'd0;
@@ -3203,7 +4333,10 @@ module ctc_tb;
     second_pending = 4'd0;
     pair_next = 4'd0;
     order_watch = 4'd0;
-    for (int c = 0; c < 4; c++) served_ports[c].delete();
+    for (int c = 0; c < 4; c++) begin
+      served_ports[c].delete();
+      served_states[c].delete();
+    end
 
     commands_sent = '{0, 0, 0, 0};
     fill_requests = '{0, 0, 0, 0};
@@ -3309,6 +4442,12 @@ module ctc_tb;
         "replay_room": runs.run_replay_room();
         "flush_miss": runs.run_flush_miss();
         "port_stream": runs.run_port_stream();
+        "clear_lines": runs.run_clear_lines();
+        "clear_order": runs.run_clear_order();
+        "clear_start": runs.run_clear_start();
+        "clear_errors": runs.run_clear_errors();
+        "clear_reset": runs.run_clear_reset();
+        "clear_traffic": runs.run_clear_traffic();
       endcase
     end
     $display("BENCH PASS");

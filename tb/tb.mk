@@ -1,6 +1,6 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := workload latency misses tables evict crossbar opcodes registers flush core_reset apb_reset random \
-  set_race replay_room flush_miss port_stream
+  set_race replay_room flush_miss port_stream clear_lines clear_order clear_start clear_errors clear_reset clear_traffic
 BENCH_PERIOD_NS := 1
 
 # The kit's cell models for the clock gate and the reset synchronizer's test mux
