@@ -520,6 +520,10 @@ see the code in its range.
   requested on ``mc_fill_req_*`` and the clear is applied when it arrives.
 * For the pseudo-LRU a clear counts as a hit, or as a fill when it installs
   the line.
+* Installs and fills from the controller take turns: while both wait, a fill
+  waits for at most one install and an install for at most one fill, so a
+  long clear of uncached lines cannot hold ``mc_fill_ready`` at 0 for its
+  whole length.
 * Requests waiting for a fill (clears included) replay in arrival order,
   whatever their data line.
 
