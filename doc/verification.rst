@@ -39,6 +39,13 @@ netlist with zero delays sees no races.
   the timeout of 400 ``pclk`` cycles.
 * The monitor checks every rising edge and feeds the scoreboard.
 
+Each run writes the hash masks and descriptors of the surfaces it sends to
+and no others. Only ``workload``, ``latency``, ``tables``, ``registers``,
+``apb_reset`` and ``port_stream`` write all of them. A request to a surface
+whose descriptor or hash masks have not been written stops the run, so a
+run cannot send to a surface that the model and the design both leave at
+zero without noticing.
+
 A phase of a run ends when no request, command, fill, credit or predicted
 write-back has been outstanding for 12 cycles. Inside sequences that send one
 request at a time, the next request follows after 2 such cycles, because a lone
@@ -129,9 +136,11 @@ In the fast-clear revision the scoreboard adds these checks:
 * a fill request names a line that a request in flight needs or that a
   partial clear command covers, so a whole-line clear never fetches its line;
 * a line that a clear covers may be written back without a fill or a
-  changed state. In the write-back, each 64-bit word that the clear writes
-  holds either its copy from before the clear, whole, or the cleared word.
-  Every other nibble holds the model's state;
+  changed state. In the write-back, each 64-bit word holds the word as it
+  stands, with a pending clear applied to all of its nibbles or to none, or
+  whole a copy from before a clear of that word whose cleared word has not
+  been written back yet. A line cleared twice with a write-back held in
+  between may therefore leave as either earlier copy;
 * after the flush that ends a run, memory holds the cleared state, so the
   copy from before a clear can only be written back ahead of the cleared one;
 * a command for a request marked older carries the state from before the
@@ -146,6 +155,50 @@ write-back fail as out of turn. With every request in flight taken as older
 than the clear, a read that carried the code failed. With the rule of DR21
 left out, the bench stopped because it would have expected the start to be
 taken.
+
+The checks of the newer clear cases failed in the same way, each on a copy
+of the bench with one change, against the fast-clear RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - change
+     - run
+     - failure
+   * - fill wait limit of 2 cycles in place of 22
+     - ``clear_lines``
+     - a fill taken 3 cycles after it was offered
+   * - the DR22 clear started 300 cycles late
+     - ``clear_lines``
+     - the requests did not meet the clear at slice 0
+   * - the reads of the DR22 line taken as older than the clear
+     - ``clear_lines``
+     - a read carried the code where the old state was due
+   * - R1 of the DR25 rounds taken as later than the clear
+     - ``clear_order``
+     - R1 carried the old state where the code was due
+   * - the flush behind a clear written after no clear
+     - ``clear_errors``
+     - a line written back without the code
+   * - the reads of ``clear_twice`` checked against the first code
+     - ``clear_order``
+     - a read carried code 5
+   * - the parked reads of ``clear_park_older`` taken as later
+     - ``clear_order``
+     - a read carried the old state
+   * - ``clear_wb_order`` expecting the first code in memory
+     - ``clear_lines``
+     - memory held the second code
+   * - ``clear_partial_miss`` expecting 4 fill requests
+     - ``clear_lines``
+     - 8 fill requests
+   * - the model forgetting the clear of ``clear_evict``
+     - ``clear_lines``
+     - the eviction wrote back the cleared word
+   * - ``crossbar`` without the ``S_WIDE`` surface written
+     - ``crossbar``
+     - the surface check stopped the run at cycle 838
 
 Every run ends with a flush, waits until ``STATUS.FLUSH_BUSY`` is 0 and
 ``STATUS.IDLE`` is 1, checks that the memory holds the model's state of every
@@ -331,15 +384,33 @@ Runs
        only after the write-back. A flush then queues the cleared line behind
        the waiting copy, and memory must end with the cleared line. A partial
        clear parked on a held fill must keep ``IDLE`` at 0 after
-       ``CLEAR_BUSY`` has fallen. Last, 14 ranges, cached and dirty or not
+       ``CLEAR_BUSY`` has fallen. Then the model cases ``clear_wb_order``,
+       ``clear_partial_miss`` and ``clear_evict`` (section Protocol model
+       counterexamples). Next, 14 ranges, cached and dirty or not
        cached. They are nibbles 3 to 28 (both words in part), ranges that end
        inside a 512-byte block, nibbles 3 to 12 and 18 to 29 (one word each),
        two lines inside one block, a single line, ranges across a metadata
        line boundary, a whole line between two partial ones, and three random
        ranges. Each line that a partial command missed must be fetched once.
        Every nibble of the lines and of the next line is read back on all
-       four channels.
-     - DR20
+       four channels. Then a whole-line clear that hits on every channel,
+       with partial clears of the lines before and after it. The cleared line
+       and both neighbours sit in way 0 with two lines of other sets, and
+       lines 1 to 3 of its set fill the other ways. All four ports stream
+       while the clear starts. Port 0 sends partial and compressed writes to
+       the other lines of way 0 and port 1 reads them, so a write and a read
+       of way 0 follow the clear at once in the round robin. Ports 2 and 3
+       write and read the other ways of the set. Port 1 also reads one
+       data line of the cleared line, which must show the old state before
+       the clear and the code after it on every slice. Nothing is fetched or
+       written back, and every nibble of the seven lines is read back. Last,
+       a clear of 48 uncached lines installs them at every slice while each
+       port keeps one read that misses in flight to its own slice, with fills
+       returned after 1 or 2 cycles. Every fill must be taken within 22
+       cycles of being offered (section Interpretations), at least three per
+       slice while ``CLEAR_BUSY`` is 1, and the clear must end while the
+       reads go on. One nibble of every cleared line is read back.
+     - DR20, DR22, DR24
    * - ``clear_order``
      - A read misses with its fill held, and a whole-line clear of its
        metadata line parks behind it. Once ``CLEAR_BUSY`` has fallen, a
@@ -356,8 +427,18 @@ Runs
        from port 0. Last, three ports send random requests to four data lines
        of one metadata line on every channel while a clear starts, cached and
        not cached. Requests sent before ``CLEAR_BUSY`` reads 0 may see either
-       side and must see both, and later ones see the code.
-     - DR19
+       side and must see both, and later ones see the code. Then the model
+       cases ``clear_twice`` and ``clear_park_older``. Last, six rounds on
+       two channels each. A read R1 of nibble 3 misses with every credit
+       spent and held, a clear of word 0 of its line parks on the miss, and
+       hits fill the command queue until the ports stall. The fill is let
+       through, a read N follows 0, 2, 5, 10, 20 or 40 cycles later from
+       another port, the credits return two cycles after N, and a read of
+       nibble 5 follows N. N reads nibble 20 in three rounds and nibble 5 in
+       the other three. Every request must complete within 3,000 cycles. R1
+       carries the old state, N the old state of nibble 20 or the code of
+       nibble 5, and the last read the code.
+     - DR19, DR25
    * - ``clear_start``
      - The start access is timed alone at three phases of the clocks, beside
        port 0 streaming hits to slice 0 at one request a cycle, and with
@@ -379,8 +460,17 @@ Runs
        are cleared. Slice 2 is then blocked by eight held misses and a ninth
        line behind them, so a clear stays busy. During it a flush and a
        second start are refused and do nothing, and new register values and
-       a moved descriptor must not change the running clear. Last, a start
-       while a flush waits for held write-backs is refused.
+       a moved descriptor must not change the running clear. Then a start
+       while a flush waits for held write-backs is refused. Last, a flush is
+       written as soon as ``STATUS`` returns ``CLEAR_BUSY`` = 0, twice. First
+       behind a clear of lines cached dirty, of a line it installs and of
+       both words of a line it fetches, whose fills are held. Nothing may be
+       written back until the fills return 60 cycles after the flush. Then
+       behind clears of 10 uncached lines a slice, more than its miss
+       entries. Each slice takes the flush behind its last clear command, so
+       every line that the clear wrote must be written back exactly once,
+       after the flush, with the code in its range and the model's state
+       elsewhere.
      - DR21
    * - ``clear_reset``
      - A core reset while a clear waits for a blocked slice, with a request
@@ -526,6 +616,81 @@ Traced in the RTL, the sweeps reach these collisions:
 * Case 9. From offset 4 the fill request waits for the write-back and goes
   out 2 cycles after the transfer.
 
+The models' fast-clear counterexamples each name a bench case. They are
+directed cases of the fast-clear revision, in the runs below. Three of them
+were already cases of the clear runs. We have not traced in the RTL which
+offsets of these sweeps reach each collision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 46
+
+   * - bench case
+     - counterexample
+     - run
+     - directed case
+   * - ``clear_twice``
+     - the rejected rule of DR19 in the pipeline model: a read passes a
+       second clear of its line parked behind the first
+     - ``clear_order``
+     - On channel 1 a dirty victim is held in the write-back port, so the
+       install of line A by a whole-line clear with code 3 has to wait (rule
+       14 of the models). A second clear of A with code 5 starts once
+       ``CLEAR_BUSY`` has fallen. Reads of four data lines of A follow, the
+       write-back is let through 40 cycles later, and every read must carry
+       code 5.
+   * - ``clear_park``
+     - replays in any order: a read, a whole-line clear and a partial write
+       of another data line parked on one fill
+     - ``clear_order``
+     - The DR19 sweep (section Runs). At the larger offsets the partial
+       write to another data line parks on the fill behind the clear, and it
+       must decompress with the code.
+   * - ``clear_park_late``
+     - a later request compared with the clear by its first nibble alone
+     - ``clear_order``
+     - The same sweep. The reads of two more data lines behind the write
+       must carry the code at every offset.
+   * - ``clear_park_older``
+     - the clear's own check by its first nibble alone: it passes a parked
+       read of its line while the first read replays
+     - ``clear_order``
+     - Two reads of nibble 1 of line A park on its held fill on every
+       channel, and a whole-line clear of A starts. Each channel lets its
+       fill through at its own offset from the start access, 4 to 34 cycles
+       in steps of 2 over four trials. Both reads must carry the old state
+       and a read after them the code.
+   * - ``clear_wb_order``
+     - a line installed again while the controller still holds its older
+       write-back
+     - ``clear_lines``
+     - A whole-line clear installs B on every channel. On channel 2 four
+       more lines of its set evict it with the write-back held in the port,
+       a second clear of B with another code installs it again, and a flush
+       follows. The write-back is let through 40 cycles later, and memory
+       must end with the second code.
+   * - ``clear_after_evict``
+     - an install that does not wait for the write-back of its line
+     - ``clear_lines``
+     - The whole-line case of ``clear_behind_writeback`` (section Runs). The
+       dirty line's write-back is held in the port when its clear starts and
+       is let through after the flush. Its payload may not change while it
+       waits, so it leaves with the old state, and memory must end with the
+       cleared line.
+   * - ``clear_partial_miss``
+     - a partial clear that installs its line without a fetch
+     - ``clear_lines``
+     - A clear of nibbles 20 to 27 of an uncached line, a flush, and a clear
+       of nibbles 2 to 9 of the same line. Each must fetch it, 8 fill
+       requests over the four channels, and every nibble is read back.
+   * - ``clear_evict``
+     - a clear that leaves its line clean
+     - ``clear_lines``
+     - Line B is cached clean on channels 0 and 1 and not cached on 2 and 3.
+       A whole-line clear hits or installs it, four more lines of its set
+       evict it, and a read of B must then miss on every channel and carry
+       the code.
+
 Figures
 -------
 
@@ -598,17 +763,18 @@ Running
 
 ``make bench`` runs all 22 runs in the four-state simulator, one simulation
 each, with logs in ``build/bench/RUN.log``. ``make VARIANT=fastclear bench``
-does the same for the fast-clear revision, in its own build folder. On the
-loaded build machine each took 22 to 33 seconds. The sign-off command builds
-the bench in Verilator (``--binary --timing``) and runs its twelve entries.
+does the same for the fast-clear revision, in its own build folder. With the
+present bench the base passed 22 of 22 runs in 25 seconds and the fast-clear
+revision 22 of 22 in 31 seconds, at a load of about 7. The sign-off command builds the bench in Verilator
+(``--binary --timing``) and runs its twelve entries.
 
 We measured the entries of both revisions in two sign-off bench runs of the
-top level, made back to back at a load of 9 to 17 on 15 cores, the base
-first. The fast-clear run used the fast-clear RTL as it stood while this
-bench was written, before its integration. In that run
-``apb_reset,clear_reset`` stopped at its first failure (section Open). Run to
-the end with its failures reported but not fatal, it takes 13,728 cycles, and
-the table gives that figure with no time.
+top level, made back to back at a load of 5 to 7 on 15 cores, the base
+first. The fast-clear run of ``apb_reset,clear_reset`` failed then (section
+Open). After the bench's fix it takes 14 us and 1.07 seconds, and the
+sign-off command's total simulation time of the twelve entries was 19.4
+seconds for the fast-clear revision and 16.2 for the base, at a load of
+about 6.
 
 .. list-table::
    :header-rows: 1
@@ -620,85 +786,96 @@ the table gives that figure with no time.
      - fast-clear seconds
    * - ``workload``
      - 7,224
-     - 0.70
+     - 0.86
      - 7,224
-     - 0.75
+     - 1.09
    * - ``latency,clear_lines``
      - 6,428
-     - 0.58
-     - 20,158
-     - 1.70
+     - 0.67
+     - 25,508
+     - 2.70
    * - ``misses,replay_room``
-     - 8,268
-     - 0.69
-     - 8,268
-     - 0.86
+     - 6,338
+     - 0.71
+     - 6,338
+     - 0.57
    * - ``tables,clear_order``
      - 10,398
-     - 0.93
-     - 16,658
-     - 1.40
+     - 1.28
+     - 20,938
+     - 2.09
    * - ``evict,set_race``
-     - 53,688
-     - 4.19
-     - 53,688
-     - 4.21
+     - 51,748
+     - 5.67
+     - 51,748
+     - 4.33
    * - ``crossbar,port_stream,clear_start``
-     - 12,802
-     - 1.16
-     - 16,812
-     - 1.65
+     - 11,842
+     - 1.36
+     - 15,852
+     - 1.72
    * - ``opcodes,clear_errors``
-     - 5,258
-     - 0.48
-     - 12,268
-     - 1.07
+     - 4,298
+     - 0.44
+     - 12,878
+     - 1.35
    * - ``registers``
      - 16,914
-     - 1.56
+     - 1.82
      - 16,914
-     - 1.42
+     - 1.50
    * - ``flush,flush_miss``
-     - 29,508
-     - 2.20
-     - 29,508
-     - 2.83
+     - 27,328
+     - 3.04
+     - 27,328
+     - 2.86
    * - ``core_reset``
-     - 15,064
-     - 1.09
-     - 15,064
-     - 1.61
+     - 9,544
+     - 1.08
+     - 9,544
+     - 1.12
    * - ``apb_reset,clear_reset``
      - 9,128
-     - 0.68
+     - 0.93
      - 13,728
-     - (failed)
+     - 1.07 (after the fix)
    * - ``random,clear_traffic``
-     - 7,498
-     - 0.64
-     - 11,058
-     - 1.02
+     - 7,018
+     - 0.71
+     - 10,578
+     - 1.03
    * - total
-     - 182,178
-     - 14.89
-     - 221,348
-     - 18.52 for eleven entries
+     - 168,208
+     - 18.58
+     - 218,578
+     - 21.41 with the fixed entry
 
-The seconds are wall time as the simulator reports it in each run's log. In
-both runs the wall time equalled the CPU time. The base entries simulate
-12,000 cycles more than before the clear runs were added. This comes from the
-clear window in ``registers`` and from the base checks of the six clear runs.
-The fast-clear entries simulate 39,000 cycles more than the base ones, and
-each of their cycles takes about 9% more CPU time. At the rate of that run,
-the twelfth entry adds about 1.2 seconds, for about 19.7 seconds in all.
+The seconds are wall time as the simulator reports it in each run's log. The
+base entries took 18.27 seconds of CPU time and the eleven fast-clear entries
+18.72. At the rate of the fast-clear run the twelfth entry adds about 1.4
+seconds, for about 21.7 seconds in all.
 
-In an earlier pair of runs at a load of 13 to 17, with a bench that differed
-only by 840 cycles in ``tables,clear_order``, the base took 22.3 seconds
-(17.0 of CPU) and the eleven fast-clear entries 35.0 (21.5 of CPU). Under
-that load the fast-clear entries come to about 37 seconds, inside the
-sign-off command's limit of 40 seconds with 3 to spare. The slice level's
-bench runs the same entries and took 16.6 seconds in the base. In the
-fast-clear revision it fails in the same entry as the top level.
+The CPU time of a cycle varies between measurements on this machine. The
+base entries took 82 microseconds a cycle in the runs recorded before these
+cases and 109 in these, so we compare benches by their cycles. Against
+the bench before the newest fast-clear cases, the base entries simulate
+13,970 cycles fewer and the fast-clear entries 2,770 fewer. Ten base runs
+now write only the surfaces they use (section Bench structure), which saves
+about 14,000 cycles in each revision, most of it in ``core_reset`` with its
+six configurations. The fast-clear cases of DR22, DR24 and DR25, the flush
+behind a clear, and five cases of the models' counterexamples add about
+11,200. Where such a case sends traffic before its start, it writes the
+clear registers during that traffic. The ten runs draw their random traffic
+differently from before, because the APB master takes random ``pprot``
+values from the run's generator. The figures are unchanged, because ``workload``, ``latency`` and
+``port_stream`` still write every surface.
+
+Earlier the same day, at a load of 11 to 16, the eleven fast-clear
+entries of a bench that simulated 215,370 cycles took 37.1 seconds of wall
+time and 24.0 of CPU time. At that rate the present fast-clear entries come
+to about 37.6 seconds, under the sign-off command's limit of 40 seconds but
+not under the 32 seconds that we aim for under load (section Open). The slice
+level's bench runs the same entries. We did not run it with this bench.
 
 Interpretations
 ---------------
@@ -727,12 +904,25 @@ readings:
   command queue counts it, so ``clear_order`` returns the credits before it
   waits for ``CLEAR_BUSY``.
 * A slice whose eight miss entries all wait for held fills, with a request
-  for a ninth line behind them, takes nothing on ``xb_*``. A clear with a
-  command for that slice therefore stays busy. ``clear_errors`` and
-  ``clear_reset`` hold a clear busy in this way.
+  for a ninth line behind them, takes at most one more transfer on ``xb_*``
+  into its input register. A clear with two or more commands for that slice
+  therefore stays busy. ``clear_errors`` and ``clear_reset`` hold a clear
+  busy in this way.
 * A write-back of a line that a clear covers may carry the line from before
   the clear, as the waiting write-back of the meeting-point table does.
   Memory must hold the cleared line after the next flush.
+* A waiting fill lets at most one install go ahead of it, but the
+  specification gives no cycle count for an install. We take an install as
+  one pass of a line through the slice, which a hit makes together with the
+  port and the crossbar within the latency limit of 11 cycles. The install
+  ahead may itself have waited for an earlier fill, so we allow two such
+  passes, and a fill must be taken within 22 cycles of being offered. The fills
+  of the DR24 case waited at most 4 cycles. A fill that waited for a whole
+  clear of 48 lines would wait far longer, and the design review reports a
+  wait of 484 cycles before DR24 was fixed.
+* In DR22 the write behind the clear goes to another line of the cleared
+  line's way, which shares its data SRAM and so lies in another set. The
+  bench writes such lines and also the other ways of the cleared line's set.
 * A start cut by ``presetn``: the next access completes only after the
   interrupted handshake has finished, and an accepted start keeps
   ``CLEAR_BUSY`` at 1 until every slice has taken its share. So when the
@@ -766,29 +956,45 @@ What is not checked
 Open
 ----
 
-* ``clear_reset`` fails on the fast-clear RTL, in both simulators and at both
-  levels, and stays in as a listed miss. ``presetn`` cuts the start access
-  with slice 1 blocked. The first ``STATUS`` read after the reset returns
-  ``CLEAR_BUSY`` = 0 and ``READY`` = 1, and so do six more reads over the
-  next 360 cycles, so the bench takes the start as refused. Reads of the
-  line on channels 0 and 3 still return the old states 1,100 cycles after
-  the cut. Once slice 1 is let go, every channel's line reads the code of
-  the cut start. By the specification, a start that takes effect does so
-  before the next access completes, and ``CLEAR_BUSY`` then stays 1 while a
-  slice holds back its share. In Verilator the fault shows with the cut at
-  2 ``pclk`` edges (cycle 5,861 of the run), and in the four-state simulator
-  with the cut at 1 edge.
+* ``clear_reset`` first failed on the fast-clear RTL because the bench took a
+  blocked slice to take nothing on ``xb_*``. A slice's input register takes
+  one more transfer, so a cut start of 128 lines (one command per slice)
+  was taken whole before the first access after the APB reset, and
+  ``CLEAR_BUSY`` had rightly fallen. The cut loop now clears 256 lines, so
+  the blocked slice holds back its second command, and the run passes in
+  both simulators.
 * Gate-level runs, coverage and mutants were not run with these entries in
   either revision. Only the design and bench checks of the sign-off command
   were run.
-* Under a load of 13 to 17 the fast-clear entries take about 37 seconds,
-  close to the sign-off command's limit of 40 (section Running).
+* At the rate measured under a load of 11 to 16, the fast-clear entries
+  take about 37.6 seconds. That is under the sign-off command's limit of 40
+  but above the 32 seconds we aim for under load (section Running). Of the
+  204,850 cycles of the eleven passing entries, 95,693 have a request,
+  fill, write-back or command in flight, 71,139 have only an APB access
+  under way and 26,144 have neither. Most of the APB time serves a check:
+  ``registers`` (13,266 cycles), the 17 trials of ``flush_miss`` with a core
+  reset and a reconfiguration each (8,777), and the clear starts and
+  ``STATUS`` polls of the clear runs. Going lower needs fewer trials or
+  fewer register checks in the base runs, which we have not changed.
 * The DR19 sweep lets the fill through -4 to 8 cycles after the requests.
   We have not traced which of these offsets reach the collision in the
   slice, because the specification gives no timing for a clear's replay.
-* The protocol models' notes list no counterexample of the fast-clear
-  revision yet, so none has a directed case. The DR19 sequence of the design
-  review is a directed case in ``clear_order``.
+* The protocol models' notes were being extended while these cases were
+  written. Their fast-clear counterexamples as they then stood are directed
+  cases (section Protocol model counterexamples). A counterexample added
+  later has none yet.
+* In ``clear_twice`` the held write-back keeps the install of the first
+  clear waiting only under rule 14 of the models. The specification does not
+  require it and the ports do not show it, so an RTL that installs at once
+  passes the case without meeting the collision.
+* In the DR25 rounds the full command queue is seen only as the stall of the
+  port that sends the hits. The specification gives no queue depth, so the
+  rounds send 40 hits and wait until the port has stalled for 20 cycles.
+* The ``clear_park_older`` sweep lets the fills through 4 to 34 cycles after
+  the start access begins. In the DR22 case the reads of the cleared line
+  show that the slices take the clear command 20 to 35 cycles after the
+  start access begins, which ends after about 60. We have not traced which
+  offsets reach the collision.
 * One mutant of the slice's draw survives, ``miss_used == '0`` stuck at 1
   in the flush's drain condition. Every outstanding miss has a request
   waiting in a pending entry, and the same condition requires the pending
@@ -796,8 +1002,9 @@ Open
   can catch it. The ``flush`` run covers the case it guards. The slice's
   drain check (an assertion in ``ctc_slice``, section DRAIN CHECK) states the
   implication: an empty pending table with T, L and the fill lock idle
-  implies ``miss_used == '0``. It is armed by the first reset and holds in
-  all twelve entries in Verilator, over about 540,000 slice cycles in which
+  implies ``miss_used == '0``. It is armed by the first reset and held in
+  all twelve entries in Verilator with the bench as it then stood, over
+  about 540,000 slice cycles in which
   the condition held. A copy of it without the pending table term fails in
   the ``latency`` run, so the check does fire. The mutant stays listed as
   equivalent.

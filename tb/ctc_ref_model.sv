@@ -197,7 +197,7 @@ package ctc_ref_model;
 
   typedef bit [38:0] word_key_t;   // {channel, mline, word}
 
-  // A cleared word whose copy from before the clear may still be written back
+  // A copy of a cleared word from before its clear, which may still be written back
   typedef struct packed {
     bit [63:0] old_word;
     bit [15:0] loose;              // nibbles whose old state was not fixed
@@ -253,7 +253,7 @@ package ctc_ref_model;
     longint         share_last [4];
     clear_command_t pending_commands [$];
     candidate_t     candidates [data_line_key_t][$];
-    open_word_t     open_words [word_key_t];
+    open_word_t     open_words [word_key_t][$];   // oldest first
     int             raced_before;      // commands that met the pending clear, before or after it
     int             raced_after;
 
@@ -556,18 +556,26 @@ package ctc_ref_model;
       word_key_t      word_key;
       candidate_t     next [$];
       candidate_t     option;
+      open_word_t     copy;
       bit [127:0]     data;
+      bit             known;
 
       foreach (pending_commands[i]) begin
         command = pending_commands[i];
         data = line(command.channel, command.mline);
         for (int w = command.first / 16; w <= command.last / 16; w++) begin
           word_key = {command.channel, command.mline, 1'(w)};
-          if (open_words.exists(word_key)) continue;
-          open_words[word_key] = '{old_word: data[64*w +: 64], loose: 16'd0};
+          copy = '{old_word: data[64*w +: 64], loose: 16'd0};
           for (int n = 0; n < 16; n++) begin
-            if (candidates.exists({command.channel, command.mline, 5'(16 * w + n)})) open_words[word_key].loose[n] = 1'b1;
+            if (candidates.exists({command.channel, command.mline, 5'(16 * w + n)})) copy.loose[n] = 1'b1;
           end
+          known = 1'b0;
+          if (open_words.exists(word_key)) begin
+            foreach (open_words[word_key][j]) begin
+              if (open_words[word_key][j] == copy) known = 1'b1;
+            end
+          end
+          if (!known) open_words[word_key].push_back(copy);
         end
       end
 
@@ -601,54 +609,69 @@ package ctc_ref_model;
       open_words.delete();
     endfunction
 
-    // A write-back of a line, skip marking nibbles with requests in flight. A word that a clear
-    // writes may leave as a copy from before the clear, whole, or as cleared. Returns "" when it may.
+    // A write-back of a line, skip marking nibbles with requests in flight. Each word holds the word
+    // as it stands, with a pending clear applied to all of its nibbles or to none, or whole a copy
+    // from before a clear whose cleared word has not been written back yet. Returns "" when it may.
     function string writeback_error(bit [1:0] channel, bit [35:0] mline, bit [127:0] data, bit [31:0] skip);
       bit [127:0]     expected;
       data_line_key_t key;
       word_key_t      word_key;
       logic [3:0]     value;
-      bit             opened;
       bit             atomic;
       bit             old_copy;
       bit             new_copy;
+      bit             current;
+      bit             earlier;
+      bit             match;
       int             n;
+      int             wrong;
 
       expected = line(channel, mline);
       for (int w = 0; w < 2; w++) begin
         word_key = {channel, mline, 1'(w)};
-        opened = open_words.exists(word_key);
         atomic = 1'b0;
         old_copy = 1'b1;
         new_copy = 1'b1;
+        current = 1'b1;
+        wrong = -1;
         for (int i = 0; i < 16; i++) begin
           n = 16 * w + i;
           if (skip[n]) continue;
           key = {channel, mline, 5'(n)};
           value = data[4*n +: 4];
-          if (covers(channel, mline, 5'(n))) begin
-            if (candidates.exists(key)) begin
-              if (!allows(key, 4'd0, value) && value != pending_code) begin
-                return $sformatf("nibble %0d = %h, neither the code %h nor a state it may hold", n, value, pending_code);
-              end
-            end else begin
-              atomic = 1'b1;
-              if (value !== expected[4*n +: 4]) old_copy = 1'b0;
-              if (value != pending_code) new_copy = 1'b0;
-            end
-          end else if (opened) begin
+          if (covers(channel, mline, 5'(n)) && candidates.exists(key)) begin
+            if (!allows(key, 4'd0, value) && value != pending_code && wrong < 0) wrong = n;
+          end else if (covers(channel, mline, 5'(n))) begin
             atomic = 1'b1;
-            if (!allows(key, expected[4*n +: 4], value)) new_copy = 1'b0;
-            if (!open_words[word_key].loose[i] && value !== open_words[word_key].old_word[4*i +: 4]) old_copy = 1'b0;
-          end else if (!allows(key, expected[4*n +: 4], value)) begin
-            return $sformatf("nibble %0d = %h, expected %h", n, value, expected[4*n +: 4]);
+            if (value !== expected[4*n +: 4]) old_copy = 1'b0;
+            if (value != pending_code) new_copy = 1'b0;
+          end else if (!allows(key, expected[4*n +: 4], value) && wrong < 0) begin
+            wrong = n;
           end
         end
-        if (atomic && !old_copy && !new_copy) begin
-          return $sformatf("word %0d = %h is neither its copy from before the clear nor the cleared word", w,
-                           data[64*w +: 64]);
+        if (wrong >= 0 || atomic && !old_copy && !new_copy) current = 1'b0;
+
+        earlier = 1'b0;
+        if (open_words.exists(word_key)) begin
+          foreach (open_words[word_key][j]) begin
+            match = 1'b1;
+            for (int i = 0; i < 16; i++) begin
+              if (skip[16 * w + i] || open_words[word_key][j].loose[i]) continue;
+              if (data[4*(16*w + i) +: 4] !== open_words[word_key][j].old_word[4*i +: 4]) match = 1'b0;
+            end
+            if (match) earlier = 1'b1;
+          end
         end
-        if (opened && new_copy) open_words.delete(word_key);
+
+        if (!current && !earlier) begin
+          if (open_words.exists(word_key) || atomic) begin
+            return $sformatf("word %0d = %h is neither a copy from before a clear nor the word as it stands", w,
+                             data[64*w +: 64]);
+          end
+          return $sformatf("nibble %0d = %h, expected %h", wrong, data[4*wrong +: 4], expected[4*wrong +: 4]);
+        end
+        // write-backs of one line leave in order, so no earlier copy can follow the current one
+        if (current) open_words.delete(word_key);
       end
       return "";
     endfunction

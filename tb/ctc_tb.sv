@@ -292,6 +292,19 @@ module ctc_tb;
   bit [23:0] probe_txn = 24'd0;
   command_t  probe_command = '0;
 
+  // first commands of watched requests, and write-backs of each line
+  bit       watch_txn [bit [23:0]];
+  command_t watched [bit [23:0]];
+  int       line_writebacks [line_key_t];
+
+  // fills taken while fill_watch is set, with the cycles each was offered before it was taken
+  bit fill_watch = 1'b0;
+  int fill_wait_limit = 0;
+  int fill_waiting [4] = '{0, 0, 0, 0};
+  int fills_watched [4] = '{0, 0, 0, 0};
+  int fills_delayed [4] = '{0, 0, 0, 0};
+  int fill_wait_worst [4] = '{0, 0, 0, 0};
+
   bit [3:0]     fill_req_waiting = 4'd0;
   logic [35:0]  fill_req_held [4];
   bit [3:0]     wb_waiting = 4'd0;
@@ -495,6 +508,7 @@ module ctc_tb;
     end
 
     if (cmd.txn == probe_txn) probe_command = cmd;
+    if (watch_txn.exists(cmd.txn)) watched[cmd.txn] = cmd;
     if (!model.issue(record.route, cmd, record.clear_order, count, first, second, changed)) begin
       fail($sformatf("channel %0d: expected %s, got %s", channel, show_command(first), show_command(cmd)));
     end
@@ -608,6 +622,7 @@ module ctc_tb;
       expected_wb.delete(key);
     end
     model.memory_write(channel[1:0], mline, data);
+    line_writebacks[key] += 1;
     cached.delete(key);
     changed_line.delete(key);
     writebacks[channel]++;
@@ -668,6 +683,20 @@ module ctc_tb;
       if (mc_fill_req_ready[c]) on_fill_request(c, mc_fill_req_addr[c]);
     end
 
+    if (fill_watch && mc_fill_valid[c]) begin
+      if (mc_fill_ready[c]) begin
+        if (fill_waiting[c] > fill_wait_limit) begin
+          fail($sformatf("channel %0d took a fill %0d cycles after it was offered, limit %0d", c, fill_waiting[c],
+                         fill_wait_limit));
+        end
+        fills_watched[c]++;
+        if (fill_waiting[c] != 0) fills_delayed[c]++;
+        if (fill_waiting[c] > fill_wait_worst[c]) fill_wait_worst[c] = fill_waiting[c];
+        fill_waiting[c] = 0;
+      end else begin
+        fill_waiting[c]++;
+      end
+    end
     if (mc_fill_valid[c] && mc_fill_ready[c]) on_fill_accept(c);
 
     // a valid/ready source holds its transfer until it is taken
@@ -874,6 +903,7 @@ module ctc_tb;
     function request_t make_request(int surface, logic [1:0] channel, logic [35:0] mline,
                                               logic [4:0] nibble, logic [3:0] opcode, logic [3:0] sectors);
       request_t req;
+      if (!configured(surface)) fail($sformatf("bench: surface %0d is used before it is configured", surface));
       if (!model.fits(SURFACE_ID[surface], mline)) fail($sformatf("line %h is outside surface %0d", mline, surface));
       req.addr = model.address_for(SURFACE_ID[surface], channel, mline, nibble, 7'(rnd.next()));
       req.surface = SURFACE_ID[surface];
@@ -881,6 +911,16 @@ module ctc_tb;
       req.opcode = opcode;
       req.txn = 24'd0;
       return req;
+    endfunction
+
+    // Entry 0 stays at its reset value, and a run writes only the surfaces it uses
+    function bit configured(int surface);
+      logic [1:0] layout;
+      if (surface == S_ZERO) return 1'b1;
+      layout = SURFACE_LAYOUT[surface];
+      return model.descriptor[SURFACE_ID[surface]] == surface_descriptor(surface)
+             && model.hash_mask[layout][0] == HASH_MASK[2 * layout]
+             && model.hash_mask[layout][1] == HASH_MASK[2 * layout + 1];
     endfunction
 
     function void send(int port, request_t req);
@@ -1422,7 +1462,9 @@ module ctc_tb;
 
       watchdog_limit = 60000;
       start_bench();
-      configure();
+      configure_surface(S_WIDE);
+      configure_surface(S_TOP);
+      configure_surface(S_LOW);
 
       // fill requests held, then fills held
       fill_req_hold = 4'hf;
@@ -1882,7 +1924,8 @@ module ctc_tb;
 
       watchdog_limit = 90000;
       start_bench();
-      configure();
+      configure_surface(S_WIDE);
+      configure_surface(S_LOW);
       track_cache = 1'b1;
       credit_delay_max = 3;
       fill_delay_min = 2;
@@ -2037,7 +2080,8 @@ module ctc_tb;
 
       watchdog_limit = 60000;
       start_bench();
-      configure();
+      configure_surface(S_TOP);
+      configure_surface(S_WIDE);
 
       for (int c = 0; c < 4; c++) begin
         for (int j = 0; j < 8; j++) begin
@@ -2120,7 +2164,8 @@ module ctc_tb;
 
       watchdog_limit = 40000;
       start_bench();
-      configure();
+      configure_surface(S_TOP);
+      configure_surface(S_PLAIN);
       track_cache = 1'b1;
 
       for (int p = 0; p < 4; p++) begin
@@ -2351,7 +2396,8 @@ module ctc_tb;
 
       watchdog_limit = 80000;
       start_bench();
-      configure();
+      configure_surface(S_WIDE);
+      configure_surface(S_TOP);
       track_cache = 1'b1;
 
       for (int i = 0; i < 24; i++) begin
@@ -2471,7 +2517,10 @@ module ctc_tb;
 
       watchdog_limit = 90000;
       start_bench();
-      configure();
+      // the masks of layout 2 come with S_PLAIN, for the hash mask reads across the resets
+      configure_surface(S_LOW);
+      configure_surface(S_WIDE);
+      configure_surface(S_PLAIN);
 
       for (int trial = 0; trial < 5; trial++) begin
         gap_percent = 15;
@@ -2514,7 +2563,9 @@ module ctc_tb;
         check_register(hash_register(0, 0));
         check_status(1, 0);
         apb_write(REG_STATUS, 32'h0000_0300);
-        configure();
+        configure_surface(S_LOW);
+        configure_surface(S_WIDE);
+        configure_surface(S_PLAIN);
       end
 
       // an access waits out a long core reset
@@ -2541,7 +2592,7 @@ module ctc_tb;
       if (done_cycle <= rise_cycle) fail("an APB access completed while the core was in reset");
       if (error !== 1'b1) fail("an access that met the core in reset ended without pslverr");
       wait_ready();
-      configure();
+      configure_surface(S_LOW);
 
       // credit pulses in reset were ignored: exactly 16 commands
       credit_hold[3] = 1'b1;
@@ -2711,7 +2762,9 @@ module ctc_tb;
 
       watchdog_limit = 90000;
       start_bench();
-      configure();
+      configure_surface(S_PLAIN);
+      configure_surface(S_WIDE);
+      configure_surface(S_TOP);
       gap_percent = 25;
       fill_req_ready_percent = 70;
       wb_ready_percent = 60;
@@ -2884,7 +2937,7 @@ module ctc_tb;
 
       watchdog_limit = 150000;
       start_bench();
-      configure();
+      configure_surface(S_TOP);
       credit_delay_max = 3;
       fill_delay_min = 2;
       fill_delay_max = 6;
@@ -3002,7 +3055,7 @@ module ctc_tb;
 
       watchdog_limit = 40000;
       start_bench();
-      configure();
+      configure_surface(S_LOW);
       credit_delay_max = 3;
 
       // two lines with 20 compressed nibbles each, written back and no longer cached
@@ -3107,7 +3160,7 @@ module ctc_tb;
     task run_flush_miss();
       watchdog_limit = 120000;
       start_bench();
-      configure();
+      configure_surface(S_WIDE);
 
       for (int trial = 0; trial < 17; trial++) flush_behind_miss(trial, FLUSH_FILL_DELAY[trial]);
 
@@ -3327,7 +3380,8 @@ module ctc_tb;
       wait_quiet();
     endtask
 
-    // Slice c takes nothing: eight misses with their fills held and a ninth line behind them
+    // Slice c stalls: eight misses with their fills held and a ninth line behind them. Its input
+    // register still takes one more transfer, so a blocked slice must be sent two clear commands.
     task block_slice(input int channel, input int first_set);
       int waited;
       fill_hold[channel] = 1'b1;
@@ -3525,6 +3579,291 @@ module ctc_tb;
       read_lines(S_LOW, mline, lines + 1);
     endtask
 
+    // The first command of a request just queued on a port is recorded
+    function bit [23:0] watch_last(int port);
+      bit [23:0] txn;
+      txn = send_queue[port][$].txn;
+      watch_txn[txn] = 1'b1;
+      return txn;
+    endfunction
+
+    function command_t watched_command(bit [23:0] txn);
+      if (!watched.exists(txn)) fail($sformatf("txn %h got no command", txn));
+      return watched[txn];
+    endfunction
+
+    // A clear of FAIR_LINES lines that are not cached installs them one after another at every
+    // slice, while each port keeps one read that misses in flight to its own slice and the
+    // controller returns each fill within two cycles. Installs and fills take turns, so every fill
+    // is taken soon after it is offered, and the clear still finishes while the reads go on.
+    localparam int FAIR_LINES = 48;
+
+    // A waiting fill lets at most one install go ahead of it (interface, Fast clear, At the slice).
+    // An install is one pass of a line through the slice's pipeline, which a hit crosses together
+    // with the port and the crossbar within the latency limit of 11 cycles. The install ahead may
+    // itself have waited for the fill before, so we allow two such passes.
+    localparam int FILL_TURN_LIMIT = 2 * 11;
+
+    task fills_beside_installs();
+      logic [35:0] line;
+      bit          reading;
+      bit          started [4];
+      bit [23:0]   read_txn [4];
+      int          reads [4];
+      int          during [4];
+
+      line = mline_in_set(S_LOW, 0, 2);
+      write_clear(SURFACE_ID[S_LOW], region_of(S_LOW, line), FAIR_LINES * 128, 4'd4);
+      fill_delay_min = 1;
+      fill_delay_max = 2;
+      fill_watch = 1'b1;
+      fill_wait_limit = FILL_TURN_LIMIT;
+      reads = '{0, 0, 0, 0};
+      started = '{0, 0, 0, 0};
+      reading = 1'b1;
+      fork
+        begin
+          while (reading) begin
+            for (int c = 0; c < 4; c++) begin
+              if (started[c] && (send_queue[c].size() != 0 || cl_valid[c] || flight.exists(read_txn[c]))) continue;
+              send_line(c, S_LOW, 2'(c), mline_in_set(S_LOW, 64 + reads[c] % 64, 3), 5'(c), REQ_READ, 4'b1111);
+              read_txn[c] = send_queue[c][$].txn;
+              started[c] = 1'b1;
+              reads[c]++;
+            end
+            cycles(1);
+          end
+        end
+        begin
+          start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line), FAIR_LINES * 128, 4'd4);
+          wait_clear_done();
+          during = fills_watched;
+          reading = 1'b0;
+        end
+      join
+      wait_quiet();
+      fill_watch = 1'b0;
+      fill_delay_min = 2;
+      fill_delay_max = 8;
+
+      for (int c = 0; c < 4; c++) begin
+        $display("fills beside installs, channel %0d: %0d fills, %0d before CLEAR_BUSY read 0, %0d waited, %s",
+                 c, fills_watched[c], during[c], fills_delayed[c], $sformatf("worst %0d cycles", fill_wait_worst[c]));
+        if (during[c] < 3) fail($sformatf("channel %0d took only %0d fills while the clear was busy", c, during[c]));
+      end
+
+      // one nibble of every cleared line on every channel
+      for (int j = 0; j < FAIR_LINES; j++) begin
+        for (int c = 0; c < 4; c++) begin
+          send_line((c + j) % 4, S_LOW, 2'(c), line + 36'(j), 5'((j + 5 * c) % 32), REQ_READ, 4'b1111);
+        end
+      end
+      wait_quiet();
+    endtask
+
+    // DR22: a whole-line clear that hits on every channel, between partial clears of the lines
+    // before and after it. Line 0 of the set and both neighbours are the first lines of fresh sets,
+    // so they sit in way 0 with two more lines of other sets, and lines 1 to 3 of the set fill ways
+    // 1 to 3. Port 0 sends partial and compressed writes to the other lines of way 0 and port 1
+    // reads them, so a write and a read of way 0 follow the clear at once in the round robin.
+    // Ports 2 and 3 write and read the other ways of the set. Port 1 also reads one data line of
+    // the cleared line, so each slice shows where it took the clear, and every state is read back.
+    localparam int BEHIND_REQUESTS = 64;
+
+    task writes_behind_clear();
+      logic [35:0] line [4];
+      logic [35:0] way_zero [4];
+      logic [32:0] first;
+      logic [3:0]  code;
+      logic [3:0]  opcode;
+      logic [3:0]  sectors;
+      logic [1:0]  channel;
+      logic [1:0]  probe_channel [bit [23:0]];
+      int          old_seen [4];
+      int          code_seen [4];
+      int          fills;
+      int          written;
+
+      for (int k = 0; k < 4; k++) line[k] = mline_in_set(S_LOW, 112, k);
+      way_zero[0] = line[0] - 36'd1;
+      way_zero[1] = line[0] + 36'd1;
+      way_zero[2] = mline_in_set(S_LOW, 115, 0);
+      way_zero[3] = mline_in_set(S_LOW, 116, 0);
+      code = 4'd2;
+      first = region_of(S_LOW, way_zero[0]) + 33'd100;
+
+      // way 0 first, then the other ways of the set, and everything dirty
+      fork
+        write_clear(SURFACE_ID[S_LOW], first, 28 + 128 + 40, code);
+        begin
+          for (int c = 0; c < 4; c++) begin
+            send_line(c, S_LOW, 2'(c), line[0], 5'(rnd.below(32)), REQ_READ, 4'b1111);
+            for (int j = 0; j < 4; j++) send_line(j, S_LOW, 2'(c), way_zero[j], 5'(rnd.below(32)), REQ_READ, 4'b1111);
+          end
+          wait_quiet();
+          for (int c = 0; c < 4; c++) begin
+            for (int k = 1; k < 4; k++) send_line(k, S_LOW, 2'(c), line[k], 5'(rnd.below(32)), REQ_READ, 4'b1111);
+          end
+          wait_quiet();
+          for (int c = 0; c < 4; c++) begin
+            for (int i = 0; i < 3; i++) begin
+              for (int k = 0; k < 4; k++) begin
+                send_line(k, S_LOW, 2'(c), line[k], 5'(rnd.below(32)), 4'(8 + rnd.below(8)), 4'b1111);
+                send_line(k, S_LOW, 2'(c), way_zero[k], 5'(rnd.below(32)), 4'(8 + rnd.below(8)), 4'b1111);
+              end
+            end
+          end
+          wait_quiet();
+        end
+      join
+
+      fills = fill_requests.sum();
+      written = writebacks.sum();
+      for (int i = 0; i < BEHIND_REQUESTS; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          channel = 2'((i + p) % 4);
+          case (p)
+            0: begin
+              if (rnd.chance(50)) opcode = REQ_WRITE;
+              else opcode = 4'(8 + rnd.below(8));
+              send_line(0, S_LOW, channel, way_zero[rnd.below(4)], 5'(rnd.below(32)), opcode, partial_sectors());
+            end
+            1: begin
+              if ((i / 4) % 2 == 0) begin
+                send_line(1, S_LOW, channel, line[0], 5'(7 + channel), REQ_READ, 4'b1111);
+                probe_channel[watch_last(1)] = channel;
+              end else begin
+                send_line(1, S_LOW, channel, way_zero[rnd.below(4)], 5'(rnd.below(32)), REQ_READ, 4'b1111);
+              end
+            end
+            2: begin
+              random_operation(0, opcode, sectors);
+              send_line(2, S_LOW, channel, line[1 + rnd.below(3)], 5'(rnd.below(32)), opcode, sectors);
+            end
+            default: begin
+              send_line(3, S_LOW, channel, rnd.chance(50) ? line[1 + rnd.below(3)] : way_zero[rnd.below(4)],
+                        5'(rnd.below(32)), REQ_READ, 4'b1111);
+            end
+          endcase
+        end
+      end
+      cycles(4);
+      start_accepted(SURFACE_ID[S_LOW], first, 28 + 128 + 40, code);
+      wait_clear_done();
+      wait_quiet();
+      if (fill_requests.sum() != fills || writebacks.sum() != written) begin
+        fail("requests and clears of cached lines fetched or wrote back");
+      end
+
+      old_seen = '{0, 0, 0, 0};
+      code_seen = '{0, 0, 0, 0};
+      foreach (probe_channel[txn]) begin
+        if (watched_command(txn).state == code) code_seen[probe_channel[txn]]++;
+        else old_seen[probe_channel[txn]]++;
+      end
+      for (int c = 0; c < 4; c++) begin
+        $display("clear behind writes: slice %0d took the clear after %0d of %0d reads of its line", c, old_seen[c],
+                 old_seen[c] + code_seen[c]);
+        if (old_seen[c] == 0 || code_seen[c] == 0) fail($sformatf("the requests did not meet the clear at slice %0d", c));
+      end
+
+      for (int c = 0; c < 4; c++) begin
+        for (int n = 0; n < 32; n++) begin
+          for (int k = 0; k < 4; k++) begin
+            send_line((c + n + k) % 4, S_LOW, 2'(c), line[k], 5'(n), REQ_READ, 4'b1111);
+            send_line((c + n + k + 1) % 4, S_LOW, 2'(c), way_zero[k], 5'(n), REQ_READ, 4'b1111);
+          end
+        end
+      end
+      wait_quiet();
+    endtask
+
+    // Model counterexample clear_wb_order: a whole-line clear installs B dirty on every channel,
+    // B is evicted on channel 2 with its write-back held in the port, and a second clear of B
+    // with another code installs it again. A flush then writes the second copy back behind the
+    // first, so memory must end with the second code.
+    task clear_wb_order();
+      logic [35:0] line [5];
+      int          waited;
+
+      for (int k = 0; k < 5; k++) line[k] = mline_in_set(S_LOW, 20, k);
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line[0]), 128, 4'd3);
+      clear_settled();
+
+      // lines 1 to 3 take the free ways, and line 4 then evicts B
+      wb_hold[2] = 1'b1;
+      for (int k = 1; k < 5; k++) begin
+        send_line(k % 4, S_LOW, 2'd2, line[k], 5'(k), REQ_READ, 4'b1111);
+        wait_outstanding(0);
+      end
+      waited = 0;
+      while (!(mc_wb_valid[2] && mc_wb_addr[2] == line[0])) begin
+        cycles(1);
+        waited++;
+        if (waited > 300) fail($sformatf("bench: channel 2 did not evict line %h", line[0]));
+      end
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line[0]), 128, 4'd6);
+      wait_clear_done();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      cycles(40);
+      wb_hold[2] = 1'b0;
+      wait_flush_done();
+      wait_quiet();
+      flush_closes_clears();
+      if (model.memory_line(2'd2, line[0]) !== {32{4'd6}}) begin
+        fail($sformatf("line %h of channel 2 holds %h after two clears and a flush", line[0],
+                       model.memory_line(2'd2, line[0])));
+      end
+      read_lines(S_LOW, line[0], 1, 0, 3);
+    endtask
+
+    // Model counterexample clear_partial_miss: a clear of nibbles 20 to 27 of an uncached line
+    // fetches it, a flush writes it back, and a clear of nibbles 2 to 9 fetches it again. Both
+    // ranges must hold their codes.
+    task clear_partial_miss();
+      logic [35:0] line;
+      int          fills;
+
+      line = mline_in_set(S_LOW, 24, 0);
+      fills = fill_requests.sum();
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line) + 33'd80, 32, 4'd5);
+      clear_settled();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      wait_flush_done();
+      wait_quiet();
+      flush_closes_clears();
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line) + 33'd8, 32, 4'd2);
+      clear_settled();
+      if (fill_requests.sum() - fills != 8) fail($sformatf("two partial clears of a line that missed made %0d fill requests",
+                                                           fill_requests.sum() - fills));
+      read_lines(S_LOW, line);
+    endtask
+
+    // Model counterexample clear_evict: line B is cached clean on channels 0 and 1 and not cached
+    // on 2 and 3. A whole-line clear hits or installs it, four more lines of its set evict it, and
+    // a read of B must then miss and carry the code.
+    task clear_evict();
+      logic [35:0] line [5];
+      int          fills [4];
+
+      for (int k = 0; k < 5; k++) line[k] = mline_in_set(S_LOW, 26, k);
+      for (int c = 0; c < 2; c++) send_line(c, S_LOW, 2'(c), line[0], 5'd0, REQ_READ, 4'b1111);
+      wait_quiet();
+      start_accepted(SURFACE_ID[S_LOW], region_of(S_LOW, line[0]), 128, 4'd7);
+      clear_settled();
+      for (int k = 1; k < 5; k++) begin
+        for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line[k], 5'(k), REQ_READ, 4'b1111);
+        wait_outstanding(0);
+      end
+      wait_quiet();
+      fills = fill_requests;
+      for (int c = 0; c < 4; c++) send_line(c, S_LOW, 2'(c), line[0], 5'(3 * c), REQ_READ, 4'b1111);
+      wait_quiet();
+      for (int c = 0; c < 4; c++) begin
+        if (fill_requests[c] - fills[c] != 1) fail($sformatf("bench: channel %0d did not evict line %h", c, line[0]));
+      end
+    endtask
+
     task run_clear_lines();
       logic [35:0] mline;
       int          offset;
@@ -3545,6 +3884,9 @@ module ctc_tb;
       clear_behind_writeback(1'b1, 12);
       clear_behind_writeback(1'b0, 14);
       clear_holds_idle();
+      clear_wb_order();
+      clear_partial_miss();
+      clear_evict();
 
       // partial words at both ends and in both halves, on hits and on misses (DR20)
       mline = mline_in_set(S_LOW, 40, 1);
@@ -3567,6 +3909,8 @@ module ctc_tb;
         count = 1 + rnd.below(300);
         range_clear(mline + 36'(44 + 8 * i), offset, count, rnd.chance(50), 4'(1 + rnd.below(7)));
       end
+      writes_behind_clear();
+      fills_beside_installs();
 
       flush_and_check();
       pass();
@@ -3759,6 +4103,228 @@ module ctc_tb;
       end
     endtask
 
+    // Model counterexample clear_twice: on channel 1 a dirty victim waits in the write-back port,
+    // which under the models' rule 14 keeps the install of line A by whole-line clear C1 waiting,
+    // and clear C2 of A with another code parks behind C1. Reads of A after both must carry C2's
+    // code.
+    task clear_twice();
+      logic [35:0] line [5];
+      logic [35:0] target;
+      int          waited;
+
+      for (int k = 0; k < 5; k++) line[k] = mline_in_set(S_TOP, 96, k);
+      target = mline_in_set(S_TOP, 97, 0);
+      for (int k = 0; k < 4; k++) single(k, S_TOP, 2'd1, line[k], 5'(k), REQ_READ, 4'b1111);
+      for (int k = 0; k < 4; k++) begin
+        single(k, S_TOP, 2'd1, line[k], 5'(k), other_format(model.state_of(2'd1, line[k], 5'(k))), 4'b1111);
+      end
+      wb_hold[1] = 1'b1;
+      send_line(0, S_TOP, 2'd1, line[4], 5'd4, REQ_READ, 4'b1111);
+      waited = 0;
+      while (!mc_wb_valid[1]) begin
+        cycles(1);
+        waited++;
+        if (waited > 300) fail("bench: channel 1 never offered a dirty victim");
+      end
+      wait_outstanding(0);
+      start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, target), 128, 4'd3);
+      wait_clear_done();
+      start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, target), 128, 4'd5);
+      wait_clear_done();
+      for (int n = 0; n < 4; n++) send_line(n, S_TOP, 2'd1, target, 5'(9 * n), REQ_READ, 4'b1111);
+      cycles(40);
+      wb_hold[1] = 1'b0;
+      wait_quiet();
+      for (int c = 0; c < 4; c++) send_line(c, S_TOP, 2'(c), target, 5'(c), REQ_READ, 4'b1111);
+      wait_quiet();
+    endtask
+
+    // Model counterexample clear_park_older: two reads of nibble 1 of line A park on its held fill
+    // on every channel, and a whole-line clear of A starts. Each channel lets its fill through at
+    // its own offset from the start of the clear's APB access, so that on some channel the clear
+    // reaches the slice while the first read replays and before the second. Both reads are older
+    // than the clear and must carry the old state, and a read after the clear the code.
+    localparam int PARK_TRIALS = 4;
+    localparam int PARK_OFFSET_FIRST = 4;
+    localparam int PARK_OFFSET_STEP = 2;
+    localparam int PARK_OFFSET_LAST = PARK_OFFSET_FIRST + PARK_OFFSET_STEP * (4 * PARK_TRIALS - 1);
+
+    task clear_park_older(input int trial);
+      logic [35:0] line;
+      logic [3:0]  code;
+      bit [23:0]   older [$];
+      int          waited;
+
+      line = mline_in_set(S_TOP, 98 + trial, 0);
+      code = 4'(4 + trial);
+      fork
+        write_clear(SURFACE_ID[S_TOP], region_of(S_TOP, line), 128, code);
+        begin
+          fill_hold = 4'hf;
+          for (int c = 0; c < 4; c++) begin
+            for (int i = 0; i < 2; i++) begin
+              send_line(c, S_TOP, 2'(c), line, 5'd1, REQ_READ, 4'b1111);
+              older.push_back(send_queue[c][$].txn);
+            end
+          end
+          waited = 0;
+          while (fill_queue[0].size() == 0 || fill_queue[1].size() == 0 || fill_queue[2].size() == 0
+                 || fill_queue[3].size() == 0) begin
+            cycles(1);
+            waited++;
+            if (waited > 500) fail($sformatf("line %h was not requested on every channel", line));
+          end
+          cycles(10);
+        end
+      join
+      foreach (older[i]) flight[older[i]].clear_order = -1;
+      fork
+        start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, line), 128, code);
+        for (int t = 0; t <= PARK_OFFSET_LAST; t++) begin
+          for (int c = 0; c < 4; c++) begin
+            if (t == PARK_OFFSET_FIRST + PARK_OFFSET_STEP * (4 * trial + c)) fill_hold[c] = 1'b0;
+          end
+          cycles(1);
+        end
+      join
+      wait_clear_done();
+      wait_quiet();
+      for (int c = 0; c < 4; c++) send_line(c, S_TOP, 2'(c), line, 5'd1, REQ_READ, 4'b1111);
+      wait_quiet();
+    endtask
+
+    // A read R1 of nibble 3 misses with its fill held, and a clear of word 0 of its line parks
+    // behind it. Every credit is spent and held, and hits fill the command queue until the port
+    // stalls, so the replays cannot go when the fill returns. A read N of late_nibble follows the
+    // fill by offset cycles on each of two channels, the credits return two cycles after N, and a
+    // read of nibble 5 follows N. Nothing may hang: R1 carries the old state, N the old state of
+    // nibble 20 or the code of nibble 5, and the last read the code.
+    localparam int STALL_ROUNDS = 6;
+    localparam int STALL_OFFSETS [3][2] = '{'{0, 2}, '{5, 10}, '{20, 40}};
+
+    function logic [35:0] stalled_line(int round);
+      return mline_in_set(S_TOP, 116 + 2 * round, 0);
+    endfunction
+
+    function logic [35:0] queue_line(int round);
+      return mline_in_set(S_TOP, 117 + 2 * round, 0);
+    endfunction
+
+    task replays_stalled(input int round, input logic [4:0] late_nibble, input int offset [2]);
+      logic [35:0] line;
+      logic [35:0] hit_line;
+      logic [3:0]  code;
+      logic [1:0]  channel [2];
+      int          port [2];
+      logic [3:0]  old_first [2];
+      logic [3:0]  old_late [2];
+      bit [23:0]   first_read [2];
+      bit [23:0]   late_read [2];
+      bit [23:0]   code_read [2];
+      logic [3:0]  expected;
+      int          stalled;
+      int          waited;
+
+      line = stalled_line(round);
+      hit_line = queue_line(round);
+      code = 4'(1 + round);
+      for (int i = 0; i < 2; i++) begin
+        channel[i] = 2'(2 * round + i);
+        port[i] = (channel[i] + 2) % 4;
+      end
+
+      // every credit spent on the cached line and held
+      fork
+        write_clear(SURFACE_ID[S_TOP], region_of(S_TOP, line), 64, code);
+        begin
+          for (int i = 0; i < 2; i++) begin
+            credit_hold[channel[i]] = 1'b1;
+            credit_allow[channel[i]] = 0;
+            for (int n = 0; n < CMD_CREDITS; n++) begin
+              send_line(channel[i], S_TOP, channel[i], hit_line, 5'(n), REQ_READ, 4'b1111);
+            end
+          end
+          wait_sent();
+          wait_outstanding(0);
+        end
+      join
+
+      // R1 misses, and the clear parks behind it
+      for (int i = 0; i < 2; i++) begin
+        fill_hold[channel[i]] = 1'b1;
+        old_first[i] = model.state_of(channel[i], line, 5'd3);
+        old_late[i] = model.state_of(channel[i], line, late_nibble);
+        send_line(port[i], S_TOP, channel[i], line, 5'd3, REQ_READ, 4'b1111);
+        first_read[i] = watch_last(port[i]);
+      end
+      waited = 0;
+      while (fill_queue[channel[0]].size() == 0 || fill_queue[channel[1]].size() == 0) begin
+        cycles(1);
+        waited++;
+        if (waited > 500) fail($sformatf("line %h was not requested on channels %0d and %0d", line, channel[0], channel[1]));
+      end
+      for (int i = 0; i < 2; i++) flight[first_read[i]].clear_order = -1;
+      start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, line), 64, code);
+      wait_clear_done();
+
+      // hits fill the command queue until both ports stall
+      for (int i = 0; i < 2; i++) begin
+        for (int n = 0; n < 40; n++) send_line(channel[i], S_TOP, channel[i], hit_line, 5'(n % 32), REQ_READ, 4'b1111);
+      end
+      stalled = 0;
+      waited = 0;
+      while (stalled < 20) begin
+        cycles(1);
+        stalled = (cl_valid[channel[0]] && !cl_ready[channel[0]] && cl_valid[channel[1]] && !cl_ready[channel[1]])
+                  ? stalled + 1 : 0;
+        waited++;
+        if (waited > 500) fail($sformatf("ports %0d and %0d never stalled on held credits", channel[0], channel[1]));
+      end
+
+      // the fill returns, N follows after offset cycles and the credits two cycles after N
+      fill_hold[channel[0]] = 1'b0;
+      fill_hold[channel[1]] = 1'b0;
+      for (int t = 0; t <= offset[0] + 2 || t <= offset[1] + 2; t++) begin
+        for (int i = 0; i < 2; i++) begin
+          if (t == offset[i]) begin
+            send_line(port[i], S_TOP, channel[i], line, late_nibble, REQ_READ, 4'b1111);
+            late_read[i] = watch_last(port[i]);
+            send_line(port[i], S_TOP, channel[i], line, 5'd5, REQ_READ, 4'b1111);
+            code_read[i] = watch_last(port[i]);
+          end
+          if (t == offset[i] + 2) credit_hold[channel[i]] = 1'b0;
+        end
+        cycles(1);
+      end
+      wait_quiet(3000);
+
+      for (int i = 0; i < 2; i++) begin
+        if (watched_command(first_read[i]).state !== old_first[i]) begin
+          fail($sformatf("R1 on channel %0d carried state %0d, expected the old %0d", channel[i],
+                         watched_command(first_read[i]).state, old_first[i]));
+        end
+        expected = late_nibble <= 5'd15 ? code : old_late[i];
+        if (watched_command(late_read[i]).state !== expected) begin
+          fail($sformatf("N of nibble %0d on channel %0d carried state %0d, expected %0d", late_nibble, channel[i],
+                         watched_command(late_read[i]).state, expected));
+        end
+        if (watched_command(code_read[i]).state !== code) begin
+          fail($sformatf("the read of nibble 5 after N on channel %0d carried state %0d, expected the code %0d",
+                         channel[i], watched_command(code_read[i]).state, code));
+        end
+      end
+    endtask
+
+    task stalled_replays();
+      for (int round = 0; round < STALL_ROUNDS; round++) begin
+        for (int i = 0; i < 2; i++) send_line(i, S_TOP, 2'(2 * round + i), queue_line(round), 5'd0, REQ_READ, 4'b1111);
+      end
+      wait_quiet();
+      for (int round = 0; round < STALL_ROUNDS; round++) begin
+        replays_stalled(round, round < 3 ? 5'd20 : 5'd5, STALL_OFFSETS[round % 3]);
+      end
+    endtask
+
     task run_clear_order();
       watchdog_limit = 100000;
       start_bench();
@@ -3778,6 +4344,9 @@ module ctc_tb;
       for (int trial = 0; trial < 2; trial++) clear_round_robin(trial);
       clear_races(0);
       clear_races(1);
+      clear_twice();
+      for (int trial = 0; trial < PARK_TRIALS; trial++) clear_park_older(trial);
+      stalled_replays();
 
       flush_and_check();
       pass();
@@ -3889,6 +4458,53 @@ module ctc_tb;
       check_clear_busy(1'b0);
     endtask
 
+    // A flush written as soon as a STATUS read returns CLEAR_BUSY = 0. Each slice takes the flush
+    // behind its last clear command, so every line the clear wrote is written back once, after
+    // the flush, with the code in its range. With hold set the clear's fills are held until 60
+    // cycles after the flush, and nothing may be written back before they return.
+    task flush_after_clear(input logic [32:0] first, input logic [31:0] count, input logic [3:0] code, input bit hold);
+      clear_command_t commands [$];
+      bit [127:0]     stored;
+      line_key_t      key;
+      int             written;
+
+      line_writebacks.delete();
+      if (hold) fill_hold = 4'hf;
+      start_accepted(SURFACE_ID[S_LOW], first, count, code);
+      commands = model.pending_commands;
+      wait_clear_done();
+      written = writebacks.sum();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      if (hold) begin
+        cycles(60);
+        if (writebacks.sum() != written) fail("a write-back came before the clear's held fills returned");
+        check_status(0, 1);
+        fill_hold = 4'd0;
+      end
+      wait_flush_done();
+      wait_quiet();
+
+      foreach (commands[i]) begin
+        key = line_key(commands[i].channel, commands[i].mline);
+        if (!line_writebacks.exists(key) || line_writebacks[key] != 1) begin
+          fail($sformatf("channel %0d wrote line %h back %0d times after a clear and a flush", commands[i].channel,
+                         commands[i].mline, line_writebacks.exists(key) ? line_writebacks[key] : 0));
+        end
+        stored = model.memory_line(commands[i].channel, commands[i].mline);
+        for (int n = commands[i].first; n <= commands[i].last; n++) begin
+          if (stored[4*n +: 4] != code) begin
+            fail($sformatf("channel %0d wrote line %h back with nibble %0d at %h, not the code %h", commands[i].channel,
+                           commands[i].mline, n, stored[4*n +: 4], code));
+          end
+        end
+        if (stored !== model.line(commands[i].channel, commands[i].mline)) begin
+          fail($sformatf("channel %0d wrote line %h back as %h, expected %h", commands[i].channel, commands[i].mline,
+                         stored, model.line(commands[i].channel, commands[i].mline)));
+        end
+      end
+      flush_closes_clears();
+    endtask
+
     task run_clear_errors();
       logic [35:0] line;
       logic [35:0] busy_line;
@@ -3980,6 +4596,32 @@ module ctc_tb;
       wait_quiet();
       read_lines(S_LOW, line + 36'd2, 1, 0, 7);
 
+      // a flush right behind a clear whose last line waits for its fill: lines 0 and 2 cached and
+      // dirty, line 1 installed, and both words of line 3 fetched
+      line = mline_in_set(S_LOW, 60, 0);
+      fork
+        write_clear(SURFACE_ID[S_LOW], region_of(S_LOW, line) + 33'd20, 3 * 128 + 60, 4'd6);
+        begin
+          for (int c = 0; c < 4; c++) begin
+            for (int k = 0; k < 4; k += 2) send_line(c, S_LOW, 2'(c), line + 36'(k), 5'(rnd.below(32)), REQ_READ, 4'b1111);
+          end
+          wait_quiet();
+          for (int c = 0; c < 4; c++) begin
+            for (int k = 0; k < 4; k += 2) begin
+              for (int i = 0; i < 4; i++) begin
+                send_line(i, S_LOW, 2'(c), line + 36'(k), 5'(rnd.below(32)), 4'(8 + rnd.below(8)), 4'b1111);
+              end
+            end
+          end
+          wait_quiet();
+        end
+      join
+      flush_after_clear(region_of(S_LOW, line) + 33'd20, 3 * 128 + 60, 4'd6, 1'b1);
+
+      // and behind ten installs at every slice, more than its miss entries
+      line = mline_in_set(S_LOW, 64, 0);
+      flush_after_clear(region_of(S_LOW, line), 10 * 128, 4'd1, 1'b0);
+
       flush_and_check();
       pass();
     endtask
@@ -4066,7 +4708,7 @@ module ctc_tb;
       for (int cut = 1; cut <= 2; cut++) begin
         line = mline_in_set(S_LOW, 98 + cut, 0);
         block_slice(1, 110 + 10 * cut);
-        write_clear(SURFACE_ID[S_LOW], region_of(S_LOW, line), 128, 4'(4 + cut));
+        write_clear(SURFACE_ID[S_LOW], region_of(S_LOW, line), 256, 4'(4 + cut));
         if (model.register_write(REG_CLEAR_START, 32'h0000_0001, 4'hf, flush, start) !== 1'b0) begin
           fail("bench: the cut start would be refused");
         end
@@ -4321,6 +4963,15 @@ module ctc_tb;
     status_paused = 1'b0;
     probe_txn = 24'd0;
     probe_command = '0;
+    watch_txn.delete();
+    watched.delete();
+    line_writebacks.delete();
+    fill_watch = 1'b0;
+    fill_wait_limit = 0;
+    fill_waiting = '{0, 0, 0, 0};
+    fills_watched = '{0, 0, 0, 0};
+    fills_delayed = '{0, 0, 0, 0};
+    fill_wait_worst = '{0, 0, 0, 0};
 
     fill_req_waiting = 4'd0;
     wb_waiting = 4'd0;
