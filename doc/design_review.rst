@@ -261,5 +261,73 @@ hash's property that each 512-byte block holds one line of each channel.
        ``pslverr`` = 1 and starts nothing.
      - an APB error case with that range
 
+Where the detailed design departed from the plan's fast-clear section, the
+departures were reviewed once more by a reviewer who had no part in the
+design and had only the requirements, the plan and the list of departures.
+Its findings follow. The plan's fast-clear section now states each rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR22
+     - A whole-line clear of line M in way 0 passes T with the write buffer
+       empty, a partial write to line N in way 0 is granted behind it, and a
+       read of way 0 behind that. The clear fills both buffer entries in L,
+       the write then needs a third entry while T reads the same SRAM, so
+       its change is lost or L stalls.
+     - high, not reachable
+     - The buffer is not reserved at A. T holds a whole-line clear until the
+       buffer is empty and L writes no word, and the base congestion rule
+       keeps T off an SRAM whose two entries both wait, so one entry drains
+       as the new word takes it. A directed slice test of the sequence and
+       eight variants passed, with the situation met 621 times.
+     - ``+test=clear_lines`` (whole-line clear hits with writes to the same
+       way behind them)
+   * - DR23
+     - A whole-line clear that hits waits in T until its two words have
+       drained into one SRAM, so such clears take about three cycles a line,
+       and clients of a slice get about four requests in seven to eight
+       cycles while its share runs, against the plan's n cycles and four in
+       five.
+     - low
+     - The plan's budgets now give these figures. The sustained workload
+       measures ``slice_gbps`` outside the clear.
+     - ``+test=clear_traffic``
+   * - DR24
+     - Installs of whole-line clears that miss went ahead of a waiting
+       controller fill. During a long clear of uncached lines a client miss's
+       fill waited for the whole clear (cycle 18 to 502 in a directed test),
+       and without bound with clears back to back.
+     - high, fixed
+     - Installs and controller fills take turns: the source that started
+       last goes second. The interface specification states it.
+     - ``+test=clear_lines`` (client misses beside a clear of uncached lines)
+   * - DR25
+     - A read of nibble 3 misses, a partial clear of the line parks on that
+       miss, the fill releases both, the clear's replay is blocked, and a
+       read of nibble 20 arrives, matches the parked clear and parks with no
+       miss live, so nothing would ever release it.
+     - high, not reachable
+     - New requests are granted at A only while no pending entry is
+       released, so the read waits in X until the clear has replayed. An
+       entry that parks with no live miss of its line is released at once in
+       the base already. A directed slice test with held credits passed 126
+       runs.
+     - ``+test=clear_order`` (a read behind a parked clear with credits held)
+   * - DR26
+     - A clear start during the descriptor tables' zero walk after a core
+       reset would read port 0's table during the walk.
+     - high, not reachable
+     - The APB decode refuses every access while ``STATUS.READY`` is 0,
+       before the start check begins.
+     - ``+test=clear_reset`` (an access in the first cycle after a core
+       reset)
+
 Later architecture changes are reviewed in the same way before their design
 work starts.

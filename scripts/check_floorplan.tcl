@@ -267,8 +267,15 @@ if {$level eq "ctc_slice"} {
   }
   set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
   set utilization [expr {100.0 * $cell_area / $free}]
-  verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] "utilization" \
-    "[format %.1f $utilization]% of the core less the SRAMs, target $utilization_target +- $utilization_tolerance for the $revision revision"
+  # The base sized the frozen outline, so it is held to its target both ways. A later revision
+  # fills the same outline with whatever its RTL needs, so only the upper bound applies.
+  if {$revision eq "base"} {
+    verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] "utilization" \
+      "[format %.1f $utilization]% of the core less the SRAMs, target $utilization_target +- $utilization_tolerance for the $revision revision"
+  } else {
+    verdict [expr {$utilization <= $utilization_target + $utilization_tolerance}] "utilization" \
+      "[format %.1f $utilization]% of the core less the SRAMs, at most [expr {$utilization_target + $utilization_tolerance}] (about $utilization_target expected) for the $revision revision"
+  }
 
   # Two columns against the core's west (mirrored) and east (upright) edges, each a tag SRAM under its data SRAMs
   foreach edge {west east} orient {MY R0} {

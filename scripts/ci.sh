@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, in two groups that run side by side; prints "N passed, N failed" last.
+# Landing checks, in three groups that run side by side; prints "N passed, N failed" last.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -30,6 +30,17 @@ function_group() {
   step top-function signoff run signoff/ctc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-top"
 }
 
+# The fast-clear revision's function checks, and sign-off's early checks on its synthesized netlists
+fastclear_group() {
+  local config=(-D variant=fastclear -D build=build/fastclear)
+  step fastclear-slice-function signoff run signoff/ctc_slice.toml "${config[@]}" --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-fastclear-slice"
+  step fastclear-top-function signoff run signoff/ctc_top.toml "${config[@]}" --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-fastclear-top"
+  step fastclear-slice-synth make VARIANT=fastclear ctc_slice-synth
+  step fastclear-slice-early signoff run signoff/ctc_slice.toml "${config[@]}" --early build/fastclear/ctc_slice/synth.v --out "$out/early-fastclear-slice"
+  step fastclear-top-synth make VARIANT=fastclear ctc_top-synth
+  step fastclear-top-early signoff run signoff/ctc_top.toml "${config[@]}" --early build/fastclear/ctc_top/synth.v --out "$out/early-fastclear-top"
+}
+
 # LAYOUT
 # The slice through placement, its equivalence with the RTL, the placed, scan and floorplan checks
 # with their bad inputs, sign-off's early checks on both levels, and the four-state reset check
@@ -56,9 +67,10 @@ cp -r Makefile rtl tb tests tools flow model "$out/reset-copy/"
 patch -s -d "$out/reset-copy" -p1 < tests/cases/reset_lost.patch
 
 function_group > "$out/function.txt" 2>&1 &
+fastclear_group > "$out/fastclear.txt" 2>&1 &
 layout_group
 wait
-cat "$out/function.txt"
+cat "$out/function.txt" "$out/fastclear.txt"
 
 passed=$(cat "$out"/*.verdict | grep -c '^PASS')
 failed=$(cat "$out"/*.verdict | grep -c '^FAIL')

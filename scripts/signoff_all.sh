@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Both levels to GDS, the sign-off command at each level, then the project's own checks.
+# Both revisions, each level to GDS, the sign-off command at each level, then the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff-all
@@ -21,27 +21,39 @@ step() {
   fi
 }
 
-# LAYOUT
-step slice-gds make ctc_slice-gds
-step slice-views make ctc_slice-abstract
-step top-gds make ctc_top-gds
+# Each revision in its own build folder: the base in build, the fast-clear revision in build/fastclear
+for variant in base fastclear; do
+  build=build
+  [ "$variant" = base ] || build=build/$variant
+  revision=(VARIANT=$variant BUILD=$build)
+  config=(-D variant=$variant -D build=$build)
 
-# SIGN-OFF
-# OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which
-step slice-signoff signoff run signoff/ctc_slice.toml
-step top-signoff signoff run signoff/ctc_top.toml
-grep -h '^SIGNOFF' "$out"/*-signoff.log
+  # LAYOUT
+  step $variant-slice-gds make "${revision[@]}" ctc_slice-gds
+  step $variant-slice-views make "${revision[@]}" ctc_slice-abstract
+  step $variant-top-gds make "${revision[@]}" ctc_top-gds
 
-# OWN CHECKS
-step slice-floorplan make ctc_slice-check
-step top-floorplan make ctc_top-check
-step slice-scan make ctc_slice-scan-check SCAN_STAGE=final
-step top-scan make ctc_top-scan-check SCAN_STAGE=final
-step slice-clocks make ctc_slice-clock_report
-step top-clocks make ctc_top-clock_report
-step flat-timing make flat-timing
+  # SIGN-OFF
+  # OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which
+  step $variant-slice-signoff signoff run signoff/ctc_slice.toml "${config[@]}"
+  step $variant-top-signoff signoff run signoff/ctc_top.toml "${config[@]}"
+  grep -h '^SIGNOFF' "$out"/$variant-*-signoff.log
+
+  # OWN CHECKS
+  step $variant-slice-floorplan make "${revision[@]}" ctc_slice-check
+  step $variant-top-floorplan make "${revision[@]}" ctc_top-check
+  step $variant-slice-scan make "${revision[@]}" ctc_slice-scan-check SCAN_STAGE=final
+  step $variant-top-scan make "${revision[@]}" ctc_top-scan-check SCAN_STAGE=final
+  step $variant-slice-clocks make "${revision[@]}" ctc_slice-clock_report
+  step $variant-top-clocks make "${revision[@]}" ctc_top-clock_report
+  step $variant-flat-timing make "${revision[@]}" flat-timing
+  step $variant-reset make "${revision[@]}" reset-check
+done
 step flat-timing-bad-input make flat-timing-bad-input
-step reset make reset-check
+
+# The fast-clear revision keeps the base's slice outline, pins and placement at the top
+step abstract-check make abstract-check
+step abstract-check-bad-input make abstract-check-bad-input
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
