@@ -135,7 +135,49 @@ foreach name $srams {
 # Above the slice row, where the APB, reset and test logic stand
 set west_pin_low [expr {$y + $slice_height + $notch_clearance}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[format %.2f $west_pin_low]-[format %.2f [expr {$height - $m}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# A later revision takes these pins from the base's floorplan DEF, because the pin placer's
+# result follows the netlist and the pins are frozen with the base.
+set frozen [expr {[info exists ::env(FROZEN_FLOORPLAN)] ? $::env(FROZEN_FLOORPLAN) : ""}]
+if {$frozen eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  set handle [open $frozen]
+  set lines [split [read $handle] \n]
+  close $handle
+  set in_pins 0
+  set frozen_pins {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {[regexp {^PINS \d+ ;$} $line]} {
+      set in_pins 1
+    } elseif {$line eq "END PINS"} {
+      set in_pins 0
+    } elseif {$in_pins && [regexp {^- (\S+) \+ NET } $line -> pin]} {
+      set boxes {}
+    } elseif {$in_pins && [regexp {^\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $line -> layer x0 y0 x1 y1]} {
+      lappend boxes [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$in_pins && [regexp {^\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} $line -> status x y]} {
+      dict set frozen_pins $pin [list $status $x $y $boxes]
+    }
+  }
+  set tech [ord::get_db_tech]
+  foreach port [get_ports $west_pins] {
+    set name [get_name $port]
+    if {![dict exists $frozen_pins $name]} {
+      error "floorplan: west pin $name is not in $frozen"
+    }
+    lassign [dict get $frozen_pins $name] status x y boxes
+    set bterm [$block findBTerm $name]
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    }
+    $bpin setPlacementStatus PLACED
+  }
+  puts "floorplan: [llength [get_ports $west_pins]] west pins taken from $frozen"
+}
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -111,6 +111,12 @@ abstract-check-bad-input:
 		--def $(call abstract_def,$(ABSTRACT_BASE)) $(ABSTRACT_CHECK_DIR)/slice_moved.def \
 		> $(ABSTRACT_CHECK_DIR)/slice_moved.log 2>&1
 	grep -E '^instance u_slice2 ' $(ABSTRACT_CHECK_DIR)/slice_moved.log
+	awk -f tests/cases/top_pin_moved.awk $(call abstract_def,$(ABSTRACT_BASE)) > $(ABSTRACT_CHECK_DIR)/top_pin_moved.def
+	! python3 scripts/compare_abstracts.py \
+		--lef $(call abstract_lef,$(ABSTRACT_BASE)) $(call abstract_lef,$(ABSTRACT_BASE)) \
+		--def $(call abstract_def,$(ABSTRACT_BASE)) $(ABSTRACT_CHECK_DIR)/top_pin_moved.def \
+		> $(ABSTRACT_CHECK_DIR)/top_pin_moved.log 2>&1
+	grep -E '^top pin psel ' $(ABSTRACT_CHECK_DIR)/top_pin_moved.log
 
 .PHONY: abstract-check abstract-check-bad-input
 

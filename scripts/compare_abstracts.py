@@ -137,6 +137,46 @@ def read_placements(path, master=BLOCK):
     return placements
 
 
+def read_pins(path):
+    """{pin: (direction, status, x, y, orientation, shapes)} of the top's PINS, in DEF units."""
+    text = []
+    inside = False
+    with open(path) as source:
+        for line in source:
+            if not inside:
+                inside = re.match(r"\s*PINS\s+\d+\s*;", line) is not None
+            elif re.match(r"\s*END\s+PINS", line):
+                break
+            else:
+                text.append(line)
+    if not text:
+        raise Unreadable("%s: no PINS" % path)
+    pins = {}
+    for entry in " ".join(text).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        direction = re.search(r"\+\s*DIRECTION\s+(\S+)", entry)
+        placed = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
+        shapes = re.findall(r"\+\s*LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not placed or not shapes:
+            raise Unreadable("%s: pin %s has no placement or shape" % (path, words[1]))
+        pins[words[1]] = (direction.group(1) if direction else "none",) + placed.groups() + (tuple(sorted(shapes)),)
+    return pins
+
+
+def compare_pins(reference, other):
+    differences = []
+    for name in sorted(set(reference) | set(other)):
+        if name not in other:
+            differences.append("top pin %s only in the reference" % name)
+        elif name not in reference:
+            differences.append("top pin %s only in the other" % name)
+        elif reference[name][0] != other[name][0] or reference[name][2:] != other[name][2:]:
+            differences.append("top pin %s %s against %s" % (name, reference[name], other[name]))
+    return differences
+
+
 def compare_lefs(reference, other):
     differences = []
     if reference["size"] != other["size"]:
@@ -191,7 +231,7 @@ def compare_placements(reference, other):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare two revisions' slice abstracts and slice placements.")
+    parser = argparse.ArgumentParser(description="Compare two revisions' slice abstracts, slice placements and top pins.")
     parser.add_argument("--lef", nargs=2, required=True, metavar=("REFERENCE", "OTHER"))
     parser.add_argument("--def", dest="defs", nargs=2, required=True, metavar=("REFERENCE", "OTHER"))
     arguments = parser.parse_args()
@@ -201,18 +241,19 @@ def main():
     try:
         lefs = [read_lef(path) for path in arguments.lef]
         placements = [read_placements(path) for path in arguments.defs]
+        top_pins = [read_pins(path) for path in arguments.defs]
     except (OSError, Unreadable, ValueError, IndexError) as error:
         print("abstract check: FAIL, %s" % error)
         return 1
 
-    differences = compare_lefs(*lefs) + compare_placements(*placements)
+    differences = compare_lefs(*lefs) + compare_placements(*placements) + compare_pins(*top_pins)
     for line in differences:
         print(line)
     if differences:
         print("abstract check: FAIL, %d difference%s" % (len(differences), "" if len(differences) == 1 else "s"))
         return 1
-    print("abstract check: PASS, %d pins and %d %s placements equal"
-          % (len(lefs[0]["pins"]), len(placements[0]), BLOCK))
+    print("abstract check: PASS, %d slice pins, %d %s placements and %d top pins equal"
+          % (len(lefs[0]["pins"]), len(placements[0]), BLOCK, len(top_pins[0])))
     return 0
 
 
