@@ -547,19 +547,72 @@ Rounding toward the east keeps each channel at most 10 um, because the tap
 halo leaves slivers of rows in a wider one. The slices start at x = 25.488,
 149.904, 274.32 and 398.736 um, with channels of 9.94 um.
 
-The top's logic is placed by data flow.
+The floorplan places the SRAMs, the slices and the pins, and the placer the
+rest of the top's logic.
 
-* Each client port's P1 to P3 and its descriptor SRAM stand under its pins on
-  the north edge, west of the notch, about 76 um per port with ``cl0`` at the
+* Each client port's descriptor SRAM stands under its pins on the north
+  edge, west of the notch, one in each 86 um stretch with ``cl0`` at the
   west.
-* The crossbar queues, arbiters and output registers sit in the middle above
-  slices 1 and 2 (x near 233 um). Every wire between a port and the crossbar
-  and between the crossbar and a slice then runs one way. Each starts at a
-  register, except the credit return, which starts at the arbiter's pop (a
-  few gates behind registers) and ends in the port's credit register.
-* APB, register, reset and test logic sit by the west edge.
+* The four ports' P1 to P3 and the crossbar queues, arbiters and output
+  registers form one cluster in the middle of the free area, above slice 1
+  (x from about 150 to 250 um). Every wire between a port and the crossbar
+  and between the crossbar and a slice starts at a register, except the
+  credit return, which starts at the arbiter's pop (a few gates behind
+  registers) and ends in the port's credit register.
+* The reset synchronizers sit by the west edge, and the APB slave and the
+  registers between that edge and the cluster.
 * Port buffers for the ``mcN_`` pins stand in the 5 um strip under each
   slice.
+
+We leave each port's P1 to P3 in the middle rather than under its pins. A
+port's widest connections are its 122-bit request into four queues, one in
+each slice's group, and the credit returns from the four arbiters, and all of
+them lead to the cluster. Under the pins these become the long wires, while
+the middle stretches the client inputs and the SRAM's 72 signals instead,
+which have slack to spare. We placed the top both ways on the same netlist
+and grid. For the second, each port's registers were held by a region of
+76 x 60 um around its SRAM under the north edge, with 10 um channels between
+the regions.
+
+.. list-table:: Client ports placed in the middle and under their pins
+   :header-rows: 1
+
+   * - figure
+     - middle
+     - under the pins
+   * - worst slack after placement
+     - +101.9 ps
+     - +79.2 ps
+   * - WNS / TNS at global route, a slice's controller input
+     - +23.9 / 0 ps
+     - +9.1 / 0 ps
+   * - worst path of the top's own logic at global route
+     - +36.6 ps, SRAM to P3
+     - +36.2 ps, client input to P1
+   * - wire length at global route
+     - 413,481 um
+     - 466,452 um
+   * - overflow of the first routes
+     - 931 tracks
+     - 6,274 tracks
+   * - buffers added by repair at global route
+     - 4,410
+     - 6,640
+   * - P3 to its farthest queue
+     - 32 to 59 um
+     - 38 to 168 um
+   * - arbiter to the port's credit register
+     - 99 to 105 um
+     - 96 to 197 um
+   * - port 0's pins to its P1
+     - 108 um
+     - 29 um
+
+Both meet timing at global route, and the top's own worst paths differ by
+less than 1 ps. The worst path of each run is a slice's controller input,
+whose slack follows the hold buffers at that pin rather than the placement.
+The middle takes 11% less wire, a seventh of the first-route overflow and a
+third fewer repair buffers, so the flow keeps it and sets no region.
 
 About 2,800 um2 of SRAM and 2,700 um2 of cells (17,000 at the slice's
 average) fill only a small part of the 44,800 um2 outside the slices,
@@ -645,8 +698,9 @@ The top's grid:
 
 * M1 and M2 rails and M5 and M6 straps in the top's own rows, outside the
   slices.
-* M7 straps (0.544 um, the widest that M7's width rule allows, at a 2.7 um
-  pitch) and M8 and M9 straps (1.6 um at 5.4 um) over the whole die.
+* M7 straps (0.544 um, the widest that M7's width rule allows, at a
+  2.16 um pitch) and M8 and M9 straps (1.6 um at 5.4 um) over the whole
+  die.
 * Each pair of neighbouring layers from M6 up has a connect of its own. The
   grid generator leaves a direct M6 to M9 stack out wherever an M8 strap
   runs over the M6 strap, and the stacks' bar cuts break the V6 spacing, so
@@ -654,7 +708,16 @@ The top's grid:
 * The slices' M6 pins join the M7 straps through a macro grid with a halo,
   which keeps the channels' straps clear of the slices' M6 obstruction.
   The dense M7 pitch is there for this drop, which carries each slice's
-  37 mW (an M7 pitch of 5.4 um gave 2.1% on VDD).
+  37 mW (pitches of 5.4, 2.7 and 2.16 um gave 2.1%, 1.56% and 1.55% on
+  VDD).
+* The slices' M6 pins end 1.08 um inside each slice edge. A strap that only
+  grazes such an end gets no via, as at a 2.7 um pitch with a 2.7 um offset,
+  where one strap overlapped the ends of slice 2's 20 VDD pins by 2 nm. The
+  power grid script takes the M7 offset that keeps every strap edge
+  furthest from the pin ends of all four slices (0.108 um at an offset of
+  0.164 um) and stops if no offset keeps 0.1 um. A 2.592 um pitch, six
+  placement steps, would give every slice the same straps and 0.216 um, but
+  read 1.70% on VDD.
 
 The limit of 3% static IR drop per rail is shared between the levels because
 the drops add. The slice takes 1% from its M6 pins to its cells, and the top
@@ -697,9 +760,21 @@ Clear engine at the top
   cycle, so neither a streaming port 0 nor one stalled on a full crossbar
   queue can hold off the start (DR18). The check also compares the code,
   the count, the end of the range (DR21) and the busy flags.
-* A started clear latches the surface's ``comptag_offset`` and the layout's
-  two hash masks, so later writes to the registers, the descriptor tables or
-  the masks do not reach it.
+* The start access is held until the setup has finished, and the APB side
+  carries one access at a time, so the clear registers and hash masks cannot
+  change while the setup reads them in place. The setup latches only its
+  results (each slice's share, the first and the next-to-last metadata line,
+  the code and the surface), and the descriptor word when it is read, since
+  the SRAM output is not held. Later writes to the registers, the tables or
+  the masks do not reach a running clear.
+* The setup takes one step a cycle: the end of the range as one carry chain
+  (its bit 33 is the range check), the descriptor read, its capture, the two
+  block hashes with the first metadata line and the refusal flag, and then
+  the load of the generators with the acknowledge, 4 core cycles after the
+  decode. Every check, the busy flags included, is made after the descriptor
+  read, so a refused start also takes port 0's slot for one cycle. A start
+  during reset or initialization never gets that far, because the APB
+  decode refuses every access while ``STATUS.READY`` is 0 (DR26).
 * The split needs only the hash of the first and the last 512-byte block.
   With ``B = L[32:2]`` the channel of line ``L`` is ``L[1:0] XOR h(B)``, with
   ``h(B)[k]`` the parity of ``B`` and bits [30:0] of mask ``M[k]``, so slice
@@ -716,8 +791,13 @@ Clear engine at the top
 * Each generator is a fifth source of its slice's round-robin arbiter in P5,
   after port 3, so neither clients nor the clear can starve the other. The
   flush is still injected ahead of all of them.
-* ``CLEAR_BUSY`` is 1 from the start until each generator's last command has
-  transferred on ``xb_*`` (DR17). A flush start while it is 1, and a clear
+* ``CLEAR_BUSY`` is a register, 1 from the start until each generator's last
+  command has transferred on ``xb_*`` (DR17), and it falls one cycle after
+  that transfer. A generator counts its commands between its pop and the
+  transfer, which it recognizes by opcode 6 at the output register, since P1
+  turns a client's opcode 6 into a read.
+* After a core reset the clear source counts as passed last, so port 0 comes
+  first, as in the base. A flush start while it is 1, and a clear
   start while a flush or a clear is busy, are refused with ``pslverr``, so a
   flush and a clear never run together. A flush started after a clear goes
   into every slice behind the clear's last command, and the slice starts a
@@ -737,22 +817,36 @@ entries, miss entries and room checks, so every base rule holds for it.
   makes in A.
 * Replay. The requests parked on one fill replay in arrival order, whatever
   their data line, so a clear parked between a read and a write of other
-  nibbles replays between them.
+  nibbles replays between them. The base already replays the oldest
+  released entry of the whole pending table, and new requests are granted
+  only while no entry is released, so this needed no change.
 * Hit. A clear of part of a line reads the one word that it changes in T,
   as a request does, and writes the merged word through the write buffer. A
-  whole-line clear writes both words without a read: the write buffer takes
-  a two-word line write into both of its entries. The line is set dirty.
+  whole-line clear writes both words without a read: T holds it until the
+  write buffer is empty and L writes no word, and the buffer then takes the
+  two words into both of its entries. The base congestion rule keeps T off a
+  busy SRAM, so a word-changing request behind the clear still finds an
+  entry (DR22). The line is set dirty whether or not a nibble changed.
 * Miss of a whole line. The clear takes a miss entry that sends no fill
-  request. The fill engine takes that entry as a fill whose data is the code
-  in every nibble, with the fill's set lock, victim choice, dirty victim
-  read into the write-back buffer, tag write (the partner way's tag rewritten
-  as read) and replay of its waiters. The line is installed dirty. The
-  arbiter serves this allocation as the fill source, beside the fill from
-  the controller, the victim reads, replays, the flush walk and new requests,
+  request, and parks in a pending entry like any miss. The fill engine takes
+  that entry as a fill whose data is the code in every nibble (an install),
+  with the fill's set lock, victim choice, dirty victim read into the
+  write-back buffer, tag write (the partner way's tag rewritten as read) and
+  replay of its waiters. The clear is the oldest waiter of its own entry, so
+  it replays first and sets the line dirty as a hit. The line is therefore
+  installed clean and turns dirty before any eviction or flush can read its
+  set, because the set stays locked until the replays have passed A. This
+  saves a dirty input on every set's flops (about 770 cells and most of the
+  slack of that path). The arbiter serves the install as the fill source,
   with the base's priorities and room checks.
+* Installs and controller fills take turns. When both wait, the one that
+  started last goes second, so a controller fill waits for at most one
+  install and an install for at most one fill (DR24).
 * Miss of part of a line. The clear is a miss like a write: the line is
   fetched and the clear replays on it as a parked request.
-* A clear sends no controller command and takes no command queue entry.
+* A clear sends no controller command. It still counts in the room check
+  of the command queue at A, like a request, which costs a cycle only when
+  the queue is nearly full.
 
 Budgets with clears running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,24 +855,51 @@ Budgets with clears running
   of the 11 cycles. A clear command can be passed ahead of a request at P5
   once per round of the arbiter, and a request to a metadata line that a
   clear holds waits for the clear.
-* Clear rate. A slice takes one clear command a cycle while they hit. A
-  whole-line clear that misses goes through the fill path, a few cycles a
-  line, and a dirty victim adds its write-back. A clear of n metadata lines
-  per slice therefore takes about n cycles on cached lines.
-* Client throughput. With all five sources busy a slice passes four client
-  requests in five cycles while the clear runs. The sustained workload
-  measures ``slice_gbps`` outside the clear, and the clear beside it must
-  end with ``CLEAR_BUSY`` falling.
+* Clear rate. A slice takes a partial clear a cycle while they hit. A
+  whole-line clear that hits waits in T until its two words have drained
+  into one SRAM, about three cycles a line (DR23). A whole-line clear that
+  misses goes through the fill path, a few cycles a line, and a dirty victim
+  adds its write-back. A clear of n whole metadata lines per slice therefore
+  takes about 3n cycles on cached lines.
+* Client throughput. With all five sources busy the round robin gives the
+  clients four slots in five, and each whole-line clear that hits costs its
+  slice about two more cycles, so the clients of a slice get about four
+  requests in seven to eight cycles while its share runs (DR23). The
+  sustained workload measures ``slice_gbps`` outside the clear, and the
+  clear beside it must end with ``CLEAR_BUSY`` falling.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The revision adds about 8% of logic at each level. In the slice's frozen
-outline the free core area is 7,893 um2, and 4,320 um2 of cells fill 54.7%
-of it, the expected 55%. The floorplan check reports the measured figure for
-each revision, and the outline, slice placement and pins are held equal to
-the base's by a check that compares the two revisions' slice LEF and the
-slices' placement in the two top DEFs.
+The plan allowed about 8% more logic at each level, which in the slice's
+frozen outline (7,893 um2 of free core) would have given 54.7%. Synthesis
+gave less at the slice and more at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base cells
+     - fast-clear cells
+     - change
+   * - ``ctc_slice``
+     - 24,949
+     - 24,784
+     - -0.7%, within synthesis noise of about 300 cells
+   * - ``ctc_top`` (own logic)
+     - 25,217
+     - 28,915
+     - +14.7% (cell area +7.8%)
+
+The slice's clear logic is small because it reuses the request path, and a
+change of a few hundred cells moves with synthesis noise. The top gains four
+generators with their own 36-bit line registers (144 flops), the setup and
+the clear registers. The fast-clear slice places at 50.9% in the frozen
+outline. The floorplan check holds a later revision to at most 57% (the
+expected 55% and its tolerance), and the base to 51% +- 2, since the base
+sized the outline. The outline, the slice placement and the pins are held
+equal to the base's by the abstract check, which compares the two revisions'
+slice LEF and the slices' placement in the two top DEFs.
 
 RTL freeze
 ----------

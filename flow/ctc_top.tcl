@@ -37,8 +37,8 @@ set m5_offset 0.3
 set m6_width 0.288
 set m6_offset 0.513
 set m7_width 0.544                   ;# the widest M7 in the width table, under the 0.64 um limit
-set m7_pitch 2.7                     ;# twice as dense as M8 and M9, for the drop into the slices' M6 pins
-set m7_offset 2.7
+set m7_pitch 2.16                    ;# 2.5 times as dense as M8 and M9, for the drop into the slices' M6 pins
+set m7_end_clearance 0.1             ;# least gap between an M7 strap edge and a slice's M6 pin end
 set upper_width 1.6
 set upper_pitch 5.4
 set upper_offset 2.7
