@@ -18,18 +18,16 @@ FILES_ctc_top := $(call variant_list,rtl/ctc_top.f)
 include tools/tools.mk
 
 # FROZEN OUTLINE AND PINS
-# A revision other than the base is laid out in the base's slice outline and pins. Its slice
-# floorplan takes die, rows, SRAM places and pins from the base's slice floorplan DEF, and its top
-# floorplan the west pins, which the pin placer would move, from the base's top floorplan DEF.
-# Both are built if missing and never rebuilt from here.
+# Every revision's slice takes die, rows, SRAM places and pins from the frozen slice floorplan,
+# made from the base at the freeze by scripts/freeze_floorplan.py. A revision other than the base
+# takes the top's west pins, which the pin placer would move, from the base's top floorplan DEF,
+# which is built if missing and never rebuilt from here.
+frozen_floorplan_ctc_slice = flow/ctc_slice_floorplan.def
 BASE_BUILD ?= build
 ifneq ($(filter-out base,$(VARIANT)),)
 ifeq ($(abspath $(or $(BUILD),build)),$(abspath $(BASE_BUILD)))
 $(error VARIANT=$(VARIANT) needs a build folder apart from the base's $(BASE_BUILD))
 endif
-frozen_floorplan_ctc_slice = $(BASE_BUILD)/ctc_slice/floorplan.def
-$(frozen_floorplan_ctc_slice):
-	$(MAKE) VARIANT=base BUILD=$(BASE_BUILD) ctc_slice-floorplan
 frozen_floorplan_ctc_top = $(BASE_BUILD)/ctc_top/floorplan.def
 $(frozen_floorplan_ctc_top):
 	$(MAKE) VARIANT=base BUILD=$(BASE_BUILD) ctc_top-floorplan

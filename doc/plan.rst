@@ -922,11 +922,18 @@ outlines that go with it are:
      - slice row, margins and notch rule as above
 
 From the freeze on, a change of the RTL needs a reason from a report, a
-review or a failing test, written in its commit. The fast-clear revision is
-built in the same slice outline and pins.
+review or a failing test, written in its commit. The slice's outline, rows,
+SRAM places and pins are frozen in ``flow/ctc_slice_floorplan.def``, which
+``scripts/freeze_floorplan.py`` wrote from the base's floorplan at commit
+``3463f2e``, and every revision's slice floorplan reads it. Before that file
+the floorplan sized the core from the cell area, so a later change of the
+netlist could have moved the outline and the pins. The fast-clear revision
+is built in the same slice outline and pins.
 
-Three changes have been made since the freeze, all at the top. None moved an
-outline, and the slice's RTL is unchanged.
+Four changes have been made to the base revision since the freeze, three
+at the top and one in the slice. None moved an outline or a pin. The
+fast-clear revision's RTL stands behind the revision package and leaves the
+base netlists as they were (section Fast-clear revision).
 
 .. list-table::
    :header-rows: 1
@@ -945,6 +952,14 @@ outline, and the slice's RTL is unchanged.
      - the slices' ``scan_in`` gated by ``scan_en``
      - the top's equivalence and RTL checks: 16 macro inputs rewired by
        stitching
+   * - the commit after ``3463f2e``
+     - the slice's fill request leaves through a skid buffer, and its line
+       is chosen from the miss entries alone, so ``mc_fill_req_ready``
+       reaches only the buffer's own registers
+     - flat timing (``runs/base_top_items.rst``): the pin passed ten cells
+       to ``u_miss.mc_fill_req_addr`` and the fill order queue, so the
+       top's hold buffer on it decided the flat setup margin (+29.2 ps,
+       +10.4 ps after a rebuild, +45.4 ps with the skid buffer)
 
 Targets
 -------

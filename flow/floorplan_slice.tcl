@@ -46,8 +46,8 @@ foreach inst $macros {
 }
 
 # FROZEN OUTLINE
-# A later revision is built in the base's outline. Its die, rows, SRAM places and pins are read
-# from the base's floorplan DEF, which must list exactly the netlist's ports.
+# Since the freeze the die, rows, SRAM places and pins are read from the frozen floorplan, which
+# must list exactly the netlist's ports. Without it the core is sized from the cell area.
 set frozen [expr {[info exists ::env(FROZEN_FLOORPLAN)] ? $::env(FROZEN_FLOORPLAN) : ""}]
 if {$frozen ne ""} {
   set handle [open $frozen]

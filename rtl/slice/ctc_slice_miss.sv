@@ -57,7 +57,8 @@ module ctc_slice_miss
   logic [MISS_DEPTH-1:0] waiting;
   logic [MISS_DEPTH-1:0] candidate;
   logic [MISS_DEPTH-1:0] send;
-  logic                  request_free;
+  logic                  request_room;
+  logic [35:0]           candidate_mline;
 
   // SAME-LINE CHECK
   always_comb begin
@@ -101,24 +102,29 @@ module ctc_slice_miss
     end
   end
 
-  assign request_free = ~mc_fill_req_valid | mc_fill_req_ready;
-  assign send = request_free ? candidate : '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mc_fill_req_valid <= 1'b0;
-    end else if (request_free) begin
-      mc_fill_req_valid <= |candidate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  // The request leaves through a skid buffer, so mc_fill_req_ready reaches only the buffer's
+  // own registers and not the choice of the entry, the order queue or the entry flags.
+  always_comb begin
+    candidate_mline = '0;
     for (int k = 0; k < MISS_DEPTH; k++) begin
-      if (send[k]) begin
-        mc_fill_req_addr <= entry_mline[k];
-      end
+      candidate_mline = candidate_mline | ({36{candidate[k]}} & entry_mline[k]);
     end
   end
+
+  assign send = request_room ? candidate : '0;
+
+  ctc_skid #(
+    .WIDTH (36)
+  ) u_request (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (|candidate),
+    .in_ready  (request_room),
+    .in_data   (candidate_mline),
+    .out_valid (mc_fill_req_valid),
+    .out_ready (mc_fill_req_ready),
+    .out_data  (mc_fill_req_addr)
+  );
 
   // STATUS
   always_ff @(posedge clk) begin
