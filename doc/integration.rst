@@ -110,7 +110,8 @@ Each controller has four obligations toward its slice.
 * It returns fill data in the order of its fill requests, one transfer for
   each request.
 * It completes an accepted write-back ahead of any later fill request for
-  the same address.
+  the same address, and write-backs of one address in the order it
+  accepts them.
 * It is reset with the core, because the slice restarts its credits and
   drops write-backs not yet accepted when ``rst_n`` is applied.
 

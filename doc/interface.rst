@@ -333,7 +333,11 @@ A dirty line that is evicted or flushed goes out on ``mc_wb_valid``,
 ``mc_wb_ready``, ``mc_wb_addr[35:0]`` and ``mc_wb_data[127:0]``, a valid/ready
 port. Clean lines are never written back. The controller must complete an
 accepted write-back ahead of any fill request for the same address that it
-accepts later. A fill request for a line whose write-back is waiting goes out
+accepts later, and must complete write-backs of one address in the order in
+which it accepts them. In the fast-clear revision a line can be written
+back twice while the first write-back still waits in the controller (a
+whole-line clear installs it again without a fill), so only that order
+leaves the later copy in memory. A fill request for a line whose write-back is waiting goes out
 no earlier than the cycle after that write-back transfers.
 
 Slice status

@@ -8,6 +8,11 @@ runs them outside CI and fails when a run reports an error, a stuck state, a
 request that can never complete, a case that was never reached, or when it
 cannot run. Logs and counterexample traces are written to ``build/model/``.
 
+Both models hold both revisions. The constant ``FAST_CLEAR_REVISION`` adds
+the clear command and the rules that come with it, and every run names its
+revision. With the constant off a model is the base model, and its base runs
+visit the same number of states as before the clear was added.
+
 Messages model
 --------------
 
@@ -26,6 +31,9 @@ the run with an error.
    * - request (``xb_*``)
      - top to slice
      - none, the slice holds ``xb_ready`` low instead
+   * - clear (``xb_*``, fast-clear revision)
+     - top to slice
+     - none, as a request
    * - flush
      - top to slice
      - none, the top sends one at a time
@@ -49,11 +57,63 @@ The controller takes a write-back into a one-entry queue and writes memory
 later. It returns fills in request order and holds a fill while an earlier
 write-back of the same line is still queued.
 
-Size: one set of two ways, three metadata lines of one data line each,
-states 0 and one compressed format, two pending and two miss entries, a
-command queue of two, ``CMD_CREDITS`` = 1, a controller fill queue of two,
+A clear names a metadata line, a code and either every data line of it or
+one data line. The one-line form stands for a partial clear, so it is sent
+only at sizes with two data lines a metadata line. The top sends no clear
+while a flush is busy. The slice treats a clear as a request that sends no
+command:
+
+* It parks behind every parked request of its metadata line, and every later
+  request of that line parks behind it, whatever the data lines.
+* A hit rewrites the nibbles of its range and sets the line dirty.
+* A whole-line clear that misses takes a miss entry that sends no fill
+  request. An install then takes the place of a fill: victim, write-back of
+  a dirty victim, and the line placed clean with the code in every nibble.
+  The clear is the oldest waiter and replays first, as a hit, and that
+  replay sets the line dirty.
+* A partial clear that misses is fetched and replays like a parked write.
+
+An install can put a line back into the slice while the controller still
+queues an older write-back of that line. The model then marks the queued copy
+as superseded. The newer copy can only leave the slice after the queued one,
+so memory ends right only if the controller writes one address in the order
+in which it accepts the write-backs (see Counterexamples).
+
+The base size is one set of two ways, three metadata lines of one data line
+each, states 0 and one compressed format, two pending and two miss entries,
+a command queue of two, ``CMD_CREDITS`` = 1, a controller fill queue of two,
 and at most two requests outstanding at the top. The opcodes are read,
-partial write and compressed write.
+partial write and compressed write. The fast-clear revision at the base
+size passes too, but it visits 15,212,436 states in 13 minutes, so the
+clear runs that ``make model`` makes are smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision
+     - metadata lines
+     - ways
+     - data lines a line
+     - clears
+   * - ``ctc_messages``
+     - base
+     - 3
+     - 2
+     - 1
+     - none
+   * - ``ctc_messages_clear``
+     - fast clear
+     - 2
+     - 1
+     - 1
+     - whole line
+   * - ``ctc_messages_clear_word``
+     - fast clear
+     - 1
+     - 1
+     - 2
+     - whole line and one data line
 
 Pipeline model
 --------------
@@ -63,10 +123,10 @@ cycle in which every stage works on the registered state. What the
 controller offers in that cycle (a fill, ``mc_wb_ready``, a credit) is chosen
 freely. The top loads X between two cycles.
 
-* ``X`` holds one request or a flush.
-* ``A`` arbitrates (victim read, fill, replay, flush walk, new request), reads
-  the tag word and the valid and dirty flops and compares the request with
-  every pending and miss entry.
+* ``X`` holds one request, clear or flush.
+* ``A`` arbitrates (victim read, install or fill, replay, flush walk, new
+  request), reads the tag word and the valid and dirty flops and compares the
+  request with every pending and miss entry.
 * ``T`` reads the data word of the hit way, the victim or the walked way.
 * ``L`` forwards from the write buffer, applies the hazard check and commits
   the issue decision.
@@ -79,50 +139,108 @@ line that says whether it holds the line's current state. The controller
 samples the flag when it takes a fill request, and a stale line comes back
 with every nibble wrong, so a lost write-back shows at the next fill.
 
-The model runs at two sizes, set by five constants at its top. ``make
-model`` derives the second from the first.
+In the fast-clear revision the pipeline follows the plan (section
+Fast-clear revision, Slice):
+
+* The same-line rule of the messages model applies in A, in the hazard check
+  of L and in the choice of the replay. Replays of one metadata line are
+  granted in arrival order.
+* A partial clear that hits reads its word in T, merges the code in L and
+  writes the word through the write buffer. A whole-line clear that hits
+  reads nothing. T holds it while the write buffer holds a word or L writes
+  one, A stalls behind it, and in L it writes the line into the empty buffer.
+* The install is a source of A beside the fill, with the fill's set lock,
+  victim choice, victim read and tag write. Installs and fills take turns
+  when both wait. Both wait for an idle engine, no waiter left, an empty
+  write-back buffer and no flush walk.
+* A clear counts as one command slot in the room check and sends no
+  command.
+
+The model runs at five sizes, set by constants at its top. ``make model``
+derives the others from the source's own, which is the base tables size.
 
 .. list-table::
    :header-rows: 1
 
-   * - size
+   * - run
+     - revision
      - data lines a word
+     - metadata lines
+     - pending entries
      - requests outstanding
      - flush
      - credit and write-back timing
      - completion checked
-   * - tables
+   * - ``ctc_pipeline`` (tables)
+     - base
      - 1
+     - 3
+     - 2
      - 3
      - yes
      - free
      - yes
-   * - word
+   * - ``ctc_pipeline_word``
+     - base
+     - 2
+     - 3
      - 2
      - 2
      - no
      - the next cycle
      - stuck states only
+   * - ``ctc_pipeline_clear``
+     - fast clear
+     - 1
+     - 3
+     - 2
+     - 2
+     - yes
+     - free
+     - yes
+   * - ``ctc_pipeline_clear_tables``
+     - fast clear
+     - 1
+     - 3
+     - 2
+     - 3
+     - yes
+     - the next cycle
+     - yes
+   * - ``ctc_pipeline_clear_word``
+     - fast clear
+     - 2
+     - 2
+     - 3
+     - 3
+     - no
+     - the next cycle
+     - yes
 
-Both sizes have one set of two ways, three metadata lines, two pending and
-two miss entries, a command queue of two, ``CMD_CREDITS`` = 1 and the same
-three opcodes.
+Every size has one set of two ways, two miss entries, a command queue of two
+and ``CMD_CREDITS`` = 1. The clear sizes offer whole-line clears, and the
+clear word size partial clears as well, beside the three opcodes.
 
 Checks
 ------
 
 * Ownership: a metadata line is valid in at most one way and has one owner
   among the ways, the write-back buffer and the controller's write queue. A
-  line has at most one miss entry and a missing line is not cached.
+  line has at most one miss entry and a missing line is not cached. A
+  write-back that an install superseded does not count as an owner, and the
+  model checks that a newer copy of its line is then in the slice, dirty or
+  with its clear still to replay.
 * Data: a reference memory holds each data line's state as the commands
   leave it. A read or decompress command must carry the reference state, and
   the owner of every line (a way with its write buffer word, the write-back
   buffer, the controller's queue or memory) must hold the reference state in
   every state, so a fill or write-back that loses a change fails where it
-  happens.
+  happens. A clear writes the reference where it writes the line, and an
+  install writes it at the tag write.
 * Order: a scoreboard keeps each data line's requests in the order the slice
-  took them from ``xb_*``. A command for a request that is not the oldest
-  outstanding one on its data line fails.
+  took them from ``xb_*``. A whole-line clear stands in the order of every
+  data line of its metadata line. A command, or the write of a clear, for a
+  request that is not the oldest outstanding one on its data line fails.
 * Progress: every run rejects a state from which nothing moves, and the runs
   that check completion require that from every state all outstanding
   requests and the flush can complete.
@@ -138,6 +256,12 @@ Checks
        request taken with no credit left, request parked behind an earlier
        one, flush writing back a dirty line, fill request for a line that the
        controller has yet to write
+   * - messages, fast clear
+     - clear hitting, clear installing its line, install writing back a dirty
+       victim, install while the controller holds a write-back of the line,
+       install waiting for the write-back of its line, request parked behind
+       a clear of another data line, clear parked behind a request of
+       another data line, partial clear replayed on a fetched line
    * - pipeline
      - fill taking the lock with operations in T or L (DR1), request held in
        X by a full pending table (DR2), forwarding from the write buffer, two
@@ -146,17 +270,34 @@ Checks
        victim written back, flush writing back a dirty line, an operation in
        T parking behind a miss committed after its A, commands waiting for a
        credit
+   * - pipeline, fast clear
+     - install taking the lock with operations in T or L, install waiting
+       for the write-back of its line, install writing back a dirty victim,
+       whole-line clear held in T for the write buffer, install going ahead
+       of a fill that the controller holds, fill going ahead of a waiting
+       install, an operation in T parking behind a clear taken after its A,
+       clear parked behind a request of another data line, request parked
+       behind a clear of another data line, partial clear replayed on a
+       fetched line, partial clear forwarded from the write buffer, a read, a
+       clear and a write waiting on one fill (DR19)
 
-A case that a size cannot reach counts as covered at that size (merging at
-the tables size, the flush and the write-back wait at the word size).
+A case that a size cannot reach counts as covered at that size: merging at
+the tables sizes, the flush at the sizes without it, the waits for a
+write-back where the controller takes it in the next cycle, victims, second
+fills and the turns of installs and fills where every line fits in the set,
+the clear cases at the base sizes, and the cases that need two data lines,
+or three pending entries, where a size has fewer.
 
 Results
 -------
 
 rumur 2025.02.02, verifiers compiled with ``cc -O2 -mcx16``, four threads,
-on the 15-core build machine. The completion check runs on one thread after
-the search and takes most of the time. Times are the lower and upper of two
-runs. ``make model`` took 5 to 7 minutes, compilation included.
+on the 15-core build machine while other jobs kept a load of 8 to 11 on it.
+The completion check runs on one thread after the search and takes most of
+the time. Times are the lower and upper of three runs of ``make model``,
+which took 14.4 to 16.7 minutes, compilation included. Before the clear was
+added the three base runs took 129 s, 125 s and 21 s on the same machine,
+with the same state counts. Every run stays under five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -166,20 +307,45 @@ runs. ``make model`` took 5 to 7 minutes, compilation included.
      - search
      - total
      - result
-   * - messages
+   * - ``ctc_messages``
      - 4,159,546
-     - 38 to 40 s
-     - 131 to 147 s
+     - 46 to 52 s
+     - 197 to 211 s
      - no error, all cases reached
-   * - pipeline, tables
+   * - ``ctc_messages_clear``
+     - 540,162
+     - 4 s
+     - 18 s
+     - no error, all cases reached
+   * - ``ctc_messages_clear_word``
+     - 153,340
+     - 1 s
+     - 4 s
+     - no error, all cases reached
+   * - ``ctc_pipeline`` (tables)
      - 1,783,318
-     - 21 to 24 s
-     - 151 to 177 s
+     - 24 to 25 s
+     - 177 to 184 s
      - no error, all cases reached
-   * - pipeline, word
+   * - ``ctc_pipeline_word``
      - 1,786,783
-     - 25 to 27 s
-     - 26 to 28 s
+     - 35 to 37 s
+     - 35 to 38 s
+     - no error, all cases reached
+   * - ``ctc_pipeline_clear``
+     - 1,872,208
+     - 26 to 30 s
+     - 187 to 207 s
+     - no error, all cases reached
+   * - ``ctc_pipeline_clear_tables``
+     - 1,326,400
+     - 12 to 15 s
+     - 88 to 102 s
+     - no error, all cases reached
+   * - ``ctc_pipeline_clear_word``
+     - 2,296,793
+     - 29 to 30 s
+     - 155 to 156 s
      - no error, all cases reached
 
 Rules decided in the models
@@ -221,6 +387,41 @@ loosely. The RTL and the bench follow them.
     the write-back buffer is free, and requests behind the flush wait in X.
 11. A request dirties a line and uses the write buffer only when a nibble
     changes value.
+
+The fast-clear revision keeps these and adds the following, beside what the
+plan's section Fast-clear revision states.
+
+12. The same-line compare matches when the older or the younger request is a
+    clear, in A, in the hazard check of L and in the choice of the replay. A
+    replay also waits for every older entry of its metadata line that has
+    not been granted, which replaces rule 6 by arrival order per metadata
+    line. An older entry that is in flight blocks it only when the two match.
+    The plan says that the base RTL already replays in this order, while
+    rule 6 allows more. The base runs keep rule 6, which includes the
+    stricter order.
+13. An install's miss entry sends no fill request and is skipped by the
+    fill request order of rule 8. A controller fill answers the oldest miss
+    entry that is not an install.
+14. An install waits for the same conditions as a fill in rule 7. Because
+    the write-back buffer is empty, an install never meets an older copy of
+    its line there.
+15. The install takes its code from the oldest pending entry of its line,
+    which must be the whole-line clear. After reset an install goes ahead of
+    a waiting fill.
+16. The installed line is clean until its clear replays. The reference takes
+    the code at the tag write and memory is stale from then on, so an
+    eviction or flush of the clean line in between fails the data check. It
+    never happens, because the clear is the first waiter.
+17. T holds a whole-line clear that hits while the write buffer holds a word
+    or L writes one in the same cycle.
+18. A clear that hits points the pseudo-LRU away from its way, as a hit does.
+19. The pipeline model's top starts a clear as soon as a flush walk has
+    ended. The real top waits until ``FLUSH_BUSY`` falls, which is later, so
+    the model covers more. The messages model waits for ``FLUSH_BUSY``.
+20. The controller must write back one address in the order in which it
+    accepts the write-backs, because of the superseded write-back above.
+    The interface specification (section Controller ports, Write-backs) has
+    to state it.
 
 Counterexamples
 ---------------
@@ -280,6 +481,93 @@ run.
   before the misses are done (a miss is still outstanding when the walk
   ends): both fail on their first occurrence.
 
+We also ran the fast-clear sizes with the same-line rule that the design
+review rejected (DR19): a clear compared by its first nibble only, and
+replays of different data lines in any order. Nibbles 0 and 1 stand for two
+data lines of A, A is not cached and its memory holds state 0, and the code
+is nonzero. The cycles count from the first request's cycle in A, and each
+request passes A one cycle after it transfers on ``xb_*``.
+
+* Pipeline model, the rejected rule (10 cycles): whole-line clear C1 of A,
+  with the first nibble 1, misses and takes an install entry, and clear C2
+  of A reaches A in cycle 3 and parks behind it. A is installed and C1 replays. A read of
+  nibble 0 reaches A in cycle 8 while C2 waits for C1 to leave the table,
+  matches neither clear and hits ahead of C2. With one code this is seen
+  only by the scoreboard. Bench case ``clear_twice``: C1 with one code and
+  C2 with another, then the read, which must carry C2's code.
+* Messages model, the rejected rule (5 steps): a whole-line clear of A
+  misses, a read of A.0 arrives, A is installed, and the read hits ahead of
+  the parked clear. It reads the installed code, which is the right state,
+  so only the scoreboard sees it. A partial write in place of the read is
+  lost when the clear replays, which ``clear_park`` below covers.
+
+We then weakened each half of the rule alone, with at most one clear
+outstanding, so that the traces keep the shape of the review's case.
+
+* Later requests compared by the first nibble alone (11 cycles): read A.1
+  in cycle 1 misses, whole-line clear C (first nibble 1) reaches A in cycle
+  4 and parks, the fill request goes out in cycle 4 and the fill transfers
+  in cycle 5.
+  The read's replay is granted in cycle 8 and C waits for it. A read of
+  A.0 reaches A in cycle 9, matches nothing and issues with state 0 in cycle
+  11, ahead of C. Bench case ``clear_park_late``: the read of A.0 must carry
+  the code.
+* The same with replays in any order and the three requests parked on one
+  fill, as the review gives it (12 cycles, new requests held while waiters
+  are left): read A.1 in cycle 1, clear C in cycle 2, read A.0 in cycle 5,
+  fill in cycle 6. The replays go read A.1, read A.0, and C last, so the
+  read of A.0 carries state 0. With a partial write to A.0 in its place the
+  write is lost when C replays, and a later read of A.0 carries the code
+  instead of 0. Bench case ``clear_park``: read A.1, whole-line clear of A
+  and partial write of A.0 before the fill, then a read of A.0, which must
+  carry 0 after the write and the code never.
+* The clear's own check by its first nibble alone (11 cycles): read A.1 in
+  cycle 1 misses, a second read of A.1 reaches A in cycle 4 and parks, the
+  fill transfers in cycle 5, and the first read's replay is granted in cycle
+  8. A whole-line clear (first nibble 0) reaches A in cycle 9, matches
+  neither parked read and hits, so the second read replays after it with
+  the code. Bench case ``clear_park_older``: the second read must carry 0.
+
+Replays in any order with the full same-line compare pass every check at
+the clear word size (2,297,477 states) and at the messages clear word size.
+The compare alone keeps the order, and the model does not show that arrival
+order across data lines is needed.
+
+The fast-clear rules decided above have these alternatives, each of which
+fails:
+
+* The ownership check kept as in the base (messages model, 12 steps, one
+  way and two lines): whole-line clears of B and of A both
+  install, and B's clear replays and dirties it. A second clear of B misses
+  while A's install has evicted B into the write-back buffer, the
+  controller accepts B's write-back into its queue, and B is installed
+  again before the controller has written the old copy. Two owners of B
+  exist. This is the legal behaviour that needs rule 20. Bench case
+  ``clear_wb_order``: clear B, evict it with four other lines of its set,
+  hold the controller's write of B's write-back, clear B again, flush, and
+  check that memory holds the second clear's state.
+* Install without waiting for the write-back buffer (pipeline model, 29
+  cycles): a compressed write dirties A, a flush walks and evicts A with
+  ``mc_wb_ready`` held low, and a whole-line clear of A misses and installs
+  A while A's old copy still waits in the write-back buffer. Two owners of A
+  exist. The real top would hold this clear until ``FLUSH_BUSY`` falls
+  (rule 19), but an eviction by a fill leaves A in the write-back buffer in
+  the same way. Fix: rule 14. Bench case ``clear_after_evict``: evict a
+  dirty A with ``mc_wb_ready`` low, send a whole-line clear of A, and
+  release ``mc_wb_ready`` only afterwards. A must not be installed before
+  its write-back transfers, and the write-back must carry the old state.
+* A partial clear installed without a fetch (messages model, 14 steps):
+  a partial clear of A.1 misses and installs A with 0 in nibble 0, a flush
+  writes A back, and a partial clear of A.0 installs A again with 0 in
+  nibble 1, which the first clear had set to the code. Fix: the plan's
+  fetch for a partial miss (DR20). Bench case ``clear_partial_miss``: that
+  sequence, then a read of A.1, which must carry the code.
+* A clear hit that leaves the line clean (messages model, 7 steps): the
+  clear of B installs B and replays, leaving it clean, and an install of A
+  evicts B without a write-back. Memory keeps B's old state. Fix: the plan's
+  dirty bit on every clear. Bench case ``clear_evict``: clear B, evict it,
+  read B back through a fill, which must carry the code.
+
 Left out
 --------
 
@@ -295,10 +583,29 @@ Left out
   reservation of the buffer at A is not exercised.
 * The full uncompressed write, requests to surfaces that are not
   compressible, a second compressed format and the second 64-bit word of a
-  metadata line are left out. So are reset, the fast-clear revision and the
-  ``idle`` output of the pipeline model.
-* The messages model has one data line per metadata line and at most two
-  outstanding requests. The pipeline model at the word size checks no
-  completion, only stuck states.
+  metadata line are left out. So are reset and the ``idle`` output of the
+  pipeline model.
+* The messages model has at most two outstanding requests, and one data
+  line per metadata line except in its clear word run. The pipeline model
+  at the word size checks no completion, only stuck states.
 * In the pipeline model the controller writes memory when it accepts a
   write-back.
+* A metadata line is one word, so a whole-line clear writes one buffer word
+  where the slice writes two into both entries. The claim that a
+  word-changing request behind it still finds a buffer entry (DR22) and a
+  partial clear of the second word (DR20) are not modelled, and the hold in
+  T is checked only against the one word.
+* The code shares the one nonzero state with the compressed format, so only
+  the scoreboard tells a cleared nibble from a compressed one, and two
+  clears with different codes are not modelled (see ``clear_twice``).
+* The top's clear engine, the split by the hash, ``CLEAR_BUSY`` and a core
+  reset during a clear are left out. Clears reach X as requests do.
+* The messages clear runs have one way, and the messages clear word run has
+  one metadata line, so it has no eviction. Two data lines with two
+  metadata lines and one way passed 8.8 million states in eight minutes on
+  one thread and were stopped. The pipeline clear word run has two ways and
+  two lines, so it has no eviction, and it has no flush and no free timing.
+  The clear runs with the flush and free timing have one data line a word.
+* The completion check asks that every state can reach completion, not that
+  every schedule does, so it does not bound how long an install or a fill
+  waits for the other (DR24).

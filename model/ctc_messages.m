@@ -10,6 +10,7 @@ const
   CMD_CREDITS : 1;
   FILL_QUEUE_DEPTH : 2;  -- fill requests the controller holds
   REQUEST_LIMIT : 2;     -- requests the top keeps outstanding
+  FAST_CLEAR_REVISION : false;
 
 -- TYPES
 type
@@ -20,12 +21,13 @@ type
   State : 0..FORMAT_COUNT;        -- 0 uncompressed
   Word : array [Nibble] of State;
 
-  Opcode : enum { READ, PARTIAL_WRITE, COMPRESSED_WRITE };
+  Opcode : enum { READ, PARTIAL_WRITE, COMPRESSED_WRITE, FAST_CLEAR };
   Request : record
     opcode : Opcode;
     line : Line;
-    nibble : Nibble;
-    format : State;               -- 0 unless a compressed write
+    nibble : Nibble;              -- undefined for a full clear
+    format : State;               -- compressed format or cleared code, else 0
+    full : boolean;               -- clear of every nibble of the line
   end;
 
   CommandCode : enum { CMD_READ, CMD_WRITE, CMD_CWRITE, CMD_DECOMPRESS };
@@ -41,6 +43,7 @@ type
     entry : array [0..REQUEST_LIMIT-1] of record
       opcode : Opcode;
       format : State;
+      full : boolean;
     end;
   end;
 
@@ -73,6 +76,7 @@ var
   pending_count : 0..PENDING_DEPTH;
   miss : array [0..MISS_DEPTH-1] of record
     line : Line;
+    install : boolean;            -- full clear, installed without a fetch
     requested : boolean;
   end;
   miss_count : 0..MISS_DEPTH;
@@ -86,47 +90,79 @@ var
   fill_queue : array [0..FILL_QUEUE_DEPTH-1] of Line;
   fill_queue_count : 0..FILL_QUEUE_DEPTH;
   write_queue : Copy;
+  superseded : boolean;           -- an install put the queued line back into the slice
   metadata : array [Line] of Word;
 
+-- REQUEST SHAPES
+function covers(r : Request; n : Nibble) : boolean;
+begin
+  return (r.opcode = FAST_CLEAR & r.full) | r.nibble = n;
+end;
+
+-- Same-line rule: a clear is ordered against every data line of its
+-- metadata line.  The older request comes first.
+function matches(a : Request; b : Request) : boolean;
+begin
+  return a.line = b.line & (a.opcode = FAST_CLEAR | b.opcode = FAST_CLEAR | a.nibble = b.nibble);
+end;
+
 -- SCOREBOARD
+-- A full clear stands in the order of every data line of its metadata line.
 function outstanding() : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
 var
   total : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
+  full : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
 begin
   total := 0;
+  full := 0;
   for m : Line do
     for n : Nibble do
       total := total + expected[m][n].count;
+      for i := 0 to REQUEST_LIMIT-1 do
+        if i < expected[m][n].count & expected[m][n].entry[i].full then
+          full := full + 1;
+        endif;
+      endfor;
     endfor;
   endfor;
-  return total;
+  return total - full + full / NIBBLE_COUNT;
 end;
 
 procedure expect(r : Request);
 var
   slot : 0..REQUEST_LIMIT-1;
 begin
-  slot := expected[r.line][r.nibble].count;
-  expected[r.line][r.nibble].entry[slot].opcode := r.opcode;
-  expected[r.line][r.nibble].entry[slot].format := r.format;
-  expected[r.line][r.nibble].count := slot + 1;
+  for n : Nibble do
+    if covers(r, n) then
+      slot := expected[r.line][n].count;
+      expected[r.line][n].entry[slot].opcode := r.opcode;
+      expected[r.line][n].entry[slot].format := r.format;
+      expected[r.line][n].entry[slot].full := r.full;
+      expected[r.line][n].count := slot + 1;
+    endif;
+  endfor;
 end;
 
 procedure complete(r : Request);
 begin
-  alias order : expected[r.line][r.nibble] do
-    if order.count = 0 then
-      error "command for a request that was never sent";
+  for n : Nibble do
+    if covers(r, n) then
+      alias order : expected[r.line][n] do
+        if order.count = 0 then
+          error "command for a request that was never sent";
+        endif;
+        if order.entry[0].opcode != r.opcode | order.entry[0].format != r.format
+           | order.entry[0].full != r.full then
+          error "request passed an earlier one to the same data line";
+        endif;
+        for i := 0 to REQUEST_LIMIT-2 do
+          order.entry[i] := order.entry[i+1];
+        endfor;
+        undefine order.entry[REQUEST_LIMIT-1];
+        order.count := order.count - 1;
+      endalias;
     endif;
-    if order.entry[0].opcode != r.opcode | order.entry[0].format != r.format then
-      error "request passed an earlier one to the same data line";
-    endif;
-    for i := 0 to REQUEST_LIMIT-2 do
-      order.entry[i] := order.entry[i+1];
-    endfor;
-    undefine order.entry[REQUEST_LIMIT-1];
-    order.count := order.count - 1;
-  endalias;
+  endfor;
 end;
 
 -- SLICE LOOKUPS
@@ -145,13 +181,24 @@ begin
   return exists i : 0..MISS_DEPTH-1 do i < miss_count & miss[i].line = m endexists;
 end;
 
-function parked_before(m : Line; n : Nibble; limit : 0..PENDING_DEPTH) : boolean;
+function parked_before(r : Request; limit : 0..PENDING_DEPTH) : boolean;
 begin
   return exists i : 0..PENDING_DEPTH-1 do
-    i < limit & pending[i].request.line = m & pending[i].request.nibble = n
+    i < limit & matches(pending[i].request, r)
   endexists;
 end;
 
+-- Parked requests of one data line replay in arrival order, and in the
+-- fast-clear revision those of one metadata line.
+function replay_blocked(i : 0..PENDING_DEPTH-1) : boolean;
+begin
+  return exists j : 0..PENDING_DEPTH-1 do
+    j < i & pending[j].request.line = pending[i].request.line
+    & (FAST_CLEAR_REVISION | matches(pending[j].request, pending[i].request))
+  endexists;
+end;
+
+-- A clear sends no command but is counted like a read.
 function command_need(r : Request) : 1..2;
 begin
   if r.opcode = PARTIAL_WRITE then
@@ -171,11 +218,42 @@ end;
 function next_fill_request() : 0..MISS_DEPTH;
 begin
   for i := 0 to MISS_DEPTH-1 do
-    if i < miss_count & !miss[i].requested then
+    if i < miss_count & !miss[i].install & !miss[i].requested then
       return i;
     endif;
   endfor;
   return MISS_DEPTH;
+end;
+
+-- the miss that the next fill must answer
+function fill_head() : 0..MISS_DEPTH;
+begin
+  for i := 0 to MISS_DEPTH-1 do
+    if i < miss_count & !miss[i].install then
+      return i;
+    endif;
+  endfor;
+  return MISS_DEPTH;
+end;
+
+function next_install() : 0..MISS_DEPTH;
+begin
+  for i := 0 to MISS_DEPTH-1 do
+    if i < miss_count & miss[i].install then
+      return i;
+    endif;
+  endfor;
+  return MISS_DEPTH;
+end;
+
+function oldest_parked(m : Line) : 0..PENDING_DEPTH;
+begin
+  for i := 0 to PENDING_DEPTH-1 do
+    if i < pending_count & pending[i].request.line = m then
+      return i;
+    endif;
+  endfor;
+  return PENDING_DEPTH;
 end;
 
 function victim() : Way;
@@ -219,12 +297,30 @@ begin
   queue_count := queue_count + 1;
 end;
 
+-- A clear sends no command, so it updates the reference where it writes.
+procedure clear_line(r : Request; var word : Word);
+begin
+  for n : Nibble do
+    if covers(r, n) then
+      word[n] := r.format;
+      reference[r.line][n] := r.format;
+    endif;
+  endfor;
+end;
+
 procedure execute(r : Request; w : Way);
 var
   old : State;
   new : State;
 begin
   complete(r);
+  cover "clear hits and rewrites its nibbles" !FAST_CLEAR_REVISION | r.opcode = FAST_CLEAR;
+  if r.opcode = FAST_CLEAR then
+    clear_line(r, cache[w].word);
+    cache[w].dirty := true;
+    lru := WAY_COUNT - 1 - w;
+    return;
+  endif;
   old := cache[w].word[r.nibble];
   switch r.opcode
   case READ:
@@ -255,13 +351,29 @@ begin
   pending_count := pending_count + 1;
 end;
 
-procedure allocate_miss(m : Line);
+procedure allocate_miss(r : Request);
 begin
   assert miss_count < MISS_DEPTH "miss table overflow";
-  assert !miss_outstanding(m) "second miss entry for one metadata line";
-  miss[miss_count].line := m;
-  miss[miss_count].requested := false;
+  assert !miss_outstanding(r.line) "second miss entry for one metadata line";
+  miss[miss_count].line := r.line;
+  miss[miss_count].install := r.opcode = FAST_CLEAR & r.full;
+  if miss[miss_count].install then
+    undefine miss[miss_count].requested;
+  else
+    miss[miss_count].requested := false;
+  endif;
   miss_count := miss_count + 1;
+end;
+
+procedure release_miss(k : 0..MISS_DEPTH-1);
+begin
+  for i := 0 to MISS_DEPTH-2 do
+    if i >= k then
+      miss[i] := miss[i+1];
+    endif;
+  endfor;
+  undefine miss[MISS_DEPTH-1];
+  miss_count := miss_count - 1;
 end;
 
 procedure release_pending(i : 0..PENDING_DEPTH-1);
@@ -299,6 +411,7 @@ begin
     error "write-back of a line that is being fetched";
   endif;
   write_queue := c;
+  superseded := false;
 end;
 
 -- SLICE RECEIVES
@@ -310,29 +423,25 @@ begin
   credits := credits + 1;
 end;
 
-procedure slice_takes_fill(c : Copy);
+-- Victim, write-back and tag write, shared by a fill and an install.  The
+-- line goes in clean either way.
+procedure install(k : 0..MISS_DEPTH-1; c : Copy; cleared : boolean);
 var
   v : Way;
 begin
-  if miss_count = 0 then
-    error "fill with no miss outstanding";
-  endif;
-  if !miss[0].requested then
-    error "fill before its fill request";
-  endif;
-  if miss[0].line != c.line then
-    error "fill out of order";
-  endif;
-
   -- victim
   v := victim();
+  cover "dirty victim written back" LINE_COUNT <= WAY_COUNT | (cache[v].valid & cache[v].dirty);
+  cover "install writes back a dirty victim"
+    !FAST_CLEAR_REVISION | LINE_COUNT <= WAY_COUNT | (cleared & cache[v].valid & cache[v].dirty);
   if cache[v].valid & cache[v].dirty then
     writeback.valid := true;
     writeback.line := cache[v].line;
     writeback.word := cache[v].word;
-    cover "dirty victim written back" true;
   endif;
-  cover "fill taken with a second fill outstanding" miss_count = MISS_DEPTH & miss[1].requested;
+  cover "clear installs its line without a fetch" !FAST_CLEAR_REVISION | cleared;
+  cover "install while the controller holds a write-back of its line"
+    !FAST_CLEAR_REVISION | (cleared & write_queue.valid & write_queue.line = c.line);
 
   -- install
   cache[v].valid := true;
@@ -342,16 +451,31 @@ begin
   lru := WAY_COUNT - 1 - v;
 
   -- release the miss and mark its waiters
-  for i := 0 to MISS_DEPTH-2 do
-    miss[i] := miss[i+1];
-  endfor;
-  undefine miss[MISS_DEPTH-1];
-  miss_count := miss_count - 1;
+  release_miss(k);
   for i := 0 to PENDING_DEPTH-1 do
     if i < pending_count & pending[i].request.line = c.line then
       pending[i].fill_wait := true;
     endif;
   endfor;
+end;
+
+procedure slice_takes_fill(c : Copy);
+var
+  k : 0..MISS_DEPTH;
+begin
+  k := fill_head();
+  if k = MISS_DEPTH then
+    error "fill with no miss outstanding";
+  endif;
+  if !miss[k].requested then
+    error "fill before its fill request";
+  endif;
+  if miss[k].line != c.line then
+    error "fill out of order";
+  endif;
+  cover "fill taken with a second fill outstanding" LINE_COUNT = 1
+    | exists i : 0..MISS_DEPTH-1 do i != k & i < miss_count & !miss[i].install & miss[i].requested endexists;
+  install(k, c, false);
 end;
 
 -- OWNER
@@ -366,7 +490,7 @@ begin
   if writeback.valid & writeback.line = m then
     return writeback.word[n];
   endif;
-  if write_queue.valid & write_queue.line = m then
+  if write_queue.valid & write_queue.line = m & !superseded then
     return write_queue.word[n];
   endif;
   return metadata[m][n];
@@ -408,6 +532,7 @@ begin
   fill_queue_count := 0;
   undefine write_queue;
   write_queue.valid := false;
+  superseded := false;
 end;
 
 -- TOP
@@ -415,6 +540,7 @@ ruleset opcode : Opcode; m : Line; n : Nibble; format : State do
   rule "top sends a request"
     !crossbar.valid
     & outstanding() < REQUEST_LIMIT
+    & opcode != FAST_CLEAR
     & ((opcode = COMPRESSED_WRITE) = (format != 0))
   ==>
   begin
@@ -424,6 +550,31 @@ ruleset opcode : Opcode; m : Line; n : Nibble; format : State do
     crossbar.request.line := m;
     crossbar.request.nibble := n;
     crossbar.request.format := format;
+    crossbar.request.full := false;
+    expect(crossbar.request);
+  endrule;
+endruleset;
+
+-- A clear of one data line stands for a partial one, which exists only with
+-- two data lines or more.  The top starts no clear during a flush.
+ruleset m : Line; full : boolean; n : Nibble; code : 1..FORMAT_COUNT do
+  rule "top sends a clear"
+    FAST_CLEAR_REVISION & !crossbar.valid & !flush_busy
+    & outstanding() < REQUEST_LIMIT
+    & (full | NIBBLE_COUNT > 1)
+  ==>
+  begin
+    crossbar.valid := true;
+    crossbar.flush := false;
+    crossbar.request.opcode := FAST_CLEAR;
+    crossbar.request.line := m;
+    if full then
+      undefine crossbar.request.nibble;
+    else
+      crossbar.request.nibble := n;
+    endif;
+    crossbar.request.format := code;
+    crossbar.request.full := full;
     expect(crossbar.request);
   endrule;
 endruleset;
@@ -461,13 +612,21 @@ begin
 
   w := way_of(r.line);
   cover "request taken with no credit left" credits = 0;
-  if parked_before(r.line, r.nibble, pending_count) | miss_outstanding(r.line) then
-    cover "request parks behind an earlier one" parked_before(r.line, r.nibble, pending_count);
+  if parked_before(r, pending_count) | miss_outstanding(r.line) then
+    cover "request parks behind an earlier one" parked_before(r, pending_count);
+    cover "request parks behind a clear of another data line" NIBBLE_COUNT = 1 | !FAST_CLEAR_REVISION
+      | (r.opcode != FAST_CLEAR & exists i : 0..PENDING_DEPTH-1 do
+           i < pending_count & pending[i].request.line = r.line
+           & pending[i].request.opcode = FAST_CLEAR & !covers(pending[i].request, r.nibble) endexists);
+    cover "clear parks behind a request of another data line" NIBBLE_COUNT = 1 | !FAST_CLEAR_REVISION
+      | (r.opcode = FAST_CLEAR & exists i : 0..PENDING_DEPTH-1 do
+           i < pending_count & pending[i].request.line = r.line
+           & pending[i].request.opcode != FAST_CLEAR & !covers(r, pending[i].request.nibble) endexists);
     park(r);
   elsif w != WAY_COUNT then
     execute(r, w);
   else
-    allocate_miss(r.line);
+    allocate_miss(r);
     park(r);
   endif;
 endrule;
@@ -518,7 +677,7 @@ ruleset i : 0..PENDING_DEPTH-1 do
     i < pending_count
     & flush_phase != FLUSH_WALK
     & !miss_outstanding(pending[i].request.line)
-    & !parked_before(pending[i].request.line, pending[i].request.nibble, i)
+    & !replay_blocked(i)
     & queue_count + command_need(pending[i].request) <= QUEUE_DEPTH
     & (way_of(pending[i].request.line) != WAY_COUNT | miss_count < MISS_DEPTH)
   ==>
@@ -529,14 +688,44 @@ ruleset i : 0..PENDING_DEPTH-1 do
     r := pending[i].request;
     w := way_of(r.line);
     if w != WAY_COUNT then
+      cover "partial clear replays on a fetched line" NIBBLE_COUNT = 1 | !FAST_CLEAR_REVISION
+        | (r.opcode = FAST_CLEAR & !r.full & pending[i].fill_wait);
       execute(r, w);
       release_pending(i);
     else
       assert !pending[i].fill_wait "line evicted ahead of its waiters";
-      allocate_miss(r.line);
+      allocate_miss(r);
     endif;
   endrule;
 endruleset;
+
+-- A full clear that missed takes the place of a fill: its line is installed
+-- clean with the cleared code, and the clear, the oldest waiter, replays
+-- first and sets it dirty.  The reference takes the code at the install.
+rule "slice installs a line for a clear"
+  next_install() < MISS_DEPTH & fill_ready()
+==>
+var
+  k : 0..MISS_DEPTH-1;
+  i : 0..PENDING_DEPTH;
+  r : Request;
+  c : Copy;
+begin
+  k := next_install();
+  i := oldest_parked(miss[k].line);
+  assert i != PENDING_DEPTH "install without its clear";
+  r := pending[i].request;
+  assert r.opcode = FAST_CLEAR & r.full "install behind an older request";
+
+  c.valid := true;
+  c.line := r.line;
+  undefine c.word;
+  clear_line(r, c.word);
+  if write_queue.valid & write_queue.line = r.line then
+    superseded := true;
+  endif;
+  install(k, c, true);
+end;
 
 rule "slice sends a fill request"
   next_fill_request() < MISS_DEPTH
@@ -568,6 +757,8 @@ rule "slice sends a write-back"
 var
   c : Copy;
 begin
+  cover "install waits for the write-back of its line" !FAST_CLEAR_REVISION | LINE_COUNT <= WAY_COUNT
+    | (next_install() < MISS_DEPTH & miss[next_install()].line = writeback.line);
   c := writeback;
   undefine writeback;
   writeback.valid := false;
@@ -612,6 +803,7 @@ begin
   metadata[write_queue.line] := write_queue.word;
   undefine write_queue;
   write_queue.valid := false;
+  superseded := false;
 endrule;
 
 -- OWNERSHIP
@@ -619,8 +811,19 @@ invariant "a metadata line has one owner"
   forall m : Line do
     (way_of(m) != WAY_COUNT ? 1 : 0)
     + (writeback.valid & writeback.line = m ? 1 : 0)
-    + (write_queue.valid & write_queue.line = m ? 1 : 0) <= 1
+    + (write_queue.valid & write_queue.line = m & !superseded ? 1 : 0) <= 1
   endforall;
+
+-- The newer copy goes out after the queued one, so the controller must
+-- write back one address in the order it accepts the write-backs.
+invariant "a superseded write-back has a newer copy in the slice"
+  superseded -> (write_queue.valid
+                 & ((way_of(write_queue.line) != WAY_COUNT
+                     & (cache[way_of(write_queue.line)].dirty
+                        | exists i : 0..PENDING_DEPTH-1 do
+                            i < pending_count & pending[i].request.line = write_queue.line
+                            & pending[i].request.opcode = FAST_CLEAR & pending[i].fill_wait endexists))
+                    | (writeback.valid & writeback.line = write_queue.line)));
 
 invariant "a line is cached in one way"
   forall w : Way do forall u : Way do

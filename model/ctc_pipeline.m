@@ -11,6 +11,7 @@ const
   BUFFER_DEPTH : 2;      -- data write buffer
   REQUEST_LIMIT : 3;     -- requests the top keeps outstanding
   FLUSH_OFFERED : true;
+  FAST_CLEAR_REVISION : false;
   FREE_TIMING : true;    -- credits and write-back ready at any time, else at once
   PROGRESS_CHECKED : true;
 
@@ -23,12 +24,13 @@ type
   State : 0..FORMAT_COUNT;        -- 0 uncompressed
   Word : array [Nibble] of State;
 
-  Opcode : enum { READ, PARTIAL_WRITE, COMPRESSED_WRITE };
+  Opcode : enum { READ, PARTIAL_WRITE, COMPRESSED_WRITE, FAST_CLEAR };
   Request : record
     opcode : Opcode;
     line : Line;
-    nibble : Nibble;
-    format : State;               -- 0 unless a compressed write
+    nibble : Nibble;              -- undefined for a full clear
+    format : State;               -- compressed format or cleared code, else 0
+    full : boolean;               -- clear of every nibble of the line
   end;
 
   CommandCode : enum { CMD_READ, CMD_WRITE, CMD_CWRITE, CMD_DECOMPRESS };
@@ -57,15 +59,29 @@ type
     flush_written : boolean;
     hazard_parked : boolean;      -- operation in T parks behind a miss committed after its A
     credit_wait : boolean;
+    install_locked_over_older : boolean;
+    install_wb_wait : boolean;    -- install waits for the write-back of its line
+    install_victim_written : boolean;
+    clear_parked_behind_request : boolean;  -- of another data line
+    request_parked_behind_clear : boolean;  -- of another data line
+    clear_hazard_parked : boolean;  -- parks behind a clear taken after its A
+    partial_clear_replayed : boolean;  -- on a fetched line
+    clear_forwarded : boolean;    -- partial clear takes its word from the write buffer
+    clear_held : boolean;         -- full clear held in T for the write buffer
+    install_after_fill : boolean; -- install and fill both waiting, install goes
+    fill_after_install : boolean; -- install and fill both waiting, fill goes
+    three_waiters : boolean;      -- read, clear and write waiting on one fill
   end;
 
-  Choice : enum { GRANT_NONE, GRANT_VICTIM, GRANT_FILL, GRANT_REPLAY, GRANT_WALK, GRANT_FLUSH, GRANT_NEW };
+  Choice : enum { GRANT_NONE, GRANT_VICTIM, GRANT_INSTALL, GRANT_FILL, GRANT_REPLAY, GRANT_WALK,
+                  GRANT_FLUSH, GRANT_NEW };
 
   Order : record
     count : 0..REQUEST_LIMIT;
     entry : array [0..REQUEST_LIMIT-1] of record
       opcode : Opcode;
       format : State;
+      full : boolean;
     end;
   end;
 
@@ -107,6 +123,7 @@ var
   pending_count : 0..PENDING_DEPTH;
   miss : array [0..MISS_DEPTH-1] of record
     line : Line;
+    install : boolean;            -- full clear, installed without a fetch
     requested : boolean;
     stale : boolean;              -- memory was stale when the controller took the request
   end;
@@ -121,6 +138,8 @@ var
 
   -- fill engine, holds the set lock while not idle
   fill_phase : enum { FILL_IDLE, FILL_LOOKUP, FILL_VICTIM_READ, FILL_VICTIM };
+  fill_install : boolean;           -- install for a clear, not a fill
+  install_last : boolean;           -- the engine's last start was an install
   fill_line : Line;
   fill_word : Word;
   fill_tags : array [Way] of Line;   -- tag word as read in A
@@ -133,45 +152,81 @@ var
   -- controller memory: whether it holds each line's current state
   memory_current : array [Line] of boolean;
 
+-- REQUEST SHAPES
+function covers(r : Request; n : Nibble) : boolean;
+begin
+  return (r.opcode = FAST_CLEAR & r.full) | r.nibble = n;
+end;
+
+-- Same-line rule: a clear is ordered against every data line of its
+-- metadata line.  The older request comes first.
+function matches(a : Request; b : Request) : boolean;
+begin
+  return a.line = b.line & (a.opcode = FAST_CLEAR | b.opcode = FAST_CLEAR | a.nibble = b.nibble);
+end;
+
+function full_clear(r : Request) : boolean;
+begin
+  return r.opcode = FAST_CLEAR & r.full;
+end;
+
 -- SCOREBOARD
+-- A full clear stands in the order of every data line of its metadata line.
 function outstanding() : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
 var
   total : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
+  full : 0..LINE_COUNT * NIBBLE_COUNT * REQUEST_LIMIT;
 begin
   total := 0;
+  full := 0;
   for m : Line do
     for n : Nibble do
       total := total + expected[m][n].count;
+      for i := 0 to REQUEST_LIMIT-1 do
+        if i < expected[m][n].count & expected[m][n].entry[i].full then
+          full := full + 1;
+        endif;
+      endfor;
     endfor;
   endfor;
-  return total;
+  return total - full + full / NIBBLE_COUNT;
 end;
 
 procedure expect(r : Request);
 var
   slot : 0..REQUEST_LIMIT-1;
 begin
-  slot := expected[r.line][r.nibble].count;
-  expected[r.line][r.nibble].entry[slot].opcode := r.opcode;
-  expected[r.line][r.nibble].entry[slot].format := r.format;
-  expected[r.line][r.nibble].count := slot + 1;
+  for n : Nibble do
+    if covers(r, n) then
+      slot := expected[r.line][n].count;
+      expected[r.line][n].entry[slot].opcode := r.opcode;
+      expected[r.line][n].entry[slot].format := r.format;
+      expected[r.line][n].entry[slot].full := r.full;
+      expected[r.line][n].count := slot + 1;
+    endif;
+  endfor;
 end;
 
 procedure complete(r : Request);
 begin
-  alias order : expected[r.line][r.nibble] do
-    if order.count = 0 then
-      error "command for a request that was never sent";
+  for n : Nibble do
+    if covers(r, n) then
+      alias order : expected[r.line][n] do
+        if order.count = 0 then
+          error "command for a request that was never sent";
+        endif;
+        if order.entry[0].opcode != r.opcode | order.entry[0].format != r.format
+           | order.entry[0].full != r.full then
+          error "request passed an earlier one to the same data line";
+        endif;
+        for i := 0 to REQUEST_LIMIT-2 do
+          order.entry[i] := order.entry[i+1];
+        endfor;
+        undefine order.entry[REQUEST_LIMIT-1];
+        order.count := order.count - 1;
+      endalias;
     endif;
-    if order.entry[0].opcode != r.opcode | order.entry[0].format != r.format then
-      error "request passed an earlier one to the same data line";
-    endif;
-    for i := 0 to REQUEST_LIMIT-2 do
-      order.entry[i] := order.entry[i+1];
-    endfor;
-    undefine order.entry[REQUEST_LIMIT-1];
-    order.count := order.count - 1;
-  endalias;
+  endfor;
 end;
 
 -- LOOKUPS
@@ -205,18 +260,29 @@ begin
   return exists i : 0..MISS_DEPTH-1 do i < miss_count & miss[i].line = m endexists;
 end;
 
-function parked_before(m : Line; n : Nibble; limit : 0..PENDING_DEPTH) : boolean;
+function parked_before(r : Request; limit : 0..PENDING_DEPTH) : boolean;
 begin
   return exists i : 0..PENDING_DEPTH-1 do
-    i < limit & pending[i].request.line = m & pending[i].request.nibble = n
+    i < limit & matches(pending[i].request, r)
   endexists;
 end;
 
-function in_flight_index(m : Line; n : Nibble) : 0..PENDING_DEPTH;
+-- Only one replay of a data line is in flight, and a clear in flight is
+-- alone on its metadata line.
+function in_flight_index(r : Request) : 0..PENDING_DEPTH;
 begin
   for i := 0 to PENDING_DEPTH-1 do
-    if i < pending_count & pending[i].in_flight
-       & pending[i].request.line = m & pending[i].request.nibble = n then
+    if i < pending_count & pending[i].in_flight & matches(pending[i].request, r) then
+      return i;
+    endif;
+  endfor;
+  return PENDING_DEPTH;
+end;
+
+function oldest_parked(m : Line) : 0..PENDING_DEPTH;
+begin
+  for i := 0 to PENDING_DEPTH-1 do
+    if i < pending_count & pending[i].request.line = m then
       return i;
     endif;
   endfor;
@@ -232,7 +298,38 @@ end;
 function next_fill_request() : 0..MISS_DEPTH;
 begin
   for i := 0 to MISS_DEPTH-1 do
-    if i < miss_count & !miss[i].requested then
+    if i < miss_count & !miss[i].install & !miss[i].requested then
+      return i;
+    endif;
+  endfor;
+  return MISS_DEPTH;
+end;
+
+-- the miss that the next fill answers
+function fill_head() : 0..MISS_DEPTH;
+begin
+  for i := 0 to MISS_DEPTH-1 do
+    if i < miss_count & !miss[i].install then
+      return i;
+    endif;
+  endfor;
+  return MISS_DEPTH;
+end;
+
+function next_install() : 0..MISS_DEPTH;
+begin
+  for i := 0 to MISS_DEPTH-1 do
+    if i < miss_count & miss[i].install then
+      return i;
+    endif;
+  endfor;
+  return MISS_DEPTH;
+end;
+
+function miss_index(m : Line) : 0..MISS_DEPTH;
+begin
+  for i := 0 to MISS_DEPTH-1 do
+    if i < miss_count & miss[i].line = m then
       return i;
     endif;
   endfor;
@@ -240,6 +337,7 @@ begin
 end;
 
 -- ROOM IN THE TABLES
+-- A clear sends no command but is counted like a read.
 function command_need(r : Request) : 1..2;
 begin
   if r.opcode = PARTIAL_WRITE then
@@ -302,12 +400,25 @@ begin
 end;
 
 -- ARBITER
+-- A replay waits while an older entry that matches it is still in the table,
+-- because a replay that misses again parks again with its age.  The
+-- fast-clear revision also grants the entries of one metadata line in
+-- arrival order.
+function replay_blocked(i : 0..PENDING_DEPTH-1) : boolean;
+begin
+  return exists j : 0..PENDING_DEPTH-1 do
+    j < i & pending[j].request.line = pending[i].request.line
+    & (matches(pending[j].request, pending[i].request)
+       | (FAST_CLEAR_REVISION & !pending[j].in_flight))
+  endexists;
+end;
+
 function replay_candidate() : 0..PENDING_DEPTH;
 begin
   for i := 0 to PENDING_DEPTH-1 do
     if i < pending_count & !pending[i].in_flight
        & !miss_outstanding(pending[i].request.line)
-       & !parked_before(pending[i].request.line, pending[i].request.nibble, i) then
+       & !replay_blocked(i) then
       return i;
     endif;
   endfor;
@@ -329,7 +440,7 @@ begin
   if op.hit then
     op.way := w;
   endif;
-  op.park_data := kind = OP_NEW & parked_before(r.line, r.nibble, pending_count);
+  op.park_data := kind = OP_NEW & parked_before(r, pending_count);
   op.park_line := kind = OP_NEW & miss_outstanding(r.line);
   return op;
 end;
@@ -343,10 +454,24 @@ begin
   return op;
 end;
 
+-- An install waits for the write-back buffer as a fill does, so it never
+-- meets an older copy of its line there.
+function engine_free() : boolean;
+begin
+  return fill_phase = FILL_IDLE & !waiters_left() & !writeback.valid & !flush_active;
+end;
+
+function install_waiting() : boolean;
+begin
+  return engine_free() & next_install() != MISS_DEPTH;
+end;
+
+-- Installs and controller fills take turns: when both wait, the one that
+-- started last goes second.
 function fill_ready() : boolean;
 begin
-  return fill_phase = FILL_IDLE & !waiters_left() & !writeback.valid & !flush_active
-       & miss_count > 0 & miss[0].requested;
+  return engine_free() & fill_head() != MISS_DEPTH & miss[fill_head()].requested
+       & !(install_waiting() & !install_last);
 end;
 
 function walk_in_flight() : boolean;
@@ -354,15 +479,18 @@ begin
   return (stage_t.valid & stage_t.kind = OP_WALK) | (stage_l.valid & stage_l.kind = OP_WALK);
 end;
 
--- Priority: victim read, fill, replay, flush walk, new request.  A replay
--- that is short of room takes the slot anyway, so that new requests cannot
--- starve it.
+-- Priority: victim read, install or fill, replay, flush walk, new request.
+-- A replay that is short of room takes the slot anyway, so that new requests
+-- cannot starve it.
 function choose(fill_offer : boolean) : Choice;
 var
   i : 0..PENDING_DEPTH;
 begin
   if fill_phase = FILL_VICTIM_READ then
     return GRANT_VICTIM;
+  endif;
+  if install_waiting() & !(fill_offer & fill_ready()) then
+    return GRANT_INSTALL;
   endif;
   if fill_offer & fill_ready() then
     return GRANT_FILL;
@@ -453,12 +581,45 @@ begin
   endif;
 end;
 
+-- A full clear writes the line without reading it, into an empty write
+-- buffer.  A clear sends no command, so it updates the reference where it
+-- writes.
+procedure execute_clear(r : Request; w : Way; word : Word; var seen : Events);
+var
+  changed : Word;
+  merged : boolean;
+begin
+  complete(r);
+  if r.full then
+    assert buffer_count = 0 "whole-line clear in L with the write buffer in use";
+    undefine changed;
+  else
+    changed := word;
+  endif;
+  for n : Nibble do
+    if covers(r, n) then
+      changed[n] := r.format;
+      reference[r.line][n] := r.format;
+    endif;
+  endfor;
+  merged := seen.merged;
+  buffer_write(w, changed, seen);
+  seen.merged := merged;
+  dirty[w] := true;
+  memory_current[r.line] := false;
+  lru := other(w);
+end;
+
 procedure execute(r : Request; w : Way; word : Word; var seen : Events);
 var
   old : State;
   new : State;
   changed : Word;
 begin
+  if r.opcode = FAST_CLEAR then
+    execute_clear(r, w, word, seen);
+    return;
+  endif;
   complete(r);
   old := word[r.nibble];
   switch r.opcode
@@ -506,19 +667,44 @@ begin
   pending_count := pending_count - 1;
 end;
 
-procedure allocate_miss(m : Line);
+procedure allocate_miss(r : Request);
 begin
   assert miss_count < MISS_DEPTH "miss table overflow";
-  assert !miss_outstanding(m) "second miss entry for one metadata line";
-  miss[miss_count].line := m;
-  miss[miss_count].requested := false;
+  assert !miss_outstanding(r.line) "second miss entry for one metadata line";
+  miss[miss_count].line := r.line;
+  miss[miss_count].install := full_clear(r);
+  if full_clear(r) then
+    undefine miss[miss_count].requested;
+  else
+    miss[miss_count].requested := false;
+  endif;
   undefine miss[miss_count].stale;
   miss_count := miss_count + 1;
 end;
 
+procedure release_miss(k : 0..MISS_DEPTH-1);
+begin
+  for i := 0 to MISS_DEPTH-2 do
+    if i >= k then
+      miss[i] := miss[i+1];
+    endif;
+  endfor;
+  undefine miss[MISS_DEPTH-1];
+  miss_count := miss_count - 1;
+end;
+
 -- Tag write of a fill: the tag SRAM word is rewritten as read in A, with the
 -- victim's tag replaced.  Valid and dirty are flops and only the victim's change.
-procedure install(v : Way);
+-- An install writes the line clean with the cleared code.  Its clear is the
+-- oldest waiter and sets the line dirty when it replays as a hit, before the
+-- set can be locked again.  The reference takes the code here, and memory is
+-- stale from here on.
+procedure install(v : Way; var seen : Events);
+var
+  k : 0..MISS_DEPTH;
+  i : 0..PENDING_DEPTH;
+  read_seen : boolean;
+  clear_seen : boolean;
 begin
   data[v] := fill_word;
   tags := fill_tags;
@@ -528,24 +714,63 @@ begin
   lru := other(v);
   buffer_drop(v);
 
-  assert miss_count > 0 & miss[0].line = fill_line "fill does not match the oldest miss";
-  for i := 0 to MISS_DEPTH-2 do
-    miss[i] := miss[i+1];
-  endfor;
-  undefine miss[MISS_DEPTH-1];
-  miss_count := miss_count - 1;
+  k := miss_index(fill_line);
+  assert k != MISS_DEPTH & miss[k].install = fill_install "fill without its miss entry";
+  assert fill_install | k = fill_head() "fill does not match the oldest miss";
+  release_miss(k);
 
+  if fill_install then
+    i := oldest_parked(fill_line);
+    assert i != PENDING_DEPTH "install without its clear";
+    assert full_clear(pending[i].request) "install behind an older request";
+    for n : Nibble do
+      reference[fill_line][n] := pending[i].request.format;
+    endfor;
+    memory_current[fill_line] := false;
+  endif;
+
+  read_seen := false;
+  clear_seen := false;
   for i := 0 to PENDING_DEPTH-1 do
     if i < pending_count & pending[i].request.line = fill_line then
       pending[i].fill_wait := true;
+      switch pending[i].request.opcode
+      case READ:
+        read_seen := true;
+      case FAST_CLEAR:
+        clear_seen := read_seen;
+      else
+        if clear_seen then
+          seen.three_waiters := true;
+        endif;
+      endswitch;
     endif;
   endfor;
 
   fill_phase := FILL_IDLE;
+  undefine fill_install;
   undefine fill_line;
   undefine fill_word;
   undefine fill_tags;
   undefine fill_victim;
+end;
+
+-- whether the operation in L puts a word into the write buffer
+function writes_word(op : Operation; word : Word) : boolean;
+begin
+  if !op.valid | (op.kind != OP_NEW & op.kind != OP_REPLAY) | !op.hit | op.park_data | op.park_line then
+    return false;
+  endif;
+  switch op.request.opcode
+  case FAST_CLEAR:
+    return true;
+  case PARTIAL_WRITE:
+    return word[op.request.nibble] != 0;
+  case COMPRESSED_WRITE:
+    return word[op.request.nibble] != op.request.format;
+  else
+    return false;
+  endswitch;
 end;
 
 -- THE CLOCK
@@ -567,6 +792,7 @@ var
   parked : boolean;
   parked_request : Request;
   v : Way;
+  hold : boolean;
   seen : Events;
 begin
   seen.locked_over_older := false;
@@ -579,9 +805,62 @@ begin
   seen.flush_written := false;
   seen.hazard_parked := false;
   seen.credit_wait := false;
+  seen.install_locked_over_older := false;
+  seen.install_wb_wait := false;
+  seen.install_victim_written := false;
+  seen.clear_parked_behind_request := false;
+  seen.request_parked_behind_clear := false;
+  seen.clear_hazard_parked := false;
+  seen.partial_clear_replayed := false;
+  seen.clear_forwarded := false;
+  seen.clear_held := false;
+  seen.install_after_fill := false;
+  seen.fill_after_install := false;
+  seen.three_waiters := false;
+
+  -- L: forward from the write buffer as registered
+  undefine l_word;
+  if stage_l.valid & stage_l.kind != OP_FILL
+     & ((stage_l.kind != OP_NEW & stage_l.kind != OP_REPLAY)
+        | (stage_l.hit & !full_clear(stage_l.request))) then
+    b := buffer_index(stage_l.way);
+    if b != BUFFER_DEPTH then
+      l_word := buffer[b].word;
+      if (stage_l.kind = OP_NEW | stage_l.kind = OP_REPLAY) & stage_l.request.opcode = FAST_CLEAR then
+        seen.clear_forwarded := true;
+      else
+        seen.forwarded := true;
+      endif;
+    else
+      l_word := stage_l.word;
+    endif;
+  endif;
+
+  -- T holds a whole-line clear that hits until the write buffer is empty
+  -- and L writes no word, and A stalls behind it.
+  hold := stage_t.valid & (stage_t.kind = OP_NEW | stage_t.kind = OP_REPLAY)
+          & full_clear(stage_t.request) & stage_t.hit & !stage_t.park_data & !stage_t.park_line
+          & (buffer_count > 0 | writes_word(stage_l, l_word));
+  seen.clear_held := hold;
 
   -- A: arbitration and lookup
-  c := choose(fill_offer);
+  if fill_phase = FILL_IDLE & !waiters_left() & next_install() != MISS_DEPTH
+     & writeback.valid & writeback.line = miss[next_install()].line then
+    seen.install_wb_wait := true;
+  endif;
+  if engine_free() & next_install() != MISS_DEPTH
+     & fill_head() != MISS_DEPTH & miss[fill_head()].requested & !hold then
+    if install_last then
+      seen.fill_after_install := fill_offer;
+    else
+      seen.install_after_fill := true;
+    endif;
+  endif;
+  if hold then
+    c := GRANT_NONE;
+  else
+    c := choose(fill_offer);
+  endif;
   undefine grant;
   grant.valid := false;
   switch c
@@ -590,12 +869,30 @@ begin
     grant.kind := OP_VICTIM;
     grant.way := fill_victim;
     fill_phase := FILL_VICTIM;
+  case GRANT_INSTALL:
+    grant.valid := true;
+    grant.kind := OP_FILL;
+    fill_phase := FILL_LOOKUP;
+    fill_install := true;
+    install_last := true;
+    fill_line := miss[next_install()].line;
+    i := oldest_parked(fill_line);
+    assert i != PENDING_DEPTH "clear allocation without its clear";
+    for n : Nibble do
+      fill_word[n] := pending[i].request.format;
+    endfor;
+    fill_tags := tags;
+    if stage_t.valid | stage_l.valid then
+      seen.install_locked_over_older := true;
+    endif;
   case GRANT_FILL:
     grant.valid := true;
     grant.kind := OP_FILL;
     fill_phase := FILL_LOOKUP;
-    fill_line := miss[0].line;
-    fill_word := fill_data(0);
+    fill_install := false;
+    install_last := false;
+    fill_line := miss[fill_head()].line;
+    fill_word := fill_data(fill_head());
     fill_tags := tags;
     if stage_t.valid | stage_l.valid then
       seen.locked_over_older := true;
@@ -619,7 +916,7 @@ begin
     undefine skid;
     skid.valid := false;
   case GRANT_NONE:
-    if skid.valid & !skid.flush & fill_phase = FILL_IDLE & !flush_active
+    if !hold & skid.valid & !skid.flush & fill_phase = FILL_IDLE & !flush_active
        & pending_count + pending_need(stage_t) + pending_need(stage_l) = PENDING_DEPTH then
       seen.held_full := true;
     endif;
@@ -631,7 +928,7 @@ begin
   if stage_t.valid then
     switch stage_t.kind
     case OP_NEW, OP_REPLAY:
-      if stage_t.hit then
+      if stage_t.hit & !full_clear(stage_t.request) then
         t_way := stage_t.way;
       endif;
     case OP_VICTIM:
@@ -645,19 +942,6 @@ begin
   endif;
   if t_way != WAY_COUNT then
     t_word := data[t_way];
-  endif;
-
-  -- L: forward from the write buffer as registered
-  undefine l_word;
-  if stage_l.valid & stage_l.kind != OP_FILL
-     & ((stage_l.kind != OP_NEW & stage_l.kind != OP_REPLAY) | stage_l.hit) then
-    b := buffer_index(stage_l.way);
-    if b != BUFFER_DEPTH then
-      l_word := buffer[b].word;
-      seen.forwarded := true;
-    else
-      l_word := stage_l.word;
-    endif;
   endif;
 
   -- write buffer: the oldest word whose SRAM T is not reading
@@ -699,19 +983,34 @@ begin
     switch stage_l.kind
     case OP_NEW, OP_REPLAY:
       alias q : stage_l do
-        i := in_flight_index(q.request.line, q.request.nibble);
+        i := in_flight_index(q.request);
         if q.kind = OP_REPLAY then
           assert i != PENDING_DEPTH "replay lost its pending entry";
           pending[i].in_flight := false;
         endif;
         if q.park_data | q.park_line then
           if q.kind = OP_NEW then
+            for j := 0 to PENDING_DEPTH-1 do
+              if j < pending_count & pending[j].request.line = q.request.line then
+                if q.request.opcode = FAST_CLEAR & pending[j].request.opcode != FAST_CLEAR
+                   & !covers(q.request, pending[j].request.nibble) then
+                  seen.clear_parked_behind_request := true;
+                endif;
+                if q.request.opcode != FAST_CLEAR & pending[j].request.opcode = FAST_CLEAR
+                   & !covers(pending[j].request, q.request.nibble) then
+                  seen.request_parked_behind_clear := true;
+                endif;
+              endif;
+            endfor;
             park_new(q.request);
             parked := true;
             parked_request := q.request;
           endif;
         elsif q.hit then
           assert valid[q.way] & tags[q.way] = q.request.line "tag read in A went stale";
+          if q.kind = OP_REPLAY & q.waiter & q.request.opcode = FAST_CLEAR & !q.request.full then
+            seen.partial_clear_replayed := true;
+          endif;
           execute(q.request, q.way, l_word, seen);
           if q.kind = OP_REPLAY then
             release_pending(i);
@@ -719,7 +1018,7 @@ begin
         else
           assert way_of(q.request.line) = WAY_COUNT "tag read in A went stale";
           assert q.kind = OP_NEW | !q.waiter "line evicted ahead of its waiters";
-          allocate_miss(q.request.line);
+          allocate_miss(q.request);
           missed := true;
           missed_line := q.request.line;
           if q.kind = OP_NEW then
@@ -740,15 +1039,19 @@ begin
         fill_phase := FILL_VICTIM_READ;
         fill_victim := v;
       else
-        install(v);
+        install(v, seen);
       endif;
     case OP_VICTIM:
       assert !writeback.valid "write-back buffer busy at a victim read";
       writeback.valid := true;
       writeback.line := tags[stage_l.way];
       writeback.word := l_word;
-      seen.victim_written := true;
-      install(stage_l.way);
+      if fill_install then
+        seen.install_victim_written := true;
+      else
+        seen.victim_written := true;
+      endif;
+      install(stage_l.way, seen);
     case OP_WALK:
       if valid[stage_l.way] then
         if dirty[stage_l.way] then
@@ -786,12 +1089,13 @@ begin
     endif;
   endif;
   if parked then
-    if stage_t.valid & stage_t.kind = OP_NEW
-       & stage_t.request.line = parked_request.line & stage_t.request.nibble = parked_request.nibble then
+    if stage_t.valid & stage_t.kind = OP_NEW & matches(parked_request, stage_t.request) then
       stage_t.park_data := true;
+      if stage_t.request.opcode = FAST_CLEAR | parked_request.opcode = FAST_CLEAR then
+        seen.clear_hazard_parked := true;
+      endif;
     endif;
-    if grant.valid & grant.kind = OP_NEW
-       & grant.request.line = parked_request.line & grant.request.nibble = parked_request.nibble then
+    if grant.valid & grant.kind = OP_NEW & matches(parked_request, grant.request) then
       grant.park_data := true;
     endif;
   endif;
@@ -808,11 +1112,16 @@ begin
   endif;
 
   -- pipeline advance
-  stage_l := stage_t;
-  if stage_l.valid & t_way != WAY_COUNT then
-    stage_l.word := t_word;
+  if hold then
+    undefine stage_l;
+    stage_l.valid := false;
+  else
+    stage_l := stage_t;
+    if stage_l.valid & t_way != WAY_COUNT then
+      stage_l.word := t_word;
+    endif;
+    stage_t := grant;
   endif;
-  stage_t := grant;
 
   -- COVERAGE
   -- Cases that a size cannot reach are taken as covered there.
@@ -822,10 +1131,32 @@ begin
   cover "state change merged into a buffered word" NIBBLE_COUNT = 1 | seen.merged;
   cover "decompress before a partial write" seen.decompressed;
   cover "fill request waits for the write-back of its line" !FREE_TIMING | seen.wb_wait;
-  cover "dirty victim written back" seen.victim_written;
+  cover "dirty victim written back" LINE_COUNT <= WAY_COUNT | seen.victim_written;
   cover "flush writes back a dirty line" !FLUSH_OFFERED | seen.flush_written;
   cover "operation in T parks behind a miss committed after its A" seen.hazard_parked;
   cover "commands wait for a credit" seen.credit_wait;
+  cover "install takes the set lock with operations in T or L"
+    !FAST_CLEAR_REVISION | seen.install_locked_over_older;
+  cover "install waits for the write-back of its line"
+    !FAST_CLEAR_REVISION | !FREE_TIMING | seen.install_wb_wait;
+  cover "install writes back a dirty victim"
+    !FAST_CLEAR_REVISION | LINE_COUNT <= WAY_COUNT | seen.install_victim_written;
+  cover "whole-line clear held in T for the write buffer" !FAST_CLEAR_REVISION | seen.clear_held;
+  cover "install goes ahead of a fill that the controller holds"
+    !FAST_CLEAR_REVISION | LINE_COUNT = 1 | seen.install_after_fill;
+  cover "fill goes ahead of a waiting install"
+    !FAST_CLEAR_REVISION | LINE_COUNT <= WAY_COUNT | seen.fill_after_install;
+  cover "operation in T parks behind a clear taken after its A" !FAST_CLEAR_REVISION | seen.clear_hazard_parked;
+  cover "clear parks behind a request of another data line"
+    !FAST_CLEAR_REVISION | NIBBLE_COUNT = 1 | seen.clear_parked_behind_request;
+  cover "request parks behind a clear of another data line"
+    !FAST_CLEAR_REVISION | NIBBLE_COUNT = 1 | seen.request_parked_behind_clear;
+  cover "partial clear replays on a fetched line"
+    !FAST_CLEAR_REVISION | NIBBLE_COUNT = 1 | seen.partial_clear_replayed;
+  cover "partial clear takes its word from the write buffer"
+    !FAST_CLEAR_REVISION | NIBBLE_COUNT = 1 | seen.clear_forwarded;
+  cover "read, clear and write wait on one fill"
+    !FAST_CLEAR_REVISION | NIBBLE_COUNT = 1 | PENDING_DEPTH < 3 | seen.three_waiters;
 end;
 
 -- OWNER
@@ -888,6 +1219,8 @@ begin
   writeback.valid := false;
 
   fill_phase := FILL_IDLE;
+  undefine fill_install;
+  install_last := false;
   undefine fill_line;
   undefine fill_word;
   undefine fill_tags;
@@ -917,6 +1250,7 @@ ruleset opcode : Opcode; m : Line; n : Nibble; format : State do
   rule "top offers a request"
     !skid.valid
     & outstanding() < REQUEST_LIMIT
+    & opcode != FAST_CLEAR
     & ((opcode = COMPRESSED_WRITE) = (format != 0))
   ==>
   begin
@@ -926,6 +1260,31 @@ ruleset opcode : Opcode; m : Line; n : Nibble; format : State do
     skid.request.line := m;
     skid.request.nibble := n;
     skid.request.format := format;
+    skid.request.full := false;
+    expect(skid.request);
+  endrule;
+endruleset;
+
+-- A clear of one data line stands for a partial one, which exists only with
+-- two data lines or more.  The top starts no clear during a flush walk.
+ruleset m : Line; full : boolean; n : Nibble; code : 1..FORMAT_COUNT do
+  rule "top offers a clear"
+    FAST_CLEAR_REVISION & !skid.valid & !flush_active
+    & outstanding() < REQUEST_LIMIT
+    & (full | NIBBLE_COUNT > 1)
+  ==>
+  begin
+    skid.valid := true;
+    skid.flush := false;
+    skid.request.opcode := FAST_CLEAR;
+    skid.request.line := m;
+    if full then
+      undefine skid.request.nibble;
+    else
+      skid.request.nibble := n;
+    endif;
+    skid.request.format := code;
+    skid.request.full := full;
     expect(skid.request);
   endrule;
 endruleset;

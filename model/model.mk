@@ -2,16 +2,25 @@
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 900
-MODEL_RUNS := ctc_messages ctc_pipeline ctc_pipeline_word
+MODEL_RUNS := ctc_messages ctc_messages_clear ctc_messages_clear_word \
+	ctc_pipeline ctc_pipeline_word ctc_pipeline_clear ctc_pipeline_clear_tables \
+	ctc_pipeline_clear_word
 
-# The pipeline model also runs at a second size, with two data lines to a
-# metadata word, made by changing five constants of its source.
-MODEL_WORD_SIZE := \
-	-e 's/^  NIBBLE_COUNT : 1;/  NIBBLE_COUNT : 2;/' \
-	-e 's/^  REQUEST_LIMIT : 3;/  REQUEST_LIMIT : 2;/' \
-	-e 's/^  FLUSH_OFFERED : true;/  FLUSH_OFFERED : false;/' \
-	-e 's/^  FREE_TIMING : true;/  FREE_TIMING : false;/' \
-	-e 's/^  PROGRESS_CHECKED : true;/  PROGRESS_CHECKED : false;/'
+# Every run but the two sources' own is the source with some constants
+# changed. Each named constant must exist, or the copy fails.
+MODEL_SIZE_ctc_messages_clear := FAST_CLEAR_REVISION=true LINE_COUNT=2 WAY_COUNT=1
+MODEL_SIZE_ctc_messages_clear_word := FAST_CLEAR_REVISION=true NIBBLE_COUNT=2 LINE_COUNT=1 \
+	WAY_COUNT=1
+MODEL_SIZE_ctc_pipeline_word := NIBBLE_COUNT=2 REQUEST_LIMIT=2 FLUSH_OFFERED=false \
+	FREE_TIMING=false PROGRESS_CHECKED=false
+MODEL_SIZE_ctc_pipeline_clear := FAST_CLEAR_REVISION=true REQUEST_LIMIT=2
+MODEL_SIZE_ctc_pipeline_clear_tables := FAST_CLEAR_REVISION=true FREE_TIMING=false
+MODEL_SIZE_ctc_pipeline_clear_word := FAST_CLEAR_REVISION=true NIBBLE_COUNT=2 PENDING_DEPTH=3 \
+	LINE_COUNT=2 FLUSH_OFFERED=false FREE_TIMING=false
+
+MODEL_MESSAGES_SIZES := ctc_messages_clear ctc_messages_clear_word
+MODEL_PIPELINE_SIZES := ctc_pipeline_word ctc_pipeline_clear ctc_pipeline_clear_tables \
+	ctc_pipeline_clear_word
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%)
@@ -32,13 +41,23 @@ $(MODEL_BUILD)/ctc_messages.m $(MODEL_BUILD)/ctc_pipeline.m: $(MODEL_BUILD)/%.m:
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(MODEL_BUILD)/ctc_pipeline_word.m: model/ctc_pipeline.m
-	@mkdir -p $(@D)
-	sed $(MODEL_WORD_SIZE) $< > $@.tmp
-	test $$(grep -c -e '^  NIBBLE_COUNT : 2;' -e '^  REQUEST_LIMIT : 2;' \
-	  -e '^  FLUSH_OFFERED : false;' -e '^  FREE_TIMING : false;' \
-	  -e '^  PROGRESS_CHECKED : false;' $@.tmp) -eq 5
-	mv $@.tmp $@
+define MODEL_RESIZE
+@mkdir -p $(@D)
+cp $< $@.tmp
+for setting in $(MODEL_SIZE_$*); do \
+  name=$${setting%%=*}; \
+  value=$${setting#*=}; \
+  grep -q "^  $$name : " $@.tmp || { echo "$$name is not a constant of $<"; exit 1; }; \
+  sed -i "s/^  $$name : [^;]*;/  $$name : $$value;/" $@.tmp; \
+done
+mv $@.tmp $@
+endef
+
+$(MODEL_MESSAGES_SIZES:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: model/ctc_messages.m model/model.mk
+	$(MODEL_RESIZE)
+
+$(MODEL_PIPELINE_SIZES:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: model/ctc_pipeline.m model/model.mk
+	$(MODEL_RESIZE)
 
 # The model checker is Debian's package rumur, installed on first use
 $(MODEL_BUILD)/rumur.found:
