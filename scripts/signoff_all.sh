@@ -5,55 +5,68 @@ cd "$(dirname "$0")/.."
 out=build/signoff-all
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
 
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name"
+    echo "FAIL  $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
     tail -n 5 "$out/$name.log" | sed 's/^/      /'
   fi
 }
 
 # Each revision in its own build folder: the base in build, the fast-clear revision in build/fastclear
+revision() {
+  if [ "$1" = base ]; then echo "VARIANT=base BUILD=build"; else echo "VARIANT=$1 BUILD=build/$1"; fi
+}
+config() {
+  if [ "$1" = base ]; then echo "-D variant=base -D build=build"; else echo "-D variant=$1 -D build=build/$1"; fi
+}
+
+own_checks() {
+  local variant=$1
+  step $variant-slice-floorplan make $(revision $variant) ctc_slice-check
+  step $variant-top-floorplan make $(revision $variant) ctc_top-check
+  step $variant-slice-scan make $(revision $variant) ctc_slice-scan-check SCAN_STAGE=final
+  step $variant-top-scan make $(revision $variant) ctc_top-scan-check SCAN_STAGE=final
+  step $variant-slice-clocks make $(revision $variant) ctc_slice-clock_report
+  step $variant-top-clocks make $(revision $variant) ctc_top-clock_report
+  step $variant-flat-timing make $(revision $variant) flat-timing
+  step $variant-reset make $(revision $variant) reset-check
+}
+
+# LAYOUT
+# One revision after the other, because the fast-clear top takes its west pins from the base's
 for variant in base fastclear; do
-  build=build
-  [ "$variant" = base ] || build=build/$variant
-  revision=(VARIANT=$variant BUILD=$build)
-  config=(-D variant=$variant -D build=$build)
-
-  # LAYOUT
-  step $variant-slice-gds make "${revision[@]}" ctc_slice-gds
-  step $variant-slice-views make "${revision[@]}" ctc_slice-abstract
-  step $variant-top-gds make "${revision[@]}" ctc_top-gds
-
-  # SIGN-OFF
-  # OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which
-  step $variant-slice-signoff signoff run signoff/ctc_slice.toml "${config[@]}"
-  step $variant-top-signoff signoff run signoff/ctc_top.toml "${config[@]}"
-  grep -h '^SIGNOFF' "$out"/$variant-*-signoff.log
-
-  # OWN CHECKS
-  step $variant-slice-floorplan make "${revision[@]}" ctc_slice-check
-  step $variant-top-floorplan make "${revision[@]}" ctc_top-check
-  step $variant-slice-scan make "${revision[@]}" ctc_slice-scan-check SCAN_STAGE=final
-  step $variant-top-scan make "${revision[@]}" ctc_top-scan-check SCAN_STAGE=final
-  step $variant-slice-clocks make "${revision[@]}" ctc_slice-clock_report
-  step $variant-top-clocks make "${revision[@]}" ctc_top-clock_report
-  step $variant-flat-timing make "${revision[@]}" flat-timing
-  step $variant-reset make "${revision[@]}" reset-check
+  step $variant-slice-gds make $(revision $variant) ctc_slice-gds
+  step $variant-slice-views make $(revision $variant) ctc_slice-abstract
+  step $variant-top-gds make $(revision $variant) ctc_top-gds
 done
+
+# SIGN-OFF AND OWN CHECKS
+# The two slices side by side, then one top at a time beside the other revision's own checks.
+# OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which.
+step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) &
+step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) &
+wait
+step base-top-signoff signoff run signoff/ctc_top.toml $(config base) &
+own_checks fastclear &
+wait
+step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) &
+own_checks base &
+wait
+grep -h '^SIGNOFF' "$out"/*-signoff.log
+
 step flat-timing-bad-input make flat-timing-bad-input
 
-# The fast-clear revision keeps the base's slice outline, pins and placement at the top
+# The fast-clear revision keeps the base's slice outline, pins and slice placement, and top pins
 step abstract-check make abstract-check
 step abstract-check-bad-input make abstract-check-bad-input
 
+passed=$(cat "$out"/*.verdict | grep -c '^PASS')
+failed=$(cat "$out"/*.verdict | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
