@@ -49,13 +49,14 @@ done
 # SIGN-OFF AND OWN CHECKS
 # The two slices side by side, then one top at a time beside the other revision's own checks.
 # OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which.
-step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) &
-step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) &
+# The thread counts keep the runs side by side within the machine.
+step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) -j 6 &
+step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) -j 6 &
 wait
-step base-top-signoff signoff run signoff/ctc_top.toml $(config base) &
+step base-top-signoff signoff run signoff/ctc_top.toml $(config base) -j 8 &
 own_checks fastclear &
 wait
-step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) &
+step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) -j 8 &
 own_checks base &
 wait
 grep -h '^SIGNOFF' "$out"/*-signoff.log
