@@ -26,6 +26,12 @@ config() {
   if [ "$1" = base ]; then echo "-D variant=base -D build=build"; else echo "-D variant=$1 -D build=build/$1"; fi
 }
 
+# A configuration's first run records its figures in runs/signoff.csv, which is then committed;
+# later runs are compared with them
+record() {
+  grep -q "^$1," runs/signoff.csv || echo --record
+}
+
 own_checks() {
   local variant=$1
   step $variant-slice-floorplan make $(revision $variant) ctc_slice-check
@@ -50,13 +56,13 @@ done
 # The two slices side by side, then one top at a time beside the other revision's own checks.
 # OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which.
 # The thread counts keep the runs side by side within the machine.
-step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) -j 6 &
-step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) -j 6 &
+step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6 &
+step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6 &
 wait
-step base-top-signoff signoff run signoff/ctc_top.toml $(config base) -j 8 &
+step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j 8 &
 own_checks fastclear &
 wait
-step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) -j 8 &
+step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j 8 &
 own_checks base &
 wait
 grep -h '^SIGNOFF' "$out"/*-signoff.log
