@@ -76,6 +76,42 @@ their reset is low. At power-up we expect this order:
 Either reset may also be applied alone later. What each one does alone is
 given in the interface specification, section Reset and initialization.
 
+The block has its own clock trees, so the chip delivers ``clk`` and ``pclk``
+to the west-edge pins only. ``make ctc_top-clock_report`` (and
+``ctc_slice-clock_report``) measures the insertion delay from each level's
+clock pin after the tree is built. On the base revision's layout of commit
+``4ef570b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS insertion (ps)
+     - FF insertion (ps)
+   * - top registers on ``clk``
+     - 430.7 to 460.0, mean 438.5
+     - 258.2 to 286.1, mean 263.2
+   * - slice registers, mean of each slice, from the top's ``clk`` pin
+     - 447.1 to 447.8
+     - 281.2 to 281.8
+   * - slice registers from the slice's own ``clk`` pin
+     - 175.4 to 190.3
+     - 100.7 to 115.1
+   * - descriptor SRAMs
+     - 446.5 to 485.1
+     - 268.0 to 300.3
+
+The port budgets under Port timing count from the mean arrival at the top's
+registers, so the chip's clock at the ``clk`` pin must be balanced against
+the controllers' and the L2 slices' clocks by that insertion delay. The APB
+ports are timed in the same way against ``pclk``.
+
+APB accesses cross into the core clock through a four-phase request and
+acknowledge handshake with two-flop synchronizers. An access therefore takes
+several ``pclk`` cycles with ``pready`` low, and a fast-clear start waits a
+few more core cycles for its check. Neither clock needs a fixed relation to
+the other.
+
 Software bring-up
 -----------------
 
@@ -93,6 +129,25 @@ Software bring-up
    ``CTRL.FLUSH`` and wait until ``STATUS.FLUSH_BUSY`` is 0 and
    ``STATUS.IDLE`` is 1. A new mask moves data lines to other channels, so
    no metadata may stay cached or in flight under the old one.
+
+In the fast-clear revision software clears the compression state of a
+range of data lines with the clear registers at 0x040 to 0x054 (interface
+specification, section Fast clear):
+
+#. Write ``CLEAR_SURFACE``, ``CLEAR_FIRST_LO``, ``CLEAR_FIRST_HI``,
+   ``CLEAR_COUNT`` and ``CLEAR_CODE``.
+#. Write 1 to ``CLEAR_START``. A start that is refused (code 0 or 8 to 15, a
+   zero count, a range past the top of the address space, a surface that is
+   not compressible, a clear or a flush busy) completes with ``pslverr`` = 1
+   and does nothing.
+#. Poll ``STATUS`` until ``CLEAR_BUSY`` is 0. Client requests sent after
+   that read see the cleared code.
+
+The cleared code is the register field ``CLEAR_CODE[3:0]``, which takes any
+of the reserved states 1 to 7. The encoding awaits the driver architecture's
+approval, so it is programmed by software and needs no change of the RTL
+when it is fixed. A flush may be started once ``CLEAR_BUSY`` is 0, and it
+writes the cleared lines back.
 
 Descriptors may be rewritten during traffic, with the outcome the interface
 specification gives under Order and meeting points. Writes must use

@@ -27,9 +27,12 @@ config() {
 }
 
 # A configuration's first run records its figures in runs/signoff.csv, which is then committed;
-# later runs are compared with them
+# later runs are compared with them. RECORD=1 records every configuration, after a change that
+# moves the figures of a layout that was recorded before.
 record() {
-  grep -q "^$1," runs/signoff.csv || echo --record
+  if [ "${RECORD:-0}" = 1 ] || ! grep -q "^$1," runs/signoff.csv; then
+    echo --record
+  fi
 }
 
 own_checks() {
