@@ -217,14 +217,56 @@ The top's own sign-off slack (slack and electrical checks) is +7.4 ps setup
 and +7.8 ps hold on grid 2.16, against +22.2 ps and +10.8 ps on the base
 build.
 
-The cause is in the slice RTL, which is not ours to change. In
-``ctc_slice_miss`` the line to send can be chosen from ``candidate`` and
-the entries alone, and ``request_free`` then only enables the load of the
-36-bit address register, or the fill request can leave through a skid
-register as ``xb_*`` enters. Either puts the pin a few gates from a
-register, and a hold buffer in front of it then costs nothing that
-matters. The clock balance at both corners after routing would recover the
-skew on every slice port; it belongs to the clock tree script.
+The cause is in the slice RTL. In ``ctc_slice_miss`` the line to send can
+be chosen from ``candidate`` and the entries alone, and ``request_free``
+then only enables the load of the 36-bit address register, or the fill
+request can leave through a skid register as ``xb_*`` enters. Either puts
+the pin a few gates from a register, and a hold buffer in front of it then
+costs nothing that matters. The clock balance at both corners after routing
+would recover the skew on every slice port; it belongs to the clock tree
+script and was not tried.
+
+We made the RTL change with this record as its reason, in two steps, and
+rebuilt both levels each time (``make flat-timing`` on the main build):
+
+.. list-table:: Flat timing after the RTL change, setup / hold (ps)
+   :header-rows: 1
+
+   * - slice RTL
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - line chosen from the entries, ``request_free`` as the load enable
+     - +6.0 / +24.8
+     - +263.1 / +7.4
+     - +280.9 / +24.8
+     - +589.0 / +7.4
+   * - fill request through a skid buffer (commit ``4ef570b``)
+     - +45.4 / +27.6
+     - +267.6 / +9.5
+     - +245.0 / +27.6
+     - +572.7 / +9.5
+
+The first step moved the worst path only to ``u_miss.order_tail``, since
+the pin still chose the fill order queue's push through ``request_free``:
+
+.. code-block:: text
+
+     1    0.8   15.4    1.6  873.7 v mc3_fill_req_ready (in)
+     1    4.0   28.9   40.0  954.5 v hold6986/Y (BUFx2_ASAP7_75t_R)
+     5    6.0   42.8   55.4 1050.0 v u_slice3/_40050_/Y (OR2x2_ASAP7_75t_R)
+     ...
+     1    0.7   20.2   51.5 1339.2 v u_slice3/_41287_/Y (OA211x2_ASAP7_75t_R)
+                                  6.0   slack (MET)
+
+With the skid buffer the pin drives only the buffer's valid, spare and data
+enables, the worst flat path is ``u_fill.mc_fill_ready`` inside slices 0
+and 1 (+45.4 ps), and the hold buffer at the pin no longer matters. The
+skid buffer adds 146 cells to the slice. Its larger cell area would have
+widened the core, which the floorplan sized from the cell area, by five
+sites, so the slice's outline, rows, SRAM places and pins were frozen in
+``flow/ctc_slice_floorplan.def`` from the base floorplan before the change.
 
 Client ports
 ------------
