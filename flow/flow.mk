@@ -26,6 +26,9 @@ gds_cells_ctc_top = $(BUILD)/ctc_slice/final.gds $(kit_cell_gds)
 
 views_ctc_top = $(BUILD)/ctc_slice/abstract/ctc_slice.lef $(BUILD)/ctc_slice/abstract/ctc_slice_SS.lib $(BUILD)/ctc_slice/abstract/ctc_slice_FF.lib
 
+# A later revision's pictures carry its name
+picture_suffix = $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+
 # Each stage has a hash of its inputs' contents, rewritten only when it changes, so
 # a stage is redone when what it reads changes and not when a file is only touched.
 # $(call input_hash,FILES,WORDS)
@@ -111,7 +114,7 @@ $(1)-clock_report: $(BUILD)/$(1)/cts.odb
 $(1)-routed_picture: $(BUILD)/$(1)/final.def
 	LEVEL=$(1) BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE=$(BUILD)/$(1)/routed_full.png PICTURE_WIRES=1 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/routed_picture.log 2>&1
-	convert $(BUILD)/$(1)/routed_full.png -resize 800x800 -colors 64 PNG8:runs/$(1)_routed.png
+	convert $(BUILD)/$(1)/routed_full.png -resize 800x800 -colors 64 PNG8:runs/$(1)_routed$$(picture_suffix).png
 $(1)-equivalence: $(BUILD)/$(1)/place.odb
 	$$(call equivalence,$(1),$$(FILES_$(1)),$(BUILD)/$(1))
 $(1)-check: $(BUILD)/$(1)/place.odb
@@ -120,7 +123,7 @@ $(1)-check: $(BUILD)/$(1)/place.odb
 $(1)-picture: $(BUILD)/$(1)/place.odb
 	LEVEL=$(1) BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE=$(BUILD)/$(1)/placed_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
-	convert $(BUILD)/$(1)/placed_full.png -resize 800x800 -colors 32 PNG8:runs/$(1)_placed.png
+	convert $(BUILD)/$(1)/placed_full.png -resize 800x800 -colors 32 PNG8:runs/$(1)_placed$$(picture_suffix).png
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-clock_report $(1)-routed_picture $(1)-equivalence $(1)-check $(1)-picture
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
