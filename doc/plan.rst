@@ -883,16 +883,18 @@ gave less at the slice and more at the top:
      - fast-clear cells
      - change
    * - ``ctc_slice``
-     - 24,949
-     - 24,784
-     - -0.7%, within synthesis noise of about 300 cells
+     - 25,095
+     - 25,328
+     - +0.9%
    * - ``ctc_top`` (own logic)
      - 25,217
      - 28,915
      - +14.7% (cell area +7.8%)
 
-The slice's clear logic is small because it reuses the request path, and a
-change of a few hundred cells moves with synthesis noise. The top gains four
+The slice's clear logic is small because it reuses the request path. Its
+first synthesis gave 25,245 cells against the base's 24,949 and a later one
+24,784, so a change of a few hundred cells moves with synthesis noise. The
+figures above include the fill request's skid buffer in both revisions. The top gains four
 generators with their own 36-bit line registers (144 flops), the setup and
 the clear registers. The fast-clear slice places at 50.9% in the frozen
 outline. The floorplan check holds a later revision to at most 57% (the
