@@ -312,7 +312,8 @@ Both revisions are handed over with the same views.
      - no fast clear, registers 0x040 to 0x07C read 0
    * - fast clear
      - 2
-     - fast-clear engine and its registers, about 8% more logic per level
+     - fast-clear engine and its registers; 0.9% more cells in the slice
+       and 14.7% more in the top's own logic
 
 The fast-clear revision keeps the slices' outlines, pins and positions and
 the top's outline and pins, so the chip's floorplan and wiring are the same
@@ -321,13 +322,16 @@ for both. ``make abstract-check`` compares the two revisions' slice LEFs
 blockages) and the placements and orientations of the four slices in the
 two tops' DEF. It fails on any difference and on a missing file, and
 ``make abstract-check-bad-input`` shows it failing on a copy of the slice
-LEF with one pin moved and on a copy of the top's DEF with one slice moved.
+LEF with one pin moved, on a copy of the top's DEF with one slice moved and
+on one with a top pin moved. It also compares every pin of the two tops.
 
-The base revision's views have been written with ``make handoff-views
-VARIANT=base``. The fast-clear revision has not been built yet, so its
-views and the comparison between the revisions have not run. The check has
-run on the base revision against itself, where it passes, and on the two
-bad inputs, where it fails.
+``make handoff`` has written both revisions' views from the layouts of
+commit ``683253e``, which are byte for byte those of the release run
+(``runs/release.rst``). The abstract check passes between the two
+revisions (558 slice pins, the four slice placements and 2,138 top pins
+equal), and ``make abstract-check-bad-input`` fails on its three bad inputs
+(a slice pin moved, a slice moved, a top pin moved). The slice pin table
+below, written from either revision's LEF, is the same.
 
 Test ports
 ----------

@@ -300,9 +300,11 @@ Runs
      - Writing 0 to ``CTRL`` starts nothing. A flush with write-backs held
        reads ``FLUSH_BUSY`` and not ``IDLE``; a second flush during it has no
        effect; lines changed after the walk stay cached, and every line
-       flushed misses afterwards. A flush that reaches slice 0 behind a miss
-       whose fill is held makes no write-back there and completes no request
-       while the fill waits. Memory then holds every state and the lines miss
+       flushed misses afterwards. Then one line in each of the 128 sets of
+       every channel, every other one made dirty, is flushed, and a read of
+       each must miss, 128 fill requests a channel. A flush that reaches
+       slice 0 behind a miss whose fill is held makes no write-back there and
+       completes no request while the fill waits. Memory then holds every state and the lines miss
        again. The directed case 9 below. Then flushes in the middle of
        traffic.
      -
@@ -409,7 +411,15 @@ Runs
        returned after 1 or 2 cycles. Every fill must be taken within 22
        cycles of being offered (section Interpretations), at least three per
        slice while ``CLEAR_BUSY`` is 1, and the clear must end while the
-       reads go on. One nibble of every cleared line is read back.
+       reads go on. One nibble of every cleared line is read back. Last,
+       every layout gets random hash masks, with those of layouts 2 and 3
+       the complements of 0 and 1, and two ranges over two to five blocks
+       that start in complementary random blocks, so that each mask bit
+       meets a set address bit in the first block of some range. Each range starts
+       at line 1 or 3 of its block and ends at line 0 or 2, where a wrong
+       hash bit in the split moves a line into or out of a slice's share.
+       Every data line from the block before the range to the block after
+       it is read back on every channel.
      - DR20, DR22, DR24
    * - ``clear_order``
      - A read misses with its fill held, and a whole-line clear of its
@@ -421,12 +431,13 @@ Runs
        answered before the fill. Next, four requests of a cached line wait for
        credits, with their commands decided, when a clear of the line starts.
        They keep their states, and reads after ``CLEAR_BUSY`` falls see the
-       code. Then, with slice 0 stalled and all four ports reading one data
+       code. Then, with one slice stalled and all four ports reading one data
        line of it, the clear must be taken in its turn after port 3: the last
        read with the old state comes from port 3 and the first with the code
-       from port 0. Last, three ports send random requests to four data lines
-       of one metadata line on every channel while a clear starts, cached and
-       not cached. Requests sent before ``CLEAR_BUSY`` reads 0 may see either
+       from port 0, and the ports must follow the round robin throughout.
+       This runs twice on slice 0 and once on each other slice. Last, three
+       ports send random requests to four data lines of one metadata line on
+       every channel while a clear starts, cached and not cached. Requests sent before ``CLEAR_BUSY`` reads 0 may see either
        side and must see both, and later ones see the code. Then the model
        cases ``clear_twice`` and ``clear_park_older``. Last, six rounds on
        two channels each. A read R1 of nibble 3 misses with every credit
@@ -774,7 +785,13 @@ first. The fast-clear run of ``apb_reset,clear_reset`` failed then (section
 Open). After the bench's fix it takes 14 us and 1.07 seconds, and the
 sign-off command's total simulation time of the twelve entries was 19.4
 seconds for the fast-clear revision and 16.2 for the base, at a load of
-about 6.
+about 6. The checks added for the mutants' survivors (every set in
+``flush``, high ranges in ``clear_lines``, the round robin at every slice in
+``clear_order``) add 8,610 cycles to the fast-clear entries and 2,680 to the
+base's. With them the fast-clear entries took 25.1 seconds of CPU time and
+the base's 16.2 at a load of 10 to 12, and ``make bench`` passed 22 of 22
+runs in 21.5 seconds (base) and 29.0 (fast clear). The table below is from
+before these checks.
 
 .. list-table::
    :header-rows: 1
@@ -950,8 +967,10 @@ What is not checked
   run has no clear, and ``clear_traffic`` measures its rate before the clear.
 * The order in which the top interleaves clear commands for different
   slices. The specification leaves it free.
-* The round robin with the clear source, beyond the case of all four ports
-  waiting on slice 0 in ``clear_order``.
+* The round robin with the clear source beyond the case of all four ports
+  and the clear waiting on one slice, which ``clear_order`` checks at every
+  slice. The base's four-port round robin is checked at slice 0 only
+  (``crossbar``).
 
 Open
 ----
@@ -963,9 +982,10 @@ Open
   ``CLEAR_BUSY`` had rightly fallen. The cut loop now clears 256 lines, so
   the blocked slice holds back its second command, and the run passes in
   both simulators.
-* Gate-level runs, coverage and mutants were not run with these entries in
-  either revision. Only the design and bench checks of the sign-off command
-  were run.
+* Gate-level runs were not made with these entries. The sign-off command's
+  coverage and mutation checks were run on both levels of the fast-clear
+  revision and on the slice level of the base, and only its design and bench
+  checks on the top level of the base.
 * At the rate measured under a load of 11 to 16, the fast-clear entries
   take about 37.6 seconds. That is under the sign-off command's limit of 40
   but above the 32 seconds we aim for under load (section Running). Of the
@@ -1021,3 +1041,62 @@ Open
   synchronizer. The last checks of the ``tables``, ``crossbar`` and
   ``apb_reset`` runs were added for them, and each fails on a copy of the
   RTL with its mutation applied.
+* Four more mutants survived the draws made with the bench before the
+  newest cases. Three now fail a run, each also on a copy of the RTL with its
+  mutation applied. We found the set 108 mutant in the slice's draw of the
+  base revision, and not in that of the fast-clear revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - mutant
+     - draw
+     - caught by
+   * - the flush's invalidation of set 108 lost
+     - slice, base
+     - ``flush``, whose lines in every set of every channel must all miss
+       after a flush
+   * - bit 14 of a hash mask (``addr[23]``) stuck at 0 in the clear's split
+     - top, fast clear
+     - ``clear_lines``, whose ranges with random masks on every layout
+       read back the lines at both ends of each share
+   * - slice 3's round-robin pointer loading 1 after port 3
+     - top, fast clear
+     - ``clear_order``, where port 2 followed port 3 at slice 3
+
+* The fourth is equivalent, and we list it as such. It is the start check
+  inverted as the load condition of the range's last line in the clear
+  engine (``ctc_clear.sv``, line 57). The register then loads in every cycle
+  but the check, so after the check it holds the value of the cycle before.
+  The check is a single cycle, the decode of the ``CLEAR_START`` write, and
+  the engine reads the register only until it decides the start, while that
+  access is still open. APB carries one access at a time, so the last write
+  to ``CLEAR_FIRST`` or ``CLEAR_COUNT`` was decoded several cycles before the
+  start, and no register write can reach the core until the start
+  completes. Both versions therefore hold the same value whenever it is
+  read, and no test at the ports can tell them apart. The sign-off
+  command's equivalence proof of its survivors had not finished within its
+  time limit.
+* With these cases the mutation checks gave the results below, on the draws
+  of the sign-off command's default seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and revision
+     - all
+     - control logic
+     - left
+   * - top, fast clear
+     - 29 of 30, 1 more proved equivalent
+     - 20 of 20
+     - the range's last line, equivalent
+   * - slice, fast clear
+     - 30 of 30, 1 more set aside
+     - 19 of 20
+     - ``miss_used``, equivalent
+   * - slice, base
+     - 30 of 30, 1 more set aside
+     - 19 of 20
+     - ``miss_used``, equivalent

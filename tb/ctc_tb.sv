@@ -2382,6 +2382,44 @@ module ctc_tb;
       if (fill_requests[0] - fills_before != 1) fail($sformatf("the read of line %h behind the flush did not miss", line));
     endtask
 
+    // One line in every set of every channel, every other one made dirty. After a flush each of
+    // them must miss, so that a set the flush left valid shows as a hit.
+    task flush_every_set();
+      logic [35:0] line;
+      logic [4:0]  nibble;
+      logic [3:0]  s;
+      int          fills_before [4];
+
+      for (int set = 0; set < SETS; set++) begin
+        line = mline_in_set(S_WIDE, set, 16);
+        for (int c = 0; c < 4; c++) begin
+          nibble = 5'(set + 7 * c);
+          if ((set + c) % 2 == 1) begin
+            s = model.state_of(2'(c), line, nibble);
+            send_line(c, S_WIDE, 2'(c), line, nibble, other_format(s), 4'b1111);
+          end else begin
+            send_line(c, S_WIDE, 2'(c), line, nibble, REQ_READ, 4'b1111);
+          end
+        end
+      end
+      wait_quiet();
+      apb_write(REG_CTRL, 32'h0000_0001);
+      wait_flush_done();
+      wait_quiet();
+
+      fills_before = fill_requests;
+      for (int set = 0; set < SETS; set++) begin
+        line = mline_in_set(S_WIDE, set, 16);
+        for (int c = 0; c < 4; c++) send_line(c, S_WIDE, 2'(c), line, 5'(set + 7 * c), REQ_READ, 4'b1111);
+      end
+      wait_quiet();
+      for (int c = 0; c < 4; c++) begin
+        if (fill_requests[c] - fills_before[c] != SETS) begin
+          fail($sformatf("channel %0d: %0d of %0d flushed lines missed", c, fill_requests[c] - fills_before[c], SETS));
+        end
+      end
+    endtask
+
     task run_flush();
       logic [35:0] line [24];
       logic [4:0]  nibble [24];
@@ -2439,6 +2477,7 @@ module ctc_tb;
       check_status(1, 0);
       for (int i = 0; i < 24; i++) send_line(i % 4, S_WIDE, 2'(i % 4), line[i], nibble[i], REQ_READ, 4'b1111);
       wait_quiet();
+      flush_every_set();
       track_cache = 1'b0;
 
       // flush behind a miss whose fill is held
@@ -3864,6 +3903,59 @@ module ctc_tb;
       end
     endtask
 
+    // Random hash masks on all four layouts, those of layouts 2 and 3 the complements of 0 and 1, so
+    // that each mask bit is set in two layouts. The two ranges of a layout start in complementary
+    // blocks, so each address bit is set in the first block of one of them. A range starts at line
+    // 1 or 3 of its block and ends at line 0 or 2, where a change of either bit of a block's hash
+    // moves a line into or out of a slice's share. Every line of the blocks from the one before the
+    // range to the one after it is read back.
+    task clear_high_ranges();
+      logic [30:0] mask [4][2];
+      logic [30:0] block;
+      logic [30:0] start_block;
+      logic [32:0] first;
+      logic [32:0] last;
+      logic [30:0] read_block;
+      request_t    req;
+      int          blocks;
+
+      wait_quiet();
+      wait_idle();
+      for (int l = 0; l < 2; l++) begin
+        for (int k = 0; k < 2; k++) begin
+          mask[l][k] = 31'(rnd.next());
+          mask[l + 2][k] = ~mask[l][k];
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 2; k++) apb_write(hash_register(l, k), {1'b0, mask[l][k]});
+        write_descriptor(SURFACE_ID[l], surface_descriptor(l));
+      end
+
+      for (int l = 0; l < 4; l++) begin
+        block = 31'(rnd.next());
+        for (int r = 0; r < 2; r++) begin
+          start_block = r == 0 ? block : ~block;
+          if (start_block > 31'h7fff_fff0) start_block -= 31'd16;
+          if (start_block == 31'd0) start_block = 31'd1;
+          blocks = 1 + rnd.below(4);
+          first = {start_block, 2'(1 + 2 * rnd.below(2))};
+          last = {start_block + 31'(blocks), 2'(2 * rnd.below(2))};
+          start_accepted(SURFACE_ID[l], first, 32'(last - first + 33'd1), 4'(1 + rnd.below(7)));
+          clear_settled();
+          for (int b = -1; b <= blocks + 1; b++) begin
+            read_block = start_block + 31'(b);
+            for (int j = 0; j < 4; j++) begin
+              req = '{txn: 24'd0, opcode: REQ_READ, sectors: 4'b1111, surface: SURFACE_ID[l],
+                      addr: {read_block, 2'(j), 7'(rnd.next())}};
+              send((b + j + 4) % 4, req);
+            end
+          end
+          wait_quiet();
+        end
+      end
+    endtask
+
     task run_clear_lines();
       logic [35:0] mline;
       int          offset;
@@ -3911,6 +4003,7 @@ module ctc_tb;
       end
       writes_behind_clear();
       fills_beside_installs();
+      clear_high_ranges();
 
       flush_and_check();
       pass();
@@ -4051,11 +4144,11 @@ module ctc_tb;
       if (model.raced_before == 0 || model.raced_after == 0) fail("the requests did not meet the clear on both sides");
     endtask
 
-    // All four ports read one data line of slice 0 while its credits are held, and a clear of the
-    // line starts once every port has stalled. Slice 0 must take the clear command in its turn
+    // All four ports read one data line of a slice while its credits are held, and a clear of the
+    // line starts once every port has stalled. The slice must take the clear command in its turn
     // after port 3: the last read with the old state comes from port 3, the first with the code
     // from port 0.
-    task clear_round_robin(input int trial);
+    task clear_round_robin(input int trial, input int channel);
       logic [35:0] line;
       logic [4:0]  nibble;
       logic [3:0]  code;
@@ -4065,14 +4158,14 @@ module ctc_tb;
 
       line = mline_in_set(S_TOP, 80 + trial, 0);
       nibble = 5'(3 + trial);
-      code = 4'(5 + trial);
-      single(0, S_TOP, 2'd0, line, nibble, REQ_READ, 4'b1111);
-      credit_hold[0] = 1'b1;
-      served_ports[0].delete();
-      served_states[0].delete();
-      order_watch[0] = 1'b1;
+      code = 4'(1 + (4 + trial) % 7);
+      single(0, S_TOP, 2'(channel), line, nibble, REQ_READ, 4'b1111);
+      credit_hold[channel] = 1'b1;
+      served_ports[channel].delete();
+      served_states[channel].delete();
+      order_watch[channel] = 1'b1;
       for (int i = 0; i < 20; i++) begin
-        for (int p = 0; p < 4; p++) send_line(p, S_TOP, 2'd0, line, nibble, REQ_READ, 4'b1111);
+        for (int p = 0; p < 4; p++) send_line(p, S_TOP, 2'(channel), line, nibble, REQ_READ, 4'b1111);
       end
       stalled = 0;
       waited = 0;
@@ -4080,26 +4173,28 @@ module ctc_tb;
         cycles(1);
         stalled = (cl_valid == 4'b1111 && cl_ready == 4'b0000) ? stalled + 1 : 0;
         waited++;
-        if (waited > 1000) fail("the four ports never stalled behind slice 0");
+        if (waited > 1000) fail($sformatf("the four ports never stalled behind slice %0d", channel));
       end
       start_accepted(SURFACE_ID[S_TOP], region_of(S_TOP, line), 128, code);
-      cycles(20 * trial);
-      credit_hold[0] = 1'b0;
+      cycles(20 * (trial % 2));
+      credit_hold[channel] = 1'b0;
       wait_clear_done();
       wait_quiet();
-      order_watch[0] = 1'b0;
+      order_watch[channel] = 1'b0;
 
       turn = -1;
-      foreach (served_states[0][i]) begin
-        if (served_states[0][i] == code && turn < 0) turn = i;
-        if (turn >= 0 && served_states[0][i] != code) fail("a read of slice 0 saw the old state after one saw the code");
+      foreach (served_states[channel][i]) begin
+        if (served_states[channel][i] == code && turn < 0) turn = i;
+        if (turn >= 0 && served_states[channel][i] != code) begin
+          fail($sformatf("a read of slice %0d saw the old state after one saw the code", channel));
+        end
       end
-      if (turn <= 0) fail("no read of slice 0 came before or after the clear");
-      $display("slice 0 took the clear after %0d of %0d reads of the line, between ports %0d and %0d", turn,
-               served_ports[0].size(), served_ports[0][turn - 1], served_ports[0][turn]);
-      if (served_ports[0][turn - 1] != 3 || served_ports[0][turn] != 0) begin
-        fail($sformatf("slice 0 took the clear between ports %0d and %0d", served_ports[0][turn - 1],
-                       served_ports[0][turn]));
+      if (turn <= 0) fail($sformatf("no read of slice %0d came before or after the clear", channel));
+      $display("slice %0d took the clear after %0d of %0d reads of the line, between ports %0d and %0d", channel, turn,
+               served_ports[channel].size(), served_ports[channel][turn - 1], served_ports[channel][turn]);
+      if (served_ports[channel][turn - 1] != 3 || served_ports[channel][turn] != 0) begin
+        fail($sformatf("slice %0d took the clear between ports %0d and %0d", channel, served_ports[channel][turn - 1],
+                       served_ports[channel][turn]));
       end
     endtask
 
@@ -4341,7 +4436,9 @@ module ctc_tb;
       for (int offset = -4; offset <= 8; offset++) parked_clear(offset + 4, offset, 1'b1);
       for (int offset = 0; offset <= 6; offset += 3) parked_clear(13 + offset / 3, offset, 1'b0);
       older_requests_keep_state();
-      for (int trial = 0; trial < 2; trial++) clear_round_robin(trial);
+      clear_round_robin(0, 0);
+      clear_round_robin(1, 0);
+      for (int channel = 1; channel < 4; channel++) clear_round_robin(channel + 1, channel);
       clear_races(0);
       clear_races(1);
       clear_twice();
