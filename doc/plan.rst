@@ -954,7 +954,7 @@ base netlists as they were (section Fast-clear revision).
      - the slices' ``scan_in`` gated by ``scan_en``
      - the top's equivalence and RTL checks: 16 macro inputs rewired by
        stitching
-   * - the commit after ``3463f2e``
+   * - ``4ef570b``
      - the slice's fill request leaves through a skid buffer, and its line
        is chosen from the miss entries alone, so ``mc_fill_req_ready``
        reaches only the buffer's own registers

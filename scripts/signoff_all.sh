@@ -58,14 +58,15 @@ done
 # SIGN-OFF AND OWN CHECKS
 # The two slices side by side, then one top at a time beside the other revision's own checks.
 # OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which.
-# The thread counts keep the runs side by side within the machine.
+# The thread counts keep the runs within the machine's 47 GB: the fast-clear top's RTL proof was
+# killed for memory at eight threads with another run beside it, and at twelve threads alone.
 step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6 &
 step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6 &
 wait
-step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j 8 &
+step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j 4 &
 own_checks fastclear &
 wait
-step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j 8 &
+step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j 4 &
 own_checks base &
 wait
 grep -h '^SIGNOFF' "$out"/*-signoff.log
