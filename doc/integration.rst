@@ -209,6 +209,31 @@ rail. The chip's own drop to the bump sites is not part of it. Each of the
 28 SRAMs is taken at 2.5 mW (70 mW in all), and logic power comes from the
 sustained workload's activity, so the IR figures are estimates.
 
+On the sustained workload (four ports at full rate, all hits) the sign-off
+command gives, at TT, from the release run (``runs/release.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - each slice
+     - whole block, four slices included
+     - static IR drop, VDD / VSS (top, slice)
+   * - base
+     - 37.1 mW
+     - 184.4 mW
+     - 1.54% / 1.44%, 0.59% / 0.56%
+   * - fast clear
+     - 37.5 mW
+     - 187.4 mW
+     - (second run of its sign-off), 0.59% / 0.56%
+
+These figures rest on estimates in three places. The kit's SRAM views are
+characterized at the typical corner only, so every path through an SRAM is
+timed with a doubled derate, and its power is the 2.5 mW per SRAM that the
+specification gives. The IR figures assume the bump sites named above. The
+activity comes from a zero-delay simulation, so glitch power is left out.
+
 Hand-off views
 --------------
 

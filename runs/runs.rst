@@ -90,6 +90,58 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - n/a
      - 2 of 2 items, 3 survivors
 
+   * - ``grid 2.16`` top, base
+     - GDS, flat timing, sign-off IR, slack and electrical
+     - +7.4 top, flat +10.4
+     - 0
+     - +7.8 (FF)
+     - 6 tracks before repair
+     - 0 router violations
+     - IR 1.547% VDD, 1.444% VSS
+   * - ``regions`` top, base
+     - global route
+     - +9.1
+     - 0
+     - n/m
+     - 6,274 tracks first route
+     - n/m
+     - 466,452 um wire (middle 413,481 um)
+   * - ``fill request skid`` base
+     - GDS both levels, flat timing
+     - flat +45.4
+     - 0
+     - flat +9.5 (FF)
+     - 0
+     - 0
+     - slice 25,095 cells in the frozen outline
+   * - ``fast clear`` first layout
+     - GDS both levels, sign-off without bench
+     - +50.3 slice, +68.2 top
+     - 0
+     - +10.5 slice, +8.2 top (FF)
+     - 0
+     - 0
+     - slice 50.9%; 99 top pins off the base's, then frozen
+   * - ``release`` ``make signoff``, base
+     - GDS, whole sign-off of both levels
+     - +55.5 slice, +47.5 top, flat +45.4
+     - 0
+     - +9.1 slice, +8.8 top, flat +9.5 (FF)
+     - 0
+     - 0 judged
+     - both levels SIGNOFF PASS
+   * - ``release`` ``make signoff``, fast clear
+     - GDS, whole sign-off of both levels
+     - +51.1 slice, +68.2 top, flat +45.5
+     - 0
+     - +10.3 slice, +8.2 top, flat +8.6 (FF)
+     - 0
+     - 0 judged
+     - slice SIGNOFF PASS; top all checks pass but the RTL proof, killed for memory, passed in a second run
+
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
-``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``; sign-off
-excerpts in ``ctc_slice_signoff.txt`` and ``ctc_top_signoff.txt``.
+``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
+``base_top_items.rst``, ``fastclear.rst``, ``release.rst``; sign-off
+excerpts of the release run in ``ctc_slice_signoff.txt``,
+``ctc_top_signoff.txt``, ``ctc_slice_fastclear_signoff.txt`` and
+``ctc_top_fastclear_signoff.txt``.

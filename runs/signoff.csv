@@ -2,33 +2,66 @@ name,figure,value
 ctc_slice-base,bench_four_port_gbps,128
 ctc_slice-base,bench_hit_latency_cycles,9
 ctc_slice-base,bench_one_port_gbps,128
-ctc_slice-base,bench_slice_gbps,127.54
-ctc_slice-base,cell_area_um2,4623.73
+ctc_slice-base,bench_slice_gbps,127.44
+ctc_slice-base,cell_area_um2,4611.9
 ctc_slice-base,core_area_um2,8048.16
 ctc_slice-base,die_area_um2,12611.1
 ctc_slice-base,excepted_endpoints,0
 ctc_slice-base,exceptions,1
-ctc_slice-base,hold_slack_ns,0.008164
+ctc_slice-base,hold_slack_ns,0.009112
 ctc_slice-base,period_ns,1
-ctc_slice-base,power_mw,37.3027
-ctc_slice-base,setup_slack_ns,0.059538
-ctc_slice-base,synth_cells,24943
-ctc_slice-base,timed_endpoints,25860
-ctc_slice-base,wire_length_um,235619
+ctc_slice-base,power_mw,37.1125
+ctc_slice-base,setup_slack_ns,0.05549
+ctc_slice-base,synth_cells,25089
+ctc_slice-base,timed_endpoints,26008
+ctc_slice-base,wire_length_um,248642
+ctc_slice-fastclear,bench_four_port_gbps,128
+ctc_slice-fastclear,bench_hit_latency_cycles,9
+ctc_slice-fastclear,bench_one_port_gbps,128
+ctc_slice-fastclear,bench_slice_gbps,127.44
+ctc_slice-fastclear,cell_area_um2,4687.51
+ctc_slice-fastclear,core_area_um2,8048.16
+ctc_slice-fastclear,die_area_um2,12611.1
+ctc_slice-fastclear,excepted_endpoints,0
+ctc_slice-fastclear,exceptions,1
+ctc_slice-fastclear,hold_slack_ns,0.010277
+ctc_slice-fastclear,period_ns,1
+ctc_slice-fastclear,power_mw,37.4832
+ctc_slice-fastclear,setup_slack_ns,0.051113
+ctc_slice-fastclear,synth_cells,25322
+ctc_slice-fastclear,timed_endpoints,26204
+ctc_slice-fastclear,wire_length_um,231041
 ctc_top-base,bench_four_port_gbps,128
 ctc_top-base,bench_hit_latency_cycles,9
 ctc_top-base,bench_one_port_gbps,128
-ctc_top-base,bench_slice_gbps,127.54
-ctc_top-base,cell_area_um2,5425.55
+ctc_top-base,bench_slice_gbps,127.44
+ctc_top-base,cell_area_um2,5356.05
 ctc_top-base,core_area_um2,132694
 ctc_top-base,die_area_um2,134369
 ctc_top-base,excepted_endpoints,1428
 ctc_top-base,exceptions,9
-ctc_top-base,hold_slack_ns,0.01081
+ctc_top-base,hold_slack_ns,0.008797
 ctc_top-base,max_delays_ns,1
 ctc_top-base,period_ns,1
-ctc_top-base,power_mw,185.812
-ctc_top-base,setup_slack_ns,0.022199
+ctc_top-base,power_mw,184.417
+ctc_top-base,setup_slack_ns,0.047528
 ctc_top-base,synth_cells,25209
 ctc_top-base,timed_endpoints,33958
-ctc_top-base,wire_length_um,359758
+ctc_top-base,wire_length_um,358665
+ctc_top-fastclear,bench_four_port_gbps,128
+ctc_top-fastclear,bench_hit_latency_cycles,9
+ctc_top-fastclear,bench_one_port_gbps,128
+ctc_top-fastclear,bench_slice_gbps,127.44
+ctc_top-fastclear,cell_area_um2,6063.79
+ctc_top-fastclear,core_area_um2,132694
+ctc_top-fastclear,die_area_um2,134369
+ctc_top-fastclear,excepted_endpoints,1642
+ctc_top-fastclear,exceptions,9
+ctc_top-fastclear,hold_slack_ns,0.008234
+ctc_top-fastclear,max_delays_ns,1
+ctc_top-fastclear,period_ns,1
+ctc_top-fastclear,power_mw,187.363
+ctc_top-fastclear,setup_slack_ns,0.068171
+ctc_top-fastclear,synth_cells,28907
+ctc_top-fastclear,timed_endpoints,36628
+ctc_top-fastclear,wire_length_um,385247
