@@ -226,7 +226,7 @@ command gives, at TT, from the release run (``runs/release.rst``):
    * - fast clear
      - 37.5 mW
      - 187.4 mW
-     - (second run of its sign-off), 0.59% / 0.56%
+     - 1.56% / 1.45%, 0.59% / 0.56%
 
 These figures rest on estimates in three places. The kit's SRAM views are
 characterized at the typical corner only, so every path through an SRAM is

@@ -28,8 +28,9 @@ whole run took 103 minutes on 15 cores.
      - SIGNOFF PASS, 28 checks passed, 6 not applicable
    * - sign-off, ``ctc_top``
      - SIGNOFF PASS, 29 checks passed, 5 not applicable
-     - SIGNOFF FAIL: 28 checks passed, the ``rtl`` check failed because its
-       proof was killed for memory (see below)
+     - SIGNOFF FAIL with 28 checks passed, the ``rtl`` check's proof killed
+       for memory (see below); SIGNOFF PASS, 29 checks passed, 5 not
+       applicable, in a second run in the same clone and build
    * - floorplan check, slice
      - pass (utilization 50.9% against 51 +- 2, SLVT 2.3%, chains 1,516)
      - pass (utilization 51.6% against at most 57, SLVT 5.6%, chains 1,526
@@ -103,12 +104,12 @@ Figures
      - 0.586% / 0.562%
      - 1.538% / 1.436%
      - 0.586% / 0.561%
-     - (second run)
+     - 1.556% / 1.451%
    * - mutants caught, all / control
      - 30 of 30 / 18 of 20
      - 30 of 30 / 20 of 20
      - 30 of 30 / 19 of 20
-     - (second run)
+     - 28 of 30 / 19 of 20
    * - ``slice_gbps``, ``hit_latency_cycles``
      - 127.44, 9
      - 127.44, 9
@@ -116,7 +117,11 @@ Figures
      - 127.44, 9
 
 The base slice's survivor in the control draw is the drain condition's
-redundant term, listed as equivalent in ``signoff/pending``. The fast-clear top's draw left the ``range_last`` mutant, which is equivalent
+redundant term, listed as equivalent in ``signoff/pending``. The fast-clear top's draw left two survivors of the
+release commit's bench, the clear split's hash mask bit and slice 3's
+round-robin pointer, which the checks added after the run catch (29 of 30
+with one proved equivalent, and 20 of 20, in a mutation run at
+``8dbb4c3``), and the ``range_last`` mutant, which is equivalent
 (``signoff/pending``).
 
 Excerpts of the four sign-off logs are in ``ctc_slice_signoff.txt``,
@@ -142,9 +147,10 @@ machine at that time. Every other check of that run passed, DRC included.
 We ran the fast-clear top's sign-off again in the same clone and build,
 first at twelve threads alone, where the RTL reader and the equivalence
 proof met and the reader was killed again, and then at four threads with a
-32 GB swap file added to the machine. The RTL proof then passed (``PASS
-rtl 6 of 6 items passed, 1552 s``). ``make signoff`` now runs the tops at
-four threads.
+32 GB swap file added to the machine. That run gave SIGNOFF PASS with 29
+checks passed in 74 minutes (``PASS rtl 6 of 6 items passed, 1552 s``,
+``PASS drc 3 of 3 items passed, 4387 s``), and its figures equal the
+release run's. ``make signoff`` now runs the tops at four threads.
 
 After the run
 -------------
@@ -154,4 +160,5 @@ fast-clear draw (every set after a flush, clear ranges under random masks,
 the round robin at every slice), which CI ran with the sign-off command's
 bench, coverage and mutant checks on both revisions; they change no RTL,
 constraint or flow setting, so the layouts and the figures above stand.
-``make handoff`` wrote both revisions' views from the same layouts.
+``make handoff`` in the release clone wrote both revisions' views from its
+layouts in 2.5 minutes.

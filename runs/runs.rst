@@ -137,7 +137,7 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - +10.3 slice, +8.2 top, flat +8.6 (FF)
      - 0
      - 0 judged
-     - slice SIGNOFF PASS; top all checks pass but the RTL proof, killed for memory, passed in a second run
+     - both levels SIGNOFF PASS (the top in a second run, its first RTL proof killed for memory)
 
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
