@@ -14,6 +14,9 @@ synthesize = THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(3)/sy
 # $(call pnr,SCRIPT,LOG)
 pnr = BUILD=$(BUILD) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	|| { grep -E '^(Error|\[ERROR)' $(2) | head; tail -5 $(2); exit 1; }
+# $(call pnr_in,BUILD,SCRIPT,LOG): the same on another build folder
+pnr_in = BUILD=$(1) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 \
+	|| { grep -E '^(Error|\[ERROR)' $(3) | head; tail -5 $(3); exit 1; }
 
 # EQUIVALENCE
 # $(call equivalence,TOP,FILE_LIST,LEVEL_DIR): the placed netlist against the RTL, scan held off
