@@ -333,6 +333,12 @@ module ctc_tb;
   int window_count [4] = '{0, 0, 0, 0};
   int window_transfers [4] = '{0, 0, 0, 0};
 
+  // transfer and command cycles of the requests answered while clear_sampling is set
+  bit     clear_sampling = 1'b0;
+  longint sample_transfer [$];
+  longint sample_command [$];
+  int     sample_channel [$];
+
   // reset tracking
   int     reset_edges = 0;
   bit     judging = 1'b0;
@@ -511,6 +517,12 @@ module ctc_tb;
     if (watch_txn.exists(cmd.txn)) watched[cmd.txn] = cmd;
     if (!model.issue(record.route, cmd, record.clear_order, count, first, second, changed)) begin
       fail($sformatf("channel %0d: expected %s, got %s", channel, show_command(first), show_command(cmd)));
+    end
+
+    if (clear_sampling) begin
+      sample_transfer.push_back(record.transfer_cycle);
+      sample_command.push_back(cycle);
+      sample_channel.push_back(channel);
     end
 
     latency = int'(cycle - record.transfer_cycle);
@@ -837,6 +849,8 @@ module ctc_tb;
   logic [31:0] apb_read_data = 32'd0;
   logic        apb_error = 1'b0;
   bit          apb_aborted = 1'b0;
+  longint      apb_begin_cycle = 0;     // clk edges counted when psel rose
+  longint      apb_end_cycle = 0;       // and at the pclk edge that took pready
 
   // An access starts at a falling pclk edge, at once when the caller stands on one
   initial begin
@@ -845,6 +859,7 @@ module ctc_tb;
       wait (apb_start);
       if (!apb_at_once) @(negedge pclk);
       psel = 1'b1;
+      apb_begin_cycle = cycle;
       penable = 1'b0;
       pwrite = apb_write_access;
       paddr = apb_address;
@@ -862,7 +877,10 @@ module ctc_tb;
           break;
         end
         if ($isunknown(pready)) fail("pready is unknown during an access");
-        if (pready) break;
+        if (pready) begin
+          apb_end_cycle = cycle;
+          break;
+        end
         waited++;
         if (waited > apb_timeout) fail($sformatf("APB access to %h did not complete", apb_address));
       end
@@ -3317,6 +3335,7 @@ module ctc_tb;
 
     // FAST CLEAR TASKS
     int clear_reads = 0;
+    int start_cycles = 0;
 
     // First data line (addr[39:7]) of the 16 KB region that a metadata line of a surface covers
     function logic [32:0] region_of(int surface, logic [35:0] mline);
@@ -4858,12 +4877,97 @@ module ctc_tb;
       pass();
     endtask
 
-    // RUN: A CLEAR BESIDE THE SATURATED WORKLOAD (DR17)
-    // slice_gbps is taken over a window before the clear. The clear then covers lines 2,048 to
-    // 2,559 of port 0's surface while all four ports stay saturated, CLEAR_BUSY must fall before
-    // the traffic ends, and a read of a cleared line follows at once.
-    localparam int CLEAR_STEADY_REQUESTS = 2400;
+    // RUN: CLEARS ALONE AND BESIDE THE SATURATED WORKLOAD (DR17)
+    // A clear of 16,384 data lines of port 0's surface, 4,096 a slice, runs alone on lines that are
+    // not cached and again on the same lines, now cached. The workload's saturated traffic then
+    // starts, and slice_gbps is taken over a window before any clear. Beside the traffic a clear of
+    // as many uncached lines runs, and then the cached ones are cleared once more. Each clear must
+    // end while every port still has traffic queued, and a read of a cleared line follows the first.
+    localparam int CLEAR_STEADY_REQUESTS = 2800;
     localparam int CLEAR_WINDOW = 1000;
+    localparam int CLEAR_REGIONS = 128;
+    localparam int CLEAR_REGION_A = 32;        // cleared alone twice and once beside the traffic
+    localparam int CLEAR_REGION_B = 160;       // cleared beside the traffic, not cached before
+
+    // STATUS is polled back to back from the completing edge of the CLEAR_START write. CLEAR_BUSY
+    // fell after the last read that returned 1 began and before the first read that returned 0
+    // completed, so the times have the resolution of one APB access.
+    task timed_clear(input int region, input logic [3:0] code, output longint started, output longint busy_seen,
+                     output longint done, output int share);
+      logic [31:0] data;
+      logic        error;
+      longint      lines;
+
+      start_accepted(SURFACE_ID[0], {SURFACE_HIGH[0], 7'd0} + 33'(128 * region), 32'(128 * CLEAR_REGIONS), code);
+      started = apb_end_cycle;
+      start_cycles = int'(apb_end_cycle - apb_begin_cycle);
+      share = 0;
+      for (int c = 0; c < 4; c++) begin
+        lines = model.share_last[c] - model.share_first[c] + 1;
+        if (lines > share) share = int'(lines);
+      end
+
+      busy_seen = started;
+      for (int i = 1; i <= 100; i++) begin
+        apb_read(REG_STATUS, data, error);
+        if (error) fail("STATUS read ended with pslverr");
+        if (!data[STATUS_CLEAR_BUSY]) begin
+          done = apb_end_cycle;
+          clear_reads = i;
+          return;
+        end
+        busy_seen = apb_begin_cycle;
+      end
+      fail("CLEAR_BUSY still 1 after 100 reads");
+    endtask
+
+    // The busy time is taken to the completion of the first read with CLEAR_BUSY = 0, so the rate,
+    // at the slice with the largest share, is a lower bound
+    task report_clear(input string name, input longint started, input longint busy_seen, input longint done,
+                      input int share, input bit figures);
+      real rate;
+      rate = real'(share) / real'(done - started);
+      $display("%s: start access of %0d cycles, CLEAR_BUSY fell %0d to %0d cycles after it completed, %0d STATUS reads",
+               name, start_cycles, busy_seen - started, done - started, clear_reads);
+      $display("%s: %0d data lines a slice", name, share);
+      if (figures) begin
+        $display("FIGURE %s_busy_cycles %0d", name, done - started);
+        $display("FIGURE %s_lines_per_cycle_per_slice %0.2f", name, rate);
+      end else begin
+        $display("%s: %0.2f data lines a cycle per slice", name, rate);
+      end
+    endtask
+
+    // Requests both transferred and answered from cycle first to cycle last give the latency, and
+    // the commands of that span each slice's rate of hits
+    task window_hits(input longint first, input longint last, output int samples, output int worst, output real mean,
+                     output real gbps [4]);
+      int  served [4];
+      real sum;
+      int  latency;
+
+      samples = 0;
+      worst = 0;
+      sum = 0.0;
+      served = '{0, 0, 0, 0};
+      foreach (sample_command[i]) begin
+        if (sample_command[i] < first || sample_command[i] > last) continue;
+        served[sample_channel[i]]++;
+        if (sample_transfer[i] < first) continue;
+        latency = int'(sample_command[i] - sample_transfer[i]);
+        samples++;
+        sum += real'(latency);
+        if (latency > worst) worst = latency;
+      end
+      mean = samples == 0 ? 0.0 : sum / real'(samples);
+      for (int c = 0; c < 4; c++) gbps[c] = real'(served[c]) / real'(last - first + 1) * 128.0;
+    endtask
+
+    function void check_saturated(string when);
+      for (int p = 0; p < 4; p++) begin
+        if (send_queue[p].size() == 0) fail($sformatf("port %0d ran dry before %s", p, when));
+      end
+    endfunction
 
     task run_clear_traffic();
       logic [3:0]     predicted [data_line_key_t];
@@ -4874,8 +4978,16 @@ module ctc_tb;
       int             pick;
       real            gbps;
       real            total;
-      longint         begun;
       int             waited;
+      longint         started;
+      longint         busy_seen;
+      longint         done;
+      int             share;
+      int             samples;
+      int             worst;
+      real            mean;
+      real            slice_gbps [4];
+      int             fills;
 
       watchdog_limit = 40000;
       start_bench();
@@ -4897,9 +5009,19 @@ module ctc_tb;
       end
       wait_quiet();
 
+      // CLEARS ALONE
+      timed_clear(CLEAR_REGION_A, 4'd3, started, busy_seen, done, share);
+      report_clear("clear", started, busy_seen, done, share, 1'b1);
+      clear_settled();
+      timed_clear(CLEAR_REGION_A, 4'd6, started, busy_seen, done, share);
+      report_clear("clear_cached", started, busy_seen, done, share, 1'b1);
+      clear_settled();
+
+      // SATURATED TRAFFIC
+      // Each port walks the first 2,400 data lines of its surface, which the warm-up cached, and wraps around
       for (int p = 0; p < 4; p++) begin
         for (int i = 0; i < CLEAR_STEADY_REQUESTS; i++) begin
-          req.addr = {SURFACE_HIGH[p], 14'd0} + 40'(i) * 40'd128 + 40'(rnd.below(128));
+          req.addr = {SURFACE_HIGH[p], 14'd0} + 40'(i % 2400) * 40'd128 + 40'(rnd.below(128));
           req.surface = SURFACE_ID[p];
           req.txn = 24'd0;
           r = model.route(req);
@@ -4932,6 +5054,8 @@ module ctc_tb;
           send(p, req);
         end
       end
+      fills = fill_requests.sum();
+      clear_sampling = 1'b1;
       window_start = cycle + 200;
       window_end = window_start + CLEAR_WINDOW;
       while (cycle < window_end) cycles(1);
@@ -4940,19 +5064,29 @@ module ctc_tb;
       gbps = total / 4.0 / real'(CLEAR_WINDOW) * 128.0;
       $display("clear_traffic: %0.2f GB/s per slice over %0d cycles before the clear", gbps, CLEAR_WINDOW);
       if (gbps < 126.7) fail($sformatf("sustained hit rate %0.2f GB/s per slice, below 126.7", gbps));
+      window_hits(window_start, window_end - 1, samples, worst, mean, slice_gbps);
+      $display("clear_traffic: hit latency before the clear %0d cycles at most, %0.2f on average, over %0d hits", worst,
+               mean, samples);
 
-      write_clear(SURFACE_ID[0], {SURFACE_HIGH[0], 7'd0} + 33'd2048, 512, 4'd5);
-      begun = cycle;
-      start_accepted(SURFACE_ID[0], {SURFACE_HIGH[0], 7'd0} + 33'd2048, 512, 4'd5);
-      wait_clear_done(20);
-      $display("clear_traffic: CLEAR_BUSY read 0 %0d cycles after the start began, at STATUS read %0d",
-               cycle - begun, clear_reads);
-      for (int p = 0; p < 4; p++) begin
-        if (send_queue[p].size() == 0) fail($sformatf("port %0d ran dry before CLEAR_BUSY fell", p));
+      // UNCACHED LINES BESIDE THE TRAFFIC
+      timed_clear(CLEAR_REGION_B, 4'd5, started, busy_seen, done, share);
+      check_saturated("CLEAR_BUSY fell");
+      report_clear("clear_traffic", started, busy_seen, done, share, 1'b1);
+      window_hits(started, busy_seen, samples, worst, mean, slice_gbps);
+      if (samples == 0) fail("no hit was both sent and answered while CLEAR_BUSY was 1");
+      $display("clear_traffic: %0d hits sent and answered in the %0d cycles up to the last read of CLEAR_BUSY = 1",
+               samples, busy_seen - started);
+      $display("FIGURE clear_hit_latency_max_cycles %0d", worst);
+      $display("FIGURE clear_hit_latency_mean_cycles %0.2f", mean);
+      gbps = slice_gbps[0];
+      for (int c = 0; c < 4; c++) begin
+        $display("FIGURE clear_slice%0d_gbps %0.2f", c, slice_gbps[c]);
+        if (slice_gbps[c] < gbps) gbps = slice_gbps[c];
       end
+      $display("FIGURE clear_slice_gbps %0.2f", gbps);
 
       // a read of a cleared line ahead of port 1's queue
-      req.addr = {SURFACE_HIGH[0], 14'd0} + 40'(2048 + 300) * 40'd128;
+      req.addr = {SURFACE_HIGH[0], 14'd0} + 40'(CLEAR_REGION_B * 128 + 300) * 40'd128;
       req.surface = SURFACE_ID[0];
       req.sectors = 4'b1111;
       req.opcode = REQ_READ;
@@ -4967,6 +5101,27 @@ module ctc_tb;
         if (waited > 400) fail("the read of a cleared line got no command");
       end
       if (probe_command.state != 4'd5) fail($sformatf("the read right after the clear carried state %0d", probe_command.state));
+
+      // CACHED LINES BESIDE THE TRAFFIC
+      waited = 0;
+      while (model.clear_pending) begin
+        cycles(1);
+        waited++;
+        if (waited > 400) fail("the requests in flight when CLEAR_BUSY fell did not complete");
+      end
+      timed_clear(CLEAR_REGION_A, 4'd7, started, busy_seen, done, share);
+      check_saturated("CLEAR_BUSY fell");
+      report_clear("clear_traffic: cached lines", started, busy_seen, done, share, 1'b0);
+      window_hits(started, busy_seen, samples, worst, mean, slice_gbps);
+      $display("clear_traffic: cached lines: hit latency %0d cycles at most, %0.2f on average, over %0d hits", worst,
+               mean, samples);
+      $display("clear_traffic: cached lines: %0.2f %0.2f %0.2f %0.2f GB/s at slices 0 to 3", slice_gbps[0],
+               slice_gbps[1], slice_gbps[2], slice_gbps[3]);
+      clear_sampling = 1'b0;
+      if (fill_requests.sum() != fills) fail("a request of the saturated traffic missed");
+
+      // the rest of the traffic is dropped
+      for (int p = 0; p < 4; p++) send_queue[p].delete();
       wait_quiet();
       flush_and_check();
       pass();
@@ -5097,6 +5252,10 @@ module ctc_tb;
     window_end = 0;
     window_count = '{0, 0, 0, 0};
     window_transfers = '{0, 0, 0, 0};
+    clear_sampling = 1'b0;
+    sample_transfer.delete();
+    sample_command.delete();
+    sample_channel.delete();
 
     reset_edges = 0;
     judging = 1'b0;
@@ -5114,6 +5273,8 @@ module ctc_tb;
     apb_read_data = 32'd0;
     apb_error = 1'b0;
     apb_aborted = 1'b0;
+    apb_begin_cycle = 0;
+    apb_end_cycle = 0;
     scan_en = 1'b0;
     test_mode = 1'b0;
   endfunction
