@@ -77,34 +77,86 @@ Either reset may also be applied alone later. What each one does alone is
 given in the interface specification, section Reset and initialization.
 
 The block has its own clock trees, so the chip delivers ``clk`` and ``pclk``
-to the west-edge pins only. ``make ctc_top-clock_report`` (and
-``ctc_slice-clock_report``) measures the insertion delay from each level's
-clock pin after the tree is built. On the base revision's layout of commit
-``4ef570b``:
+to the west-edge pins only. From ``clk`` the top's tree feeds its own
+registers through a chain of delay buffers, and a separate trunk feeds the
+four slices, each of which has its own tree from its ``clk`` pin. The table
+gives the clock arrival in ps from the top's ``clk`` pin on the routed
+layouts of release 1.0 (commit ``683253e``) with extracted wires. Every
+figure is the mean of the early and late arrival, and clock gates are left
+out of the registers.
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
-     - SS insertion (ps)
-     - FF insertion (ps)
-   * - top registers on ``clk``
-     - 430.7 to 460.0, mean 438.5
-     - 258.2 to 286.1, mean 263.2
-   * - slice registers, mean of each slice, from the top's ``clk`` pin
-     - 447.1 to 447.8
-     - 281.2 to 281.8
-   * - slice registers from the slice's own ``clk`` pin
-     - 175.4 to 190.3
-     - 100.7 to 115.1
+     - base, SS
+     - base, FF
+     - fast clear, SS
+     - fast clear, FF
+   * - top registers on ``clk``, mean (min to max)
+     - 424.9 (415.7 to 438.5)
+     - 253.0 (245.7 to 269.7)
+     - 423.8 (417.1 to 437.6)
+     - 255.2 (248.1 to 265.6)
    * - descriptor SRAMs
-     - 446.5 to 485.1
-     - 268.0 to 300.3
+     - 432.2 to 464.2
+     - 257.3 to 284.4
+     - 433.2 to 454.9
+     - 261.1 to 274.2
+   * - slice ``clk`` pins, slices 0 to 3
+     - 254.5 to 256.2
+     - 160.3 to 161.4
+     - 252.7 to 253.7
+     - 159.8 to 160.4
+   * - insertion inside the slice from its ``clk`` pin, mean (min to max)
+     - 160.2 (153.3 to 170.7)
+     - 98.7 (92.4 to 107.8)
+     - 160.2 (151.3 to 168.7)
+     - 98.0 (89.9 to 107.2)
+   * - slice registers, pin plus insertion, mean of each slice
+     - 414.7 to 416.4
+     - 259.0 to 260.1
+     - 412.9 to 413.9
+     - 257.8 to 258.4
+   * - slice registers in flat timing, mean of each slice (all four, min
+       to max)
+     - 413.2 to 414.9 (406.3 to 425.4)
+     - 258.1 to 259.2 (251.8 to 268.3)
+     - 411.4 to 412.5 (402.5 to 421.0)
+     - 256.9 to 257.5 (248.8 to 266.7)
+   * - top registers less slice registers, flat (pin plus insertion)
+     - +10.0 to +11.7 (+8.5 to +10.2)
+     - -6.2 to -5.1 (-7.1 to -6.0)
+     - +11.3 to +12.4 (+9.9 to +10.9)
+     - -2.3 to -1.7 (-3.2 to -2.6)
 
-The port budgets under Port timing count from the mean arrival at the top's
-registers, so the chip's clock at the ``clk`` pin must be balanced against
-the controllers' and the L2 slices' clocks by that insertion delay. The APB
-ports are timed in the same way against ``pclk``.
+The slice pins are read on the top's routed layout. The insertion inside
+the slice is read on the slice's routed layout, with the slew that the
+top's trunk gives at the pin (17.4 ps at SS, 10.4 ps at FF) and no driving
+cell on the slice's ``clk`` port, and is added to the arrival at each pin.
+Flat timing reads both routed netlists with the parasitics of both levels
+and gives the arrival at each slice register directly. The two ways agree
+within 1.5 ps. Note that ``make ctc_slice-clock_report`` gives about 20 ps
+more inside the slice (180.7 ps at SS on the routed layout), because the
+slice's constraints drive ``clk`` through a ``BUFx4_ASAP7_75t_R``, so its
+figures must not be added to the pin arrival. ``make ctc_top-clock_report`` reads the clock
+tree stage with estimated wires by default, which puts the top's registers
+at 438.5 ps and the slices' registers at 447.1 to 447.8 ps (base, SS). The
+routed trunk is about 31 ps faster than that estimate and the routed
+register branch about 14 ps faster.
+
+At SS the top's registers therefore see the clock 10 to 12 ps after the
+slices' registers, and at FF 2 to 6 ps before them. Every register path
+between the two levels keeps at least 103 ps of setup slack at SS and 44 ps
+of hold slack at FF in flat timing, so the offset does not limit the block.
+The paths, and what a closer balance would gain and cost, are given in the
+run record Clock arrival between the levels.
+
+The port budgets under Port timing count from a register near the mean
+arrival at the top's registers (424.9 ps at SS and 253.0 ps at FF on the
+base revision), so the chip's clock at the ``clk`` pin must be balanced
+against the controllers' and the L2 slices' clocks by that insertion delay.
+The APB ports are timed in the same way against ``pclk``.
 
 APB accesses cross into the core clock through a four-phase request and
 acknowledge handshake with two-flop synchronizers. An access therefore takes
