@@ -35,6 +35,7 @@ endif
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tests/tests.mk
 -include model/model.mk
 -include tb/tb.mk

@@ -14,7 +14,12 @@ bit of every field.
 The block is delivered in two revisions with the same ports. The fast-clear
 revision adds a clear engine that writes a cleared compression state into
 the metadata of a range of data lines (section Fast clear). Where this
-document gives no revision, the text holds for both.
+document gives no revision, the text holds for both. The fast-clear
+revision's top is also delivered with the APB reset ECO, a change of the APB
+slave alone that lets ``presetn`` be a pulse of any length (sections APB port
+and APB reset). It keeps ``VERSION`` at 2, and where the text names the
+fast-clear revision it holds with and without the ECO unless it says
+otherwise.
 
 Clocks and resets
 -----------------
@@ -38,7 +43,8 @@ Clocks and resets
    * - ``presetn``
      - in
      - APB reset, active low, asynchronous at the pin; must stay low for at
-       least 3 ``pclk`` cycles
+       least 3 ``pclk`` cycles, except with the APB reset ECO, where any
+       length is allowed
    * - ``scan_en``, ``test_mode``
      - in
      - scan shift enable and test mode; both must be 0 in functional operation
@@ -565,6 +571,15 @@ and no effect when:
 
 A read that completes with ``pslverr`` = 1 returns 0.
 
+The slave takes an access from the first ``pclk`` edge at which ``psel`` is 1
+(the setup phase) and completes it with ``pready`` = 1 once the core has
+answered. With the APB reset ECO it takes an access only from the first edge
+of its access phase (``psel`` and ``penable`` both 1), and it completes an
+access only at an edge where ``psel`` and ``penable`` are both 1. An access
+that the master drops before that edge ends without ``pready``. It has taken
+effect if the core had already received it, and otherwise it has not. Each
+access takes one ``pclk`` cycle longer than without the ECO.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -716,6 +731,20 @@ side. With ``test_mode`` at 1 the synchronizer is bypassed, and ``presetn``
 resets the APB side at the first ``pclk`` edge at which it is low. An access
 can still complete at that edge, but ``pready`` is 0 at every later edge
 until ``presetn`` rises, even with ``psel`` and ``penable`` held at 1.
+
+The APB master is reset with the slave, so ``psel`` and ``penable`` are 0 at
+every edge at which ``presetn`` is low, and the master may present its next
+access in the first cycle after ``presetn`` rises. Without the ECO,
+``presetn`` must then be low for at least 3 ``pclk`` cycles. A pulse at one
+edge reaches the slave through the synchronizer two edges later, after the
+master has moved on. The slave can then complete the next access with the
+dropped access's result, so that the next access has no effect, or start the
+next access, lose it to the reset and start it again. With the APB reset ECO
+a pulse of any length is allowed. A pulse low at edge k resets the slave at
+edges k+2 to k+L+1 for a pulse of L edges, and the master's next access is
+first in its access phase at edge k+L+1 or later. The slave therefore takes
+it only after the reset has acted there, and it never completes a dropped
+access. A pulse that no ``pclk`` edge samples has no effect on either side.
 
 Performance
 -----------

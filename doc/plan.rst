@@ -839,6 +839,16 @@ entries, miss entries and room checks, so every base rule holds for it.
   saves a dirty input on every set's flops (about 770 cells and most of the
   slack of that path). The arbiter serves the install as the fill source,
   with the base's priorities and room checks.
+* The install writes the code into both data words, and the clear's replay
+  writes the same words again through the write buffer a few cycles later.
+  The first write stays. The install is the fill path with the code as its
+  data, and a fill leaves the SRAM words of a valid way equal to its line
+  at the tag write. The victim read, the flush walk and the write buffer's
+  merge rely on that, and a replay that is held for command queue room
+  (DR14) can leave the line valid for many cycles before its own write.
+  Leaving the write out would save the 128-bit select of the fill data and
+  two SRAM writes a line, and would need the line marked as not yet written
+  until the replay, so we do not list it for the next rebuild.
 * Installs and controller fills take turns. When both wait, the one that
   started last goes second, so a controller fill waits for at most one
   install and an install for at most one fill (DR24).
@@ -962,6 +972,63 @@ base netlists as they were (section Fast-clear revision).
        to ``u_miss.mc_fill_req_addr`` and the fill order queue, so the
        top's hold buffer on it decided the flat setup margin (+29.2 ps,
        +10.4 ps after a rebuild, +45.4 ps with the skid buffer)
+
+APB reset ECO
+-------------
+
+The fast-clear revision's top is changed after release 1.0 by a functional
+ECO, so that ``presetn`` may be a pulse of any length. Without it the rule
+is 3 ``pclk`` cycles. The base revision keeps the rule and its release 1.0
+layout.
+
+Cause. ``presetn`` reaches the APB slave through its two-flop synchronizer,
+two edges after the master has seen it. The master is reset with the slave
+and may present its next access in the first cycle after a pulse of one
+edge. The slave then either completes that access with the result of the
+access that the reset dropped, or takes it, loses it to the delayed reset
+and takes it again. The bench run ``apb_pulse`` shows both at the ports on
+the released RTL (interface specification, section APB reset).
+
+Change. The slave takes an access only in its access phase (``psel`` and
+``penable`` both 1) and completes it only while ``psel`` and ``penable``
+are both 1. With a pulse of L edges from edge k, the slave is reset at edges
+k+2 to k+L+1, and the master's next access is first in its access phase at
+edge k+L+1. The slave therefore never takes an access before a pending
+reset has acted, and a dropped access never gets ``pready``. The change is
+two terms in ``ctc_apb`` and ``penable`` wired to it from the port. No
+register is added, so the scan chains and the clock tree stay as they are,
+and each access takes one ``pclk`` cycle more.
+
+Build. The released RTL, scripts and layouts stay as they are, and make
+rebuilds them. ``eco/apb_reset.patch`` holds the RTL change and the bench
+run, and make applies it to a copy of the files it names. The copy is
+synthesized like the top. ``scripts/eco_patch.py`` compares the released
+and the patched synthesis by function, endpoint by endpoint, on random
+patterns over the same registers, ports and named cells, because synthesis
+restructures logic far from a small change (4,740 endpoints differ in
+structure, four in function). The ECO stage ``flow/eco_function.tcl`` then
+copies the four changed cones from the patched synthesis into the released
+routed top, removes the old cones that nothing reads any more, places the
+new cells beside the cells that they connect to with every other cell
+locked, and routes the nets whose pins changed. The penable port, which had
+no load, gets the flow's input buffer.
+
+Bounds. The changed endpoints are ``u_apb.state[0]``, ``u_apb.request``,
+``u_apb.pready`` and the holding registers' clock gate. Their new cones hold
+16 cells, and the port buffer makes 17. We allow one hold buffer for each
+changed endpoint, so at most 21 cells are added. The old cones of the four
+endpoints hold at most 10 cells that nothing else reads. The nets whose pins
+change are the 17 new cells' outputs, the penable port net and the 7
+released nets that the new cells read, 25 in all. We allow the router to
+move one neighbour's wire for each of them, so at most 50 nets are
+rerouted. The sign-off configuration
+``signoff/ctc_top_eco.toml`` holds these as goals, with the slice, pins,
+outline, placement and clock tree frozen to the released top.
+
+Timing. The new paths run on ``pclk`` (10 ns) from the APB inputs and the
+slave's own registers. At placement the ECO stage reads at least 58 ps of
+hold slack at FF and 5.5 ns of setup slack at SS on them, so no hold buffer
+was needed.
 
 Targets
 -------
