@@ -23,7 +23,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/patch.hash
 	touch $@
 
 # The fast-clear revision's file list, with the patched copies in place of their originals
-$(ECO_BUILD)/files/ctc_top.f: $(ECO_SRC)/applied rtl/ctc_top.f
+$(ECO_BUILD)/ctc_top_eco.f: $(ECO_SRC)/applied rtl/ctc_top.f
 	mkdir -p $(@D)
 	sed 's|rtl/variant/ctc_variant_base.sv|rtl/variant/ctc_variant_fastclear.sv|' rtl/ctc_top.f \
 		$(foreach file,$(filter rtl/%,$(eco_patched)),| sed 's|^$(file)$$|$(ECO_SRC)/$(file)|') > $@
@@ -40,11 +40,15 @@ $(ECO_START)/ctc_top/final.odb $(ECO_START)/ctc_top/synth.v &: FORCE
 	$(MAKE) VARIANT=fastclear BUILD=$(ECO_START) ctc_top-gds
 endif
 
+# The ECO's own stages, defined where the build is not the ECO's folder itself, in which the
+# level rules stand and only the checks below run
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+
 # SYNTHESIS OF THE PATCHED RTL
-$(ECO_BUILD)/ctc_top/synth.hash: $(ECO_BUILD)/files/ctc_top.f FORCE
-	@$(call input_hash,$(ECO_BUILD)/files/ctc_top.f $(call rtl_of,$(ECO_BUILD)/files/ctc_top.f) tools/synth.tcl flow/ctc_top.tcl constraints/ctc_top.sdc,$(SYNTH_VERSION) $(THREADS))
+$(ECO_BUILD)/ctc_top/synth.hash: $(ECO_BUILD)/ctc_top_eco.f FORCE
+	@$(call input_hash,$(ECO_BUILD)/ctc_top_eco.f $(call rtl_of,$(ECO_BUILD)/ctc_top_eco.f) tools/synth.tcl flow/ctc_top.tcl constraints/ctc_top.sdc,$(SYNTH_VERSION) $(THREADS))
 $(ECO_BUILD)/ctc_top/synth.v: $(ECO_BUILD)/ctc_top/synth.hash
-	$(call synthesize,ctc_top,$(ECO_BUILD)/files/ctc_top.f,$(ECO_BUILD)/ctc_top)
+	$(call synthesize,ctc_top,$(ECO_BUILD)/ctc_top_eco.f,$(ECO_BUILD)/ctc_top)
 
 # FUNCTIONAL PATCH
 # The cones whose function changed, from the released and the patched synthesis
@@ -69,7 +73,9 @@ $(ECO_BUILD)/ctc_top/final.gds: $(ECO_BUILD)/ctc_top/final.def flow/stream.py $(
 		-rd cells="$(ECO_START)/ctc_slice/final.gds $(kit_cell_gds)" -rd empty='fakeram.*' -r flow/stream.py \
 		> $(ECO_BUILD)/ctc_top/stream.log 2>&1 || { tail -5 $(ECO_BUILD)/ctc_top/stream.log; rm -f $@; exit 1; }
 
-eco-src: $(ECO_BUILD)/files/ctc_top.f $(ECO_BUILD)/ctc_slice
+endif
+
+eco-src: $(ECO_BUILD)/ctc_top_eco.f $(ECO_BUILD)/ctc_slice
 eco-synth: $(ECO_BUILD)/ctc_top/synth.v
 eco-patch: $(ECO_BUILD)/ctc_top/patch.tcl
 eco-final: $(ECO_BUILD)/ctc_top/final.odb
@@ -82,7 +88,7 @@ eco-flat-timing: eco-gds
 eco-scan-check: eco-gds
 	$(MAKE) BUILD=$(ECO_BUILD) ctc_top-scan-check SCAN_STAGE=final SCAN_TOP_STITCH=$(ECO_START)/ctc_top/global_place.log
 eco-reset-check: eco-src
-	$(MAKE) BUILD=$(ECO_BUILD) VARIANT=fastclear FILES_ctc_top=$(ECO_BUILD)/files/ctc_top.f reset-check
+	$(MAKE) BUILD=$(ECO_BUILD) VARIANT=fastclear FILES_ctc_top=$(ECO_BUILD)/ctc_top_eco.f reset-check
 eco-floorplan-check: eco-gds
 	LEVEL=ctc_top VARIANT=fastclear CHECK_DB=$(ECO_BUILD)/ctc_top/final.odb \
 		$(call pnr_in,$(ECO_BUILD),scripts/check_floorplan.tcl,$(ECO_BUILD)/ctc_top/check_floorplan.log)
@@ -94,3 +100,14 @@ eco-abstract-check: eco-gds
 
 .PHONY: eco-src eco-synth eco-patch eco-final eco-gds eco-flat-timing eco-scan-check eco-reset-check \
 	eco-floorplan-check eco-abstract-check
+
+# THE ECO'S BENCH RUN
+# apb_pulse must fail on the released RTL, which is the ECO's reason, and pass on the patched RTL
+eco_bench_sources = tb/ctc_ref_model.sv $(ECO_SRC)/tb/ctc_tb.sv
+eco-bench-released: eco-src
+	! $(MAKE) VARIANT=fastclear BUILD=$(ECO_BUILD)/released bench BENCH_RUNS=apb_pulse BENCH_SOURCES="$(eco_bench_sources)"
+eco-bench: eco-src
+	$(MAKE) VARIANT=fastclear BUILD=$(ECO_BUILD) FILES_ctc_top=$(ECO_BUILD)/ctc_top_eco.f bench \
+		BENCH_RUNS=apb_pulse BENCH_SOURCES="$(eco_bench_sources)"
+
+.PHONY: eco-bench-released eco-bench

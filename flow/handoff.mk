@@ -5,6 +5,7 @@ handoff_makefile := $(lastword $(MAKEFILE_LIST))
 VARIANT ?= base
 revision_build_base = build
 revision_build_fastclear = build/fastclear
+revision_build_eco = build/eco
 
 # HAND-OFF VIEWS
 # Written from a routed build as it stands. No rule here names a stage's output, so a hand-off
@@ -24,6 +25,7 @@ handoff_run = LEVEL=$(1) HANDOFF_VIEW=$(2) HANDOFF_DIR=$(handoff_dir) $(4) \
 handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=base BUILD=$(revision_build_base)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=fastclear BUILD=$(revision_build_fastclear)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=eco BUILD=$(revision_build_eco)
 
 handoff-views: override THREADS = 4
 handoff-views:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Both revisions, each level to GDS, the sign-off command at each level, then the project's own checks.
+# Both revisions and the ECO, each level to GDS, the sign-off command at each level, then the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff-all
@@ -47,29 +47,46 @@ own_checks() {
   step $variant-reset make $(revision $variant) reset-check
 }
 
+# The APB reset ECO's checks on its own layout, and its bench run on the released and patched RTL
+eco_checks() {
+  step eco-top-floorplan make eco-floorplan-check
+  step eco-top-scan make eco-scan-check
+  step eco-flat-timing make eco-flat-timing
+  step eco-reset make eco-reset-check
+  step eco-abstract-check make eco-abstract-check
+  step eco-bench make eco-bench
+  step eco-bench-released make eco-bench-released
+}
+
 # LAYOUT
-# One revision after the other, because the fast-clear top takes its west pins from the base's
+# One revision after the other, because the fast-clear top takes its west pins from the base's;
+# the ECO then patches the fast-clear top
 for variant in base fastclear; do
   step $variant-slice-gds make $(revision $variant) ctc_slice-gds
   step $variant-slice-views make $(revision $variant) ctc_slice-abstract
   step $variant-top-gds make $(revision $variant) ctc_top-gds
 done
+step eco-gds make eco-gds
 
-# SIGN-OFF AND OWN CHECKS
-# The two slices side by side, then one top at a time beside the other revision's own checks.
+# SIGN-OFF
+# The two slices side by side, then one top at a time with nothing beside it. A top's sign-off at
+# four threads runs its RTL proof (21 GB), its mutants' survivor proof (20 GB) and its routing
+# check (8 GB) together, with the command's own process (3 to 20 GB) beside them, which is most
+# of the machine's 47 GB (runs/memory.rst).
 # OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which.
-# The thread counts keep the runs within the machine's 47 GB: the fast-clear top's RTL proof was
-# killed for memory at eight threads with another run beside it, and at twelve threads alone.
 step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6 &
 step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6 &
 wait
-step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j 4 &
+step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j 4
+step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j 4
+step eco-top-signoff signoff run signoff/ctc_top_eco.toml $(record ctc_top-eco) -j 4
+grep -h '^SIGNOFF' "$out"/*-signoff.log
+
+# OWN CHECKS
+own_checks base &
 own_checks fastclear &
 wait
-step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j 4 &
-own_checks base &
-wait
-grep -h '^SIGNOFF' "$out"/*-signoff.log
+eco_checks
 
 step flat-timing-bad-input make flat-timing-bad-input
 
