@@ -331,3 +331,69 @@ Its findings follow. The plan's fast-clear section now states each rule.
 
 Later architecture changes are reviewed in the same way before their design
 work starts.
+
+APB reset ECO
+-------------
+
+The ECO's first design (the slave takes an access in its access phase and
+completes it only while ``psel`` and ``penable`` are 1) was reviewed by one
+reviewer who had no part in it and had the requirements, the interface
+specification and the plan's APB sections. The reviewer worked the cases on
+an edge-level model of the slave and the core handshake at four clock
+phases. The design was then changed for DR27 and DR29, and ``apb_pulse``
+gained a sweep for each case of DR27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR27
+     - A pulse of one edge that the master sees and the slave's synchronizer
+       misses: the slave still waits for the dropped read when the next
+       access is in its access phase, so it completes that access with the
+       read's data. A pulse that the slave sees one edge late: the slave
+       takes the next access at its first access-phase edge, loses it to the
+       late reset and takes it again.
+     - high, fixed
+     - The slave leaves an access that the master left (``psel`` or
+       ``penable`` 0 while it waits) without ``pready``, in the state
+       register's spare code. It takes an access at the second edge of its
+       access phase, with one register (``armed``), so a reset one edge late
+       still acts before the request rises.
+     - ``+test=apb_pulse`` (the sweeps of a pulse missed by the slave and of
+       a pulse seen one edge late)
+   * - DR28
+     - A pulse during a clear start: if the engine's check held the core in
+       its wait for 38 cycles or more, the core would miss the dropped
+       request's fall and acknowledge the next access with the start's
+       result.
+     - medium, not reachable
+     - The check is a fixed pipeline of 4 ``clk`` cycles, far below the
+       10 ``clk`` cycles of a ``pclk`` period that the dropped request stays
+       low at the least. The plan states the bound.
+     - ``+test=apb_pulse`` (long and short clear starts)
+   * - DR29
+     - A master that holds an access across ``presetn`` (not reset with the
+       slave, or in test mode) gets it taken again after the reset, so it can
+       take effect twice, and a held clear start can end with ``pslverr`` = 1
+       after it started.
+     - medium
+     - None in the slave: it cannot tell a held access from a new one, and
+       waiting for an idle bus deadlocks a master that presents its next
+       access during the reset. The interface specification now requires
+       the master to be reset with the slave and states the outcome of a
+       held access.
+     - none; the test-mode case of ``+test=apb_reset`` holds ``psel`` and
+       ``penable`` through the reset and reads ``STATUS``
+   * - DR30
+     - Back-to-back accesses completed at the same edges with and without the
+       first design, so "every access takes one cycle longer" held only after
+       an idle bus.
+     - note
+     - The interface specification gives the cost for both cases.
+     - ``+test=apb_pulse`` (completion edges measured for each kind)

@@ -573,12 +573,16 @@ A read that completes with ``pslverr`` = 1 returns 0.
 
 The slave takes an access from the first ``pclk`` edge at which ``psel`` is 1
 (the setup phase) and completes it with ``pready`` = 1 once the core has
-answered. With the APB reset ECO it takes an access only from the first edge
-of its access phase (``psel`` and ``penable`` both 1), and it completes an
-access only at an edge where ``psel`` and ``penable`` are both 1. An access
-that the master drops before that edge ends without ``pready``. It has taken
-effect if the core had already received it, and otherwise it has not. Each
-access takes one ``pclk`` cycle longer than without the ECO.
+answered. With the APB reset ECO it takes an access only at the second edge
+of its access phase (``psel`` and ``penable`` both 1 at two edges in a row),
+and it completes an access only at an edge where ``psel`` and ``penable``
+are both 1. An access
+that the master leaves before that edge (``psel`` or ``penable`` 0 at any
+edge while the slave waits for the core) ends without ``pready``. It has
+taken effect if the core had already received it, and otherwise it has not.
+The slave takes the next access once the core has finished with the one that
+was left. An access takes up to two ``pclk`` cycles longer than without the
+ECO.
 
 Register map
 ~~~~~~~~~~~~
@@ -732,9 +736,11 @@ resets the APB side at the first ``pclk`` edge at which it is low. An access
 can still complete at that edge, but ``pready`` is 0 at every later edge
 until ``presetn`` rises, even with ``psel`` and ``penable`` held at 1.
 
-The APB master is reset with the slave, so ``psel`` and ``penable`` are 0 at
-every edge at which ``presetn`` is low, and the master may present its next
-access in the first cycle after ``presetn`` rises. Without the ECO,
+The APB master must be reset with the slave, so ``psel`` and ``penable`` are
+0 at every edge at which ``presetn`` is low, and it may present its next
+access in the first cycle after ``presetn`` rises. An access that a master
+holds across ``presetn`` is taken again after the reset and can take effect
+twice, in both revisions and in test mode. Without the ECO,
 ``presetn`` must then be low for at least 3 ``pclk`` cycles. A pulse at one
 edge reaches the slave through the synchronizer two edges later, after the
 master has moved on. The slave can then complete the next access with the
@@ -742,9 +748,12 @@ dropped access's result, so that the next access has no effect, or start the
 next access, lose it to the reset and start it again. With the APB reset ECO
 a pulse of any length is allowed. A pulse low at edge k resets the slave at
 edges k+2 to k+L+1 for a pulse of L edges, and the master's next access is
-first in its access phase at edge k+L+1 or later. The slave therefore takes
-it only after the reset has acted there, and it never completes a dropped
-access. A pulse that no ``pclk`` edge samples has no effect on either side.
+first in its access phase at edge k+L+1 or later, so the slave would take it
+at edge k+L+2 at the earliest. The slave therefore takes it only after the
+reset has acted there, also when its synchronizer sees the pulse one edge
+later than the master does (metastability or skew on the pin). It never
+completes an access that the master left, also when its synchronizer missed
+the pulse that made the master leave it.
 
 Performance
 -----------

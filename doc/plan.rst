@@ -989,15 +989,24 @@ access that the reset dropped, or takes it, loses it to the delayed reset
 and takes it again. The bench run ``apb_pulse`` shows both at the ports on
 the released RTL (interface specification, section APB reset).
 
-Change. The slave takes an access only in its access phase (``psel`` and
-``penable`` both 1) and completes it only while ``psel`` and ``penable``
-are both 1. With a pulse of L edges from edge k, the slave is reset at edges
-k+2 to k+L+1, and the master's next access is first in its access phase at
-edge k+L+1. The slave therefore never takes an access before a pending
-reset has acted, and a dropped access never gets ``pready``. The change is
-two terms in ``ctc_apb`` and ``penable`` wired to it from the port. No
-register is added, so the scan chains and the clock tree stay as they are,
-and each access takes one ``pclk`` cycle more.
+Change. The slave takes an access only at the second edge of its access
+phase (``psel`` and ``penable`` both 1 at two edges in a row) and completes
+it only while ``psel`` and ``penable`` are both 1. With a pulse of L edges
+from edge k, the slave is reset at edges k+2 to k+L+1, and the master's next
+access is first in its access phase at edge k+L+1, so it could be taken at
+k+L+2 at the earliest. The slave therefore never takes an access before a
+pending reset has acted, with one edge to spare for a synchronizer that sees
+the pulse one edge later than the master (review DR27). An access that the
+master leaves while the slave waits for the core moves the slave to a fourth
+state, which finishes the handshake without ``pready``. That also covers a
+pulse that the master sees and the slave's synchronizer does not (DR27). The
+change is in ``ctc_apb`` alone, with ``penable`` wired to it from the port.
+The fourth state takes the state register's spare code, and the second edge
+is counted by one new register, ``u_apb.armed``, which joins the clock branch
+and the scan chain of the slave's other registers. An access takes up to two
+``pclk`` cycles more (DR30). A clear start holds the core for the engine's
+check, which takes exactly 4 ``clk`` cycles, so the core always sees a
+dropped request fall before the next one rises (DR28).
 
 Build. The released RTL, scripts and layouts stay as they are, and make
 rebuilds them. ``eco/apb_reset.patch`` holds the RTL change and the bench
@@ -1005,30 +1014,40 @@ run, and make applies it to a copy of the files it names. The copy is
 synthesized like the top. ``scripts/eco_patch.py`` compares the released
 and the patched synthesis by function, endpoint by endpoint, on random
 patterns over the same registers, ports and named cells, because synthesis
-restructures logic far from a small change (4,740 endpoints differ in
-structure, four in function). The ECO stage ``flow/eco_function.tcl`` then
-copies the four changed cones from the patched synthesis into the released
+restructures logic far from a small change (in the first design of the
+ECO, 4,740 endpoints differed in structure and four in function; in the
+final one six differ in function). The ECO stage ``flow/eco_function.tcl`` then
+makes the new register, joined to the clock branch and scan chain of a
+register of the same module and clock, copies the six changed cones from
+the patched synthesis into the released
 routed top, removes the old cones that nothing reads any more, places the
 new cells beside the cells that they connect to with every other cell
 locked, and routes the nets whose pins changed. The penable port, which had
 no load, gets the flow's input buffer.
 
-Bounds. The changed endpoints are ``u_apb.state[0]``, ``u_apb.request``,
-``u_apb.pready`` and the holding registers' clock gate. Their new cones hold
-16 cells, and the port buffer makes 17. We allow one hold buffer for each
-changed endpoint, so at most 21 cells are added. The old cones of the four
-endpoints hold at most 10 cells that nothing else reads. The nets whose pins
-change are the 17 new cells' outputs, the penable port net and the 7
-released nets that the new cells read, 25 in all. We allow the router to
-move one neighbour's wire for each of them, so at most 50 nets are
-rerouted. The sign-off configuration
-``signoff/ctc_top_eco.toml`` holds these as goals, with the slice, pins,
-outline, placement and clock tree frozen to the released top.
+Bounds. The patch adds ``u_apb.armed`` and changes five endpoints: both
+bits of ``u_apb.state``, ``u_apb.request``, ``u_apb.pready`` and the holding
+registers' clock gate. The new cones of these six hold 29 cells, and with the
+register and the port buffer 31 cells are added. We allow one hold buffer for
+each of the six, so at most 37 cells are added. The old cones hold at most
+10 cells that nothing else reads. The nets whose pins change are the outputs
+of the 29 cone cells, the port buffer and the register, the penable port net
+and 11 released nets (the leaves that the new cells read, one old endpoint
+net that keeps other loads, and the clock leaf, scan enable and scan chain
+nets that the register joins), 43 in all. We allow the router to move one
+neighbour's wire for each of them, so at most 86 nets are rerouted. The
+sign-off configuration ``signoff/ctc_top_eco.toml`` holds these as goals,
+with the pins, outline, placement and clock tree frozen to the released
+top, the new register excepted from the clock tree. Scan chain 16 grows from
+85 to 86 flops.
 
 Timing. The new paths run on ``pclk`` (10 ns) from the APB inputs and the
 slave's own registers. At placement the ECO stage reads at least 58 ps of
 hold slack at FF and 5.5 ns of setup slack at SS on them, so no hold buffer
 was needed.
+
+The ECO stage writes the chain lengths that it traces in the routed
+database, and the scan check of the ECO's layout takes them from there.
 
 Targets
 -------

@@ -9,21 +9,42 @@ diff -ru a/rtl/top/ctc_apb.sv b/rtl/top/ctc_apb.sv
    input  logic        pwrite,
    input  logic [31:0] pwdata,
    input  logic [3:0]  pstrb,
-@@ -43,8 +44,11 @@
+@@ -37,14 +38,31 @@
+   typedef enum logic [1:0] {
+     APB_IDLE,
+     APB_WAIT,       // request high, waiting for the acknowledge
+-    APB_DONE        // pready high
++    APB_DONE,       // pready high
++    APB_DROPPED     // request high, the master has left the access
+   } apb_state_t;
+ 
    apb_state_t state;
++  logic       offered;
++  logic       armed;          // the access phase was seen at the last edge
    logic       start;
  
 -  // A new request waits for the acknowledge of the previous one to fall, also after an APB reset
 -  assign start = (state == APB_IDLE) & psel & ~acknowledge_sync;
-+  // An access is taken in its access phase, once the acknowledge of the previous one has fallen, and
-+  // completed only while the master still holds it. presetn reaches this logic two edges late through
-+  // its synchronizer, so an access that began in the first cycle after a short reset pulse is not
-+  // taken before that reset has acted here, and an access cut by the master is not completed.
-+  assign start = (state == APB_IDLE) & psel & penable & ~acknowledge_sync;
++  // An access is taken at the second edge of its access phase, once the acknowledge of the previous
++  // one has fallen, and completed only while the master still holds it. presetn reaches this logic
++  // two edges late through its synchronizer, and the master may see a short pulse one edge before
++  // this side does, so an access that began in the first cycle after such a pulse is not taken
++  // before that reset has acted here. An access that the master leaves, also for a reset that this
++  // side never sees, finishes its handshake without pready.
++  assign offered = (state == APB_IDLE) & psel & penable & ~acknowledge_sync;
++  assign start = offered & armed;
++
++  always_ff @(posedge pclk) begin
++    if (!presetn) begin
++      armed <= 1'b0;
++    end else begin
++      armed <= offered & ~armed;
++    end
++  end
  
    always_ff @(posedge pclk) begin
      if (!presetn) begin
-@@ -64,7 +68,7 @@
+@@ -64,10 +82,18 @@
          APB_WAIT: begin
            if (acknowledge_sync) begin
              request <= 1'b0;
@@ -32,6 +53,17 @@ diff -ru a/rtl/top/ctc_apb.sv b/rtl/top/ctc_apb.sv
              prdata <= result_data;
              pslverr <= result_error;
              state <= APB_DONE;
++          end else if (!(psel & penable)) begin
++            state <= APB_DROPPED;
++          end
++        end
++        APB_DROPPED: begin
++          if (acknowledge_sync) begin
++            request <= 1'b0;
++            state <= APB_IDLE;
+           end
+         end
+         default: begin
 diff -ru a/rtl/top/ctc_top.sv b/rtl/top/ctc_top.sv
 --- a/rtl/top/ctc_top.sv
 +++ b/rtl/top/ctc_top.sv
@@ -72,7 +104,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
        end
        waited = 0;
        while (fill_queue[channel].size() < MISS_ENTRIES) begin
-@@ -4877,6 +4877,270 @@
+@@ -4877,6 +4877,296 @@
        pass();
      endtask
  
@@ -81,6 +113,11 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +    // follows it. presetn falls at negedge 'position' and is low at 'length' pclk edges. The master is
 +    // reset with the slave: psel and penable are 0 while presetn is low, an access in progress is
 +    // dropped, and the next access goes out at the negedge at which presetn rises.
++    //
++    // A missed pulse is low from negedge 'position' to 1 ns before the next edge. No edge samples it,
++    // so the slave is never reset, but skew or a metastable first stage can let the master's own reset
++    // see it. The master then holds psel and penable at 0 for edge position + 1, drops any access on
++    // the bus, and puts the next access out at the following negedge.
 +    localparam int PULSE_KINDS = 4;
 +    localparam int PULSE_READ = 0;
 +    localparam int PULSE_WRITE = 1;
@@ -112,12 +149,13 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      pulse_faults++;
 +    endfunction
 +
-+    task pulse_accesses(input int length, input int position);
++    task pulse_accesses(input int length, input int position, input bit missed);
 +      int  t;
 +      int  index;
 +      int  phase;      // 0 no access on the bus, 1 setup, 2 access phase
 +      int  waited;
 +      bit  low;
++      bit  glitch;
 +
 +      for (int i = 0; i < 2; i++) begin
 +        access_done[i] = 1'b0;
@@ -133,9 +171,10 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      @(negedge pclk);
 +      while (index < 2 || t < position + length) begin
 +        low = t >= position && t < position + length;
++        glitch = missed && t == position;
 +        presetn = !low;
 +        if (index < 2) begin
-+          if (low) begin
++          if (low || glitch) begin
 +            psel = 1'b0;
 +            penable = 1'b0;
 +            if (phase != 0) begin
@@ -157,6 +196,12 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +            waited = 0;
 +            phase = 1;
 +          end
++        end
++
++        // pulse between two edges
++        if (glitch) begin
++          presetn = 1'b0;
++          #4.0 presetn = 1'b1;
 +        end
 +
 +        @(posedge pclk);
@@ -186,7 +231,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      if (access_dropped[1]) fail($sformatf("bench: %s: the pulse dropped the next read", pulse_label));
 +    endtask
 +
-+    task pulse_case(input int kind, input int length, input int position, output int finish);
++    task pulse_case(input int kind, input int length, input int position, input bit missed, output int finish);
 +      request_t       probe_request;
 +      clear_command_t probe;
 +      logic [35:0]    line;
@@ -200,7 +245,8 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      bit             start;
 +      bit             took;
 +
-+      if (length == 0) pulse_label = $sformatf("%s without a pulse", PULSE_KIND[kind]);
++      if (missed) pulse_label = $sformatf("%s, pulse before edge %0d missed by the slave", PULSE_KIND[kind], position + 1);
++      else if (length == 0) pulse_label = $sformatf("%s without a pulse", PULSE_KIND[kind]);
 +      else if (length == 1) pulse_label = $sformatf("%s, presetn low at edge %0d", PULSE_KIND[kind], position + 1);
 +      else pulse_label = $sformatf("%s, presetn low at edges %0d and %0d", PULSE_KIND[kind], position + 1, position + 2);
 +      pulse_cases++;
@@ -247,7 +293,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +        end
 +      endcase
 +
-+      pulse_accesses(length, position);
++      pulse_accesses(length, position, missed);
 +      finish = access_edge[0];
 +
 +      // results of A and B
@@ -310,8 +356,9 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +
 +    task run_apb_pulse();
 +      int kinds;
-+      int finish;
++      int finish [PULSE_KINDS];
 +      int unused;
++      int missed_faults;
 +
 +      watchdog_limit = 100000;
 +      start_bench();
@@ -324,16 +371,27 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      // the base revision has no clear engine
 +      kinds = HAS_CLEAR ? PULSE_KINDS : PULSE_LONG_CLEAR;
 +      for (int kind = 0; kind < kinds; kind++) begin
-+        pulse_case(kind, 0, 0, finish);
-+        $display("%s completes at pclk edge %0d without a pulse", PULSE_KIND[kind], finish);
++        pulse_case(kind, 0, 0, 1'b0, finish[kind]);
++        $display("%s completes at pclk edge %0d without a pulse", PULSE_KIND[kind], finish[kind]);
 +        for (int length = 1; length <= 2; length++) begin
-+          for (int position = -(length + 2); position <= finish; position++) begin
-+            pulse_case(kind, length, position, unused);
++          for (int position = -(length + 2); position <= finish[kind]; position++) begin
++            pulse_case(kind, length, position, 1'b0, unused);
 +          end
 +        end
 +      end
++
++      // pulses missed by the slave, from the setup edge to the completion edge
++      missed_faults = pulse_faults;
++      for (int kind = 0; kind < kinds; kind++) begin
++        for (int position = 0; position < finish[kind]; position++) begin
++          pulse_case(kind, 0, position, 1'b1, unused);
++        end
++      end
++      missed_faults = pulse_faults - missed_faults;
++
 +      if (pulse_faults != 0) begin
-+        fail($sformatf("%0d faults in %0d cases, the first: %s", pulse_faults, pulse_cases, first_fault));
++        fail($sformatf("%0d faults in %0d cases (%0d with pulses missed by the slave), the first: %s",
++                       pulse_faults, pulse_cases, missed_faults, first_fault));
 +      end
 +
 +      flush_and_check();
@@ -343,7 +401,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
      // RUN: CLEARS ALONE AND BESIDE THE SATURATED WORKLOAD (DR17)
      // A clear of 16,384 data lines of port 0's surface, 4,096 a slice, runs alone on lines that are
      // not cached and again on the same lines, now cached. The workload's saturated traffic then
-@@ -5131,11 +5395,11 @@
+@@ -5131,11 +5421,11 @@
  
    // RUN SELECTION
    // +test takes one run or a comma-separated list, which one simulation runs in turn
@@ -357,7 +415,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
  
    bench_sequence runs;
  
-@@ -5357,6 +5621,7 @@
+@@ -5357,6 +5647,7 @@
          "clear_errors": runs.run_clear_errors();
          "clear_reset": runs.run_clear_reset();
          "clear_traffic": runs.run_clear_traffic();

@@ -86,7 +86,7 @@ eco-gds: eco-src $(ECO_BUILD)/ctc_top/final.gds
 eco-flat-timing: eco-gds
 	$(MAKE) BUILD=$(ECO_BUILD) flat-timing
 eco-scan-check: eco-gds
-	$(MAKE) BUILD=$(ECO_BUILD) ctc_top-scan-check SCAN_STAGE=final SCAN_TOP_STITCH=$(ECO_START)/ctc_top/global_place.log
+	$(MAKE) BUILD=$(ECO_BUILD) ctc_top-scan-check SCAN_STAGE=final SCAN_TOP_STITCH=$(ECO_BUILD)/ctc_top/final.log
 eco-reset-check: eco-src
 	$(MAKE) BUILD=$(ECO_BUILD) VARIANT=fastclear FILES_ctc_top=$(ECO_BUILD)/ctc_top_eco.f reset-check
 eco-floorplan-check: eco-gds

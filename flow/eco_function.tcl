@@ -97,6 +97,44 @@ proc port_leaf {name} {
   error "eco: input $name has [llength $loads] loads and no port buffer"
 }
 
+# A new register joins the clock branch, scan enable and scan chain of its reference register,
+# right after it in the chain
+proc eco_register {name master reference} {
+  set block [ord::get_db_block]
+  set master_object [$::db findMaster $master]
+  if {$master_object eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set peer [register_inst $reference]
+  set inst [odb::dbInst_create $block $master_object $name]
+  foreach pin {CLK SE} {
+    set net [pin_net $peer $pin]
+    [$inst findITerm $pin] connect $net
+    lappend ::touched $net
+  }
+  set chain [pin_net $peer QN]
+  set next {}
+  foreach iterm [$chain getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend next $iterm
+    }
+  }
+  set ports [lmap bterm [$chain getBTerms] { expr {[string match scan_out* [$bterm getName]] ? $bterm : [continue]} }]
+  if {[llength $next] + [llength $ports] != 1} {
+    error "eco: [$peer getName] has no single scan successor"
+  }
+  set out [odb::dbNet_create $block ${::prefix}_[string map {\[ _ \] _ . _ $ _} [lindex [split $name $] 0]]_scan]
+  [$inst findITerm QN] connect $out
+  foreach successor [concat $next $ports] {
+    $successor disconnect
+    $successor connect $out
+  }
+  [$inst findITerm SI] connect $chain
+  dict set ::registers [lindex [split [string map {$_ \x01} $name] \x01] 0] $inst
+  lappend ::added $inst
+  lappend ::touched $chain $out
+}
+
 proc eco_leaf {name kind args} {
   switch $kind {
     register {
@@ -241,6 +279,46 @@ filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 check_placement -verbose
+
+# SCAN CHAINS
+# The top's own flops on each chain, traced from its scan input through the buffers that port
+# buffering and hold repair put on it, in the form that stitching wrote, so the scan check can
+# take the lengths from here
+proc next_scan_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  if {$depth == 0} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set next [[$inst findITerm Y] getNet]
+    if {$next eq "NULL"} continue
+    set found [next_scan_input $next [expr {$depth - 1}]]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return "NULL"
+}
+
+set lengths {}
+for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} {
+  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set count 0
+  while {$net ne "NULL"} {
+    set input [next_scan_input $net 6]
+    if {$input eq "NULL"} break
+    incr count
+    set net [[[$input getInst] findITerm QN] getNet]
+  }
+  lappend lengths $count
+}
+puts "scan_stitch: [llength $lengths] chains, own flops [join $lengths { }]"
 
 # RECORD
 set record [open $out/changes.txt w]

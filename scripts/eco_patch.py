@@ -3,7 +3,8 @@
 
 Every register, clock gate and output port of the new netlist is an endpoint. An endpoint whose
 fan-in function differs from the old netlist's, over the same registers, ports, macros and named
-cells, is changed, and its cone is written out as Tcl calls (eco_leaf, eco_cell, eco_endpoint)
+cells, is changed, and its cone is written out as Tcl calls (eco_register, eco_leaf, eco_cell,
+eco_endpoint)
 that the layout's ECO stage carries out on the routed database. Synthesis restructures logic far
 from a small change, so cones are compared by function on random patterns, not by structure.
 Registers pair by name, without the suffix that synthesis gives their kind.
@@ -12,6 +13,7 @@ import argparse
 import gzip
 import random
 import hashlib
+import os
 import re
 import sys
 
@@ -311,16 +313,38 @@ def main():
     old_ends = endpoints(old)
     new_ends = endpoints(new)
 
-    added = sorted(set(new_ends) - set(old_ends))
     removed = sorted(set(old_ends) - set(new_ends))
-    if added or removed:
-        # a new or lost register needs scan and clock tree work that this patch does not do
-        print(f"eco_patch: endpoints added {added[:5]} removed {removed[:5]}", file=sys.stderr)
+    if removed:
+        # a lost register would leave its scan chain and clock branch to be mended by hand
+        print(f"eco_patch: endpoints removed {removed[:5]}", file=sys.stderr)
         return 1
+
+    # A new register is made as the scan twin of its kind, clocked and stitched beside the old
+    # register of the same clock whose name shares the most with its own
+    registers = []
+    for key in sorted(set(new_ends) - set(old_ends)):
+        instance = new_ends[key][0]
+        if key[1] != "D" or instance in [name for name, _, _ in registers]:
+            continue
+        master, pins = new.cells[instance]
+        clock = new.resolve(plain(pins["CLK"]))
+        peers = [name for name, (other, other_pins) in new.cells.items()
+                 if name != instance and new.is_kit(other) and other.startswith("DFF")
+                 and new.resolve(plain(other_pins.get("CLK", ""))) == clock
+                 and (register_name(name), "D") in old_ends]
+        if not peers:
+            print(f"eco_patch: no register shares the clock of {instance}", file=sys.stderr)
+            return 1
+        reference = max(sorted(peers), key=lambda name: len(os.path.commonprefix([name, instance])))
+        scan_master = master.replace("DFFHQN", "SDFH").replace("DFFLQN", "SDFL")
+        registers.append((instance, scan_master, register_name(reference)))
 
     changed = []
     for key in sorted(new_ends):
         new_instance, new_net = new_ends[key]
+        if key not in old_ends:
+            changed.append(key)
+            continue
         old_instance, old_net = old_ends[key]
         if new_cones.signature(new_net) == old_cones.signature(old_net):
             continue
@@ -341,6 +365,8 @@ def main():
 
     with open(args.out, "w") as out:
         out.write(f"# changed endpoints {len(changed)}, cells {len(cells)}, leaves {len(leaves)}\n")
+        for instance, scan_master, reference in registers:
+            out.write(f"eco_register {tcl_word(instance)} {scan_master} {tcl_word(reference)}\n")
         for net, leaf in sorted(leaves.items(), key=lambda item: net_name[item[0]]):
             out.write(f"eco_leaf {net_name[net]} {' '.join(tcl_word(str(word)) for word in leaf)}\n")
         for index, (instance, output) in enumerate(sorted(cells.items())):
@@ -353,9 +379,11 @@ def main():
             instance, net = new_ends[key]
             target = "port" if key[0] == "port" else register_name(instance)
             out.write(f"eco_endpoint {tcl_word(target)} {tcl_word(key[1])} {net_name[new.resolve(net)]}\n")
+    for instance, _, reference in registers:
+        print(f"eco_patch: added register {instance} beside {reference}")
     for key in changed:
         print(f"eco_patch: changed {key[0]} {key[1]}")
-    print(f"eco_patch: {len(changed)} endpoints, {len(cells)} cells, {len(leaves)} leaves")
+    print(f"eco_patch: {len(changed)} endpoints, {len(registers)} registers, {len(cells)} cells, {len(leaves)} leaves")
     return 0
 
 

@@ -12,14 +12,14 @@ synth = "$build/ctc_top/synth.v"       # the patched RTL's synthesis
 def = "$build/ctc_top/final.def"
 gds = "$build/ctc_top/final.gds"
 
-# The APB reset ECO changes four endpoints of the APB slave (state[0], request, pready and the
-# holding registers' clock gate) and gives penable its port buffer. Everything else stays where
+# The APB reset ECO adds the APB slave's armed register, changes five of its endpoints (both state
+# bits, request, pready and the holding registers' clock gate) and gives penable its port buffer. Everything else stays where
 # the released routed top has it.
 [frozen]
 start = "$start/ctc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_30497_", "_50118_", "_50119_", "_50663_", "_50673_", "rebuffer4848"]
-reason = "the old cones of the four changed endpoints, which nothing reads after the patch"
+except = ["_30497_", "_50118_", "_50119_", "_50663_", "_50673_", "rebuffer4848", "u_apb.armed*"]
+reason = "the old cones of the changed endpoints, which nothing reads after the patch, and the added register u_apb.armed, which joins the clock branch of the slave's other registers"
 
 [[allow]]
 what = "unread_input"
@@ -30,7 +30,7 @@ reason = "accesses are whole words, and every access gets the same protection"
 # buffer allowed for each changed endpoint; twice the nets whose pins change
 [[goal]]
 figure = "cells_added"
-max = 21
+max = 37
 
 [[goal]]
 figure = "cells_removed"
@@ -38,4 +38,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 86
