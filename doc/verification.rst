@@ -496,12 +496,21 @@ Runs
        clear started, and the lines must agree with it.
      -
    * - ``clear_traffic``
-     - The workload's saturated traffic, four ports with 2,400 requests each.
-       ``slice_gbps`` is taken over 1,000 cycles before the clear and must
-       reach 126.7. A clear of 512 cached lines of port 0's surface then
-       starts. ``CLEAR_BUSY`` must fall within 20 ``STATUS`` reads while every
-       port still has traffic queued. A read of a cleared line put at the
-       head of port 1's queue must then carry the code.
+     - A clear of 16,384 data lines of port 0's surface (4,096 a slice) runs
+       alone on uncached lines, then again on the same lines, now cached.
+       The saturated traffic follows, four ports with 2,800 requests each,
+       and ``slice_gbps`` must reach 126.7 over 1,000 cycles before any
+       clear. Beside the traffic a clear of 16,384 uncached lines runs, then
+       the cached lines are cleared again. Each clear must end while every
+       port has traffic queued, and no request of the traffic may miss. At
+       least one hit must be sent and answered while ``CLEAR_BUSY`` is 1.
+       ``STATUS`` is polled back to back from the completing edge of the
+       ``CLEAR_START`` write, one read every 60 cycles, so the busy figure
+       (the completion of the first read returning 0) lies up to 105 cycles
+       after the fall. Latency and hits per slice come from requests sent
+       after that edge and answered before the last read of ``CLEAR_BUSY`` =
+       1 began. A read of a cleared line at the head of port 1's queue must
+       carry the code. The figures are not held to a bound.
      - DR17
 
 The review findings are those of the design review. DR6 is covered here
@@ -514,10 +523,41 @@ share entries with older runs on the same subject or with short ones:
 ``opcodes,clear_errors``, ``flush,flush_miss``, ``apb_reset,clear_reset`` and
 ``random,clear_traffic``. ``workload``, ``registers`` and ``core_reset`` have
 an entry each. Every run of a shared entry prints the same lines, figures and
-cycle count as it does alone. ``clear_traffic`` prints its rate as a plain
-line and not as a figure, so ``slice_gbps`` still comes from ``workload``
-alone. The clear runs are named so that no entry but the first matches
-``workload``.
+cycle count as it does alone. ``clear_traffic`` prints its figures under
+names of their own (``clear_slice_gbps``, ``clear_hit_latency_max_cycles``
+and the like), so ``slice_gbps`` and ``hit_latency_cycles`` still come from
+``workload`` and ``latency`` alone. The clear runs are named so that no entry
+but the first matches ``workload``.
+
+The APB reset ECO's run
+-----------------------
+
+``apb_pulse`` belongs to the APB reset ECO and stands in its patch
+(``eco/apb_reset.patch``), which adds it to a copy of the bench. The released
+revisions require ``presetn`` low for at least 3 ``pclk`` cycles and fail the
+run. The ECO's sign-off configuration runs it in the entry
+``apb_reset,clear_reset,apb_pulse``, and ``make eco-bench`` and ``make
+eco-bench-released`` run it on the patched and on the released RTL.
+
+Access A is driven on the bus by hand and B, a read of ``HASH_MASK_2_1``,
+follows it. A is a descriptor read, a hash mask write, a clear start of 256
+lines with slice 1 blocked so that the clear stays busy, or a clear start of
+40 lines (the base revision runs the read and the write). The master is
+reset with the slave, so it drops the access in flight and presents the
+next one in the first cycle after the pulse. An access that completes must
+return its own data and ``pslverr``, and a cut write must leave the old or
+the new mask. A clear start has taken effect when ``CLEAR_BUSY`` reads 1 or
+a read of its first data line carries the code, and this must agree with
+the ``pslverr`` it returned. The cleared lines are read back on all four
+channels. Faults are collected, and the run fails after the sweeps with the
+first of them. The sweeps are:
+
+* ``presetn`` low at one or two ``pclk`` edges, at every edge from two or
+  three before A's setup edge to the one after its completing edge;
+* a pulse between two ``pclk`` edges that the slave's synchronizer never
+  samples, while the master treats it as a reset at the next edge;
+* a pulse that the master sees at edge k and the slave's synchronizer at
+  edge k+1.
 
 Protocol model counterexamples
 ------------------------------
@@ -958,13 +998,16 @@ What is not checked
 * The order between ports, beyond each port's own order, the consistency
   of states in the order the slice chose and the round robin with all four
   ports waiting in the ``crossbar`` run.
-* The two-cycle synchronizer delay of ``presetn`` in functional operation.
-  There the bench only requires that an interrupted access takes effect
-  once or not at all.
+* In the released bench, ``presetn`` pulses shorter than the specified 3
+  ``pclk`` cycles. ``apb_pulse`` sweeps them in the ECO's bench only
+  (section The APB reset ECO's run), and a master that holds an access
+  across ``presetn`` is not swept (review DR29).
 * Exact replacement when requests to one set overlap with a fill; only the
   states are checked then.
-* The clear rate per slice and the hit latency during a clear. The latency
-  run has no clear, and ``clear_traffic`` measures its rate before the clear.
+* A bound on the clear rate and on the hit latency during a clear.
+  ``clear_traffic`` measures both and prints them as figures, and the
+  specification gives no bound for them. A clear whose
+  installs evict dirty victims is not measured.
 * The order in which the top interleaves clear commands for different
   slices. The specification leaves it free.
 * The round robin with the clear source beyond the case of all four ports
@@ -975,27 +1018,14 @@ What is not checked
 Open
 ----
 
-* ``clear_reset`` first failed on the fast-clear RTL because the bench took a
-  blocked slice to take nothing on ``xb_*``. A slice's input register takes
-  one more transfer, so a cut start of 128 lines (one command per slice)
-  was taken whole before the first access after the APB reset, and
-  ``CLEAR_BUSY`` had rightly fallen. The cut loop now clears 256 lines, so
-  the blocked slice holds back its second command, and the run passes in
-  both simulators.
-* Gate-level runs were not made with these entries. The sign-off command's
-  coverage and mutation checks were run on both levels of the fast-clear
-  revision and on the slice level of the base, and only its design and bench
-  checks on the top level of the base.
-* At the rate measured under a load of 11 to 16, the fast-clear entries
-  take about 37.6 seconds. That is under the sign-off command's limit of 40
-  but above the 32 seconds we aim for under load (section Running). Of the
-  204,850 cycles of the eleven passing entries, 95,693 have a request,
-  fill, write-back or command in flight, 71,139 have only an APB access
-  under way and 26,144 have neither. Most of the APB time serves a check:
-  ``registers`` (13,266 cycles), the 17 trials of ``flush_miss`` with a core
-  reset and a reconfiguration each (8,777), and the clear starts and
-  ``STATUS`` polls of the clear runs. Going lower needs fewer trials or
-  fewer register checks in the base runs, which we have not changed.
+Release 1.0's sign-off runs ran every entry at every level in gate-level
+simulation, on the synthesized and the routed netlist from three random
+starts and from all ones, and drew mutants and measured coverage at both
+levels of both revisions. All passed.
+
+* The fast-clear entries take 22 to 28 seconds of CPU time in Verilator at
+  loads of 5 to 10, under the sign-off command's limit of 40. ``apb_pulse``
+  adds about 6 seconds in the ECO's bench.
 * The DR19 sweep lets the fill through -4 to 8 cycles after the requests.
   We have not traced which of these offsets reach the collision in the
   slice, because the specification gives no timing for a clear's replay.
@@ -1034,38 +1064,8 @@ Open
   no assertions, so gate-level runs are not affected.
 * A mutant of the APB reset synchronizer with its last stage stuck high is
   not revealed at the ports by the ``apb_reset`` run.
-* Three mutants of the top's own logic survived its draw (the slices are
-  left to their own configuration): address bit 15 left out of port 1's
-  channel hash, the crossbar's round-robin pointer of slice 0 moving in a
-  cycle without a pop, and ``test_mode`` ignored by the APB reset
-  synchronizer. The last checks of the ``tables``, ``crossbar`` and
-  ``apb_reset`` runs were added for them, and each fails on a copy of the
-  RTL with its mutation applied.
-* Four more mutants survived the draws made with the bench before the
-  newest cases. Three now fail a run, each also on a copy of the RTL with its
-  mutation applied. We found the set 108 mutant in the slice's draw of the
-  base revision, and not in that of the fast-clear revision.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 16 50
-
-   * - mutant
-     - draw
-     - caught by
-   * - the flush's invalidation of set 108 lost
-     - slice, base
-     - ``flush``, whose lines in every set of every channel must all miss
-       after a flush
-   * - bit 14 of a hash mask (``addr[23]``) stuck at 0 in the clear's split
-     - top, fast clear
-     - ``clear_lines``, whose ranges with random masks on every layout
-       read back the lines at both ends of each share
-   * - slice 3's round-robin pointer loading 1 after port 3
-     - top, fast clear
-     - ``clear_order``, where port 2 followed port 3 at slice 3
-
-* The fourth is equivalent, and we list it as such. It is the start check
+* One mutant of the fast-clear top is equivalent, and we list it as such. It
+  is the start check
   inverted as the load condition of the range's last line in the clear
   engine (``ctc_clear.sv``, line 57). The register then loads in every cycle
   but the check, so after the check it holds the value of the cycle before.
@@ -1079,7 +1079,10 @@ Open
   command's equivalence proof of its survivors had not finished within its
   time limit.
 * With these cases the mutation checks gave the results below, on the draws
-  of the sign-off command's default seed.
+  of the sign-off command's default seed. The fast-clear top's draw was
+  made again with the bench of the clear figures (a sign-off run of the
+  release 1.0 layout with that bench, stopped during its DRC check) and
+  gave the same result.
 
 .. list-table::
    :header-rows: 1

@@ -104,7 +104,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
        end
        waited = 0;
        while (fill_queue[channel].size() < MISS_ENTRIES) begin
-@@ -4877,6 +4877,296 @@
+@@ -4877,6 +4877,317 @@
        pass();
      endtask
  
@@ -118,6 +118,10 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +    // so the slave is never reset, but skew or a metastable first stage can let the master's own reset
 +    // see it. The master then holds psel and penable at 0 for edge position + 1, drops any access on
 +    // the bus, and puts the next access out at the following negedge.
++    //
++    // A late pulse is seen by the master at edge position + 1 as above, and by the slave's synchronizer
++    // one edge later, so presetn is low at edge position + 2 alone. The next access goes out while
++    // presetn is low and reaches its access phase one edge before the slave's reset acts.
 +    localparam int PULSE_KINDS = 4;
 +    localparam int PULSE_READ = 0;
 +    localparam int PULSE_WRITE = 1;
@@ -149,13 +153,15 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      pulse_faults++;
 +    endfunction
 +
-+    task pulse_accesses(input int length, input int position, input bit missed);
++    task pulse_accesses(input int length, input int position, input bit missed, input bit late);
 +      int  t;
 +      int  index;
 +      int  phase;      // 0 no access on the bus, 1 setup, 2 access phase
 +      int  waited;
++      int  first_low;
 +      bit  low;
 +      bit  glitch;
++      bit  hold;       // psel and penable at 0 from the master's own reset
 +
 +      for (int i = 0; i < 2; i++) begin
 +        access_done[i] = 1'b0;
@@ -167,14 +173,16 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      index = 0;
 +      phase = 0;
 +      waited = 0;
++      first_low = late ? position + 1 : position;
 +      t = position < 0 ? position : 0;
 +      @(negedge pclk);
-+      while (index < 2 || t < position + length) begin
-+        low = t >= position && t < position + length;
++      while (index < 2 || t < first_low + length) begin
++        low = t >= first_low && t < first_low + length;
 +        glitch = missed && t == position;
++        hold = late ? t == position : low || glitch;
 +        presetn = !low;
 +        if (index < 2) begin
-+          if (low || glitch) begin
++          if (hold) begin
 +            psel = 1'b0;
 +            penable = 1'b0;
 +            if (phase != 0) begin
@@ -231,7 +239,8 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      if (access_dropped[1]) fail($sformatf("bench: %s: the pulse dropped the next read", pulse_label));
 +    endtask
 +
-+    task pulse_case(input int kind, input int length, input int position, input bit missed, output int finish);
++    task pulse_case(input int kind, input int length, input int position, input bit missed, input bit late,
++                    output int finish);
 +      request_t       probe_request;
 +      clear_command_t probe;
 +      logic [35:0]    line;
@@ -246,6 +255,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      bit             took;
 +
 +      if (missed) pulse_label = $sformatf("%s, pulse before edge %0d missed by the slave", PULSE_KIND[kind], position + 1);
++      else if (late) pulse_label = $sformatf("%s, pulse at edge %0d seen one edge late by the slave", PULSE_KIND[kind], position + 1);
 +      else if (length == 0) pulse_label = $sformatf("%s without a pulse", PULSE_KIND[kind]);
 +      else if (length == 1) pulse_label = $sformatf("%s, presetn low at edge %0d", PULSE_KIND[kind], position + 1);
 +      else pulse_label = $sformatf("%s, presetn low at edges %0d and %0d", PULSE_KIND[kind], position + 1, position + 2);
@@ -293,7 +303,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +        end
 +      endcase
 +
-+      pulse_accesses(length, position, missed);
++      pulse_accesses(length, position, missed, late);
 +      finish = access_edge[0];
 +
 +      // results of A and B
@@ -359,6 +369,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      int finish [PULSE_KINDS];
 +      int unused;
 +      int missed_faults;
++      int late_faults;
 +
 +      watchdog_limit = 100000;
 +      start_bench();
@@ -371,11 +382,11 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      // the base revision has no clear engine
 +      kinds = HAS_CLEAR ? PULSE_KINDS : PULSE_LONG_CLEAR;
 +      for (int kind = 0; kind < kinds; kind++) begin
-+        pulse_case(kind, 0, 0, 1'b0, finish[kind]);
++        pulse_case(kind, 0, 0, 1'b0, 1'b0, finish[kind]);
 +        $display("%s completes at pclk edge %0d without a pulse", PULSE_KIND[kind], finish[kind]);
 +        for (int length = 1; length <= 2; length++) begin
 +          for (int position = -(length + 2); position <= finish[kind]; position++) begin
-+            pulse_case(kind, length, position, 1'b0, unused);
++            pulse_case(kind, length, position, 1'b0, 1'b0, unused);
 +          end
 +        end
 +      end
@@ -384,14 +395,24 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 +      missed_faults = pulse_faults;
 +      for (int kind = 0; kind < kinds; kind++) begin
 +        for (int position = 0; position < finish[kind]; position++) begin
-+          pulse_case(kind, 0, position, 1'b1, unused);
++          pulse_case(kind, 0, position, 1'b1, 1'b0, unused);
 +        end
 +      end
 +      missed_faults = pulse_faults - missed_faults;
 +
++      // One-edge pulses that the slave sees one edge late, from the edge before setup to the completion
++      // edge. Earlier pulses leave the master idle until A's setup and repeat cases of the first sweep.
++      late_faults = pulse_faults;
++      for (int kind = 0; kind < kinds; kind++) begin
++        for (int position = -1; position < finish[kind]; position++) begin
++          pulse_case(kind, 1, position, 1'b0, 1'b1, unused);
++        end
++      end
++      late_faults = pulse_faults - late_faults;
++
 +      if (pulse_faults != 0) begin
-+        fail($sformatf("%0d faults in %0d cases (%0d with pulses missed by the slave), the first: %s",
-+                       pulse_faults, pulse_cases, missed_faults, first_fault));
++        fail($sformatf("%0d faults in %0d cases (%0d with pulses missed by the slave, %0d with late ones), the first: %s",
++                       pulse_faults, pulse_cases, missed_faults, late_faults, first_fault));
 +      end
 +
 +      flush_and_check();
@@ -401,7 +422,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
      // RUN: CLEARS ALONE AND BESIDE THE SATURATED WORKLOAD (DR17)
      // A clear of 16,384 data lines of port 0's surface, 4,096 a slice, runs alone on lines that are
      // not cached and again on the same lines, now cached. The workload's saturated traffic then
-@@ -5131,11 +5421,11 @@
+@@ -5131,11 +5442,11 @@
  
    // RUN SELECTION
    // +test takes one run or a comma-separated list, which one simulation runs in turn
@@ -415,7 +436,7 @@ diff -ru a/tb/ctc_tb.sv b/tb/ctc_tb.sv
  
    bench_sequence runs;
  
-@@ -5357,6 +5647,7 @@
+@@ -5357,6 +5668,7 @@
          "clear_errors": runs.run_clear_errors();
          "clear_reset": runs.run_clear_reset();
          "clear_traffic": runs.run_clear_traffic();
