@@ -68,10 +68,16 @@ their reset is low. At power-up we expect this order:
 #. ``clk`` and ``pclk`` start. The four controllers are held in reset with
    ``rst_n``.
 #. ``rst_n`` stays low for at least 3 ``clk`` cycles and ``presetn`` for at
-   least 3 ``pclk`` cycles. They can be released in either order, and the
-   controllers leave reset with ``rst_n``.
+   least 3 ``pclk`` cycles (any length with the APB reset ECO). They can be
+   released in either order, and the controllers leave reset with
+   ``rst_n``.
 #. The block clears its descriptor tables (256 ``clk`` cycles) and then sets
    ``STATUS.READY`` and opens the client ports.
+
+The APB master must be reset with ``presetn``, so that ``psel`` and
+``penable`` are 0 at every ``pclk`` edge at which it is low. A master that
+holds an access across ``presetn`` has it taken again afterwards, in every
+revision.
 
 Either reset may also be applied alone later. What each one does alone is
 given in the interface specification, section Reset and initialization.
@@ -291,10 +297,12 @@ Hand-off views
 
 Each revision's views are written from its routed and signed-off layout
 (``final.odb``, ``final.def`` and ``final.gds`` of each level) into
-``handoff/`` of its build folder, which is ``build/`` for the base revision
-and ``build/fastclear/`` for the fast-clear revision. ``make handoff``
-writes both revisions, and ``make handoff-views VARIANT=base`` (or
-``fastclear``) writes one. Neither target starts a flow stage, so both
+``handoff/`` of its build folder, which is ``build/`` for the base revision,
+``build/fastclear/`` for the fast-clear revision and ``build/eco/`` for the
+fast-clear revision with the APB reset ECO. ``make handoff`` writes all
+three, and ``make handoff-views VARIANT=base`` (or ``fastclear``, or ``eco``
+with ``BUILD=build/eco``) writes one. The ECO's slice views are those of the
+fast-clear revision. Neither target starts a flow stage, so both
 levels must have been built to GDS first, and a missing layout stops the
 run. In the paths below, ``LEVEL`` is ``ctc_slice`` or ``ctc_top``,
 ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is SS, TT or FF.
@@ -391,6 +399,11 @@ Both revisions are handed over with the same views.
      - 2
      - fast-clear engine and its registers; 0.9% more cells in the slice
        and 14.7% more in the top's own logic
+   * - fast clear with the APB reset ECO
+     - 2
+     - the fast-clear top with 31 cells added and 6 removed in the APB
+       slave; ``presetn`` may be a pulse of any length, and an APB access
+       takes up to two ``pclk`` cycles more
 
 The fast-clear revision keeps the slices' outlines, pins and positions and
 the top's outline and pins, so the chip's floorplan and wiring are the same
@@ -401,6 +414,12 @@ two tops' DEF. It fails on any difference and on a missing file, and
 ``make abstract-check-bad-input`` shows it failing on a copy of the slice
 LEF with one pin moved, on a copy of the top's DEF with one slice moved and
 on one with a top pin moved. It also compares every pin of the two tops.
+
+The APB reset ECO changes no pin, no slice and no outline. Its top has the
+fast-clear top's pins, slice placement and clock tree, with one register
+added to the APB slave's clock branch, and the integration changes only by
+the shorter ``presetn`` rule. ``make eco-abstract-check`` compares its pins
+and slice placement with the released fast-clear top's.
 
 ``make handoff`` has written both revisions' views from the layouts of
 commit ``683253e``, which are byte for byte those of the release run

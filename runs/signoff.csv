@@ -15,6 +15,19 @@ ctc_slice-base,setup_slack_ns,0.05549
 ctc_slice-base,synth_cells,25089
 ctc_slice-base,timed_endpoints,26008
 ctc_slice-base,wire_length_um,248642
+ctc_slice-fastclear,bench_clear_busy_cycles,900
+ctc_slice-fastclear,bench_clear_cached_busy_cycles,540
+ctc_slice-fastclear,bench_clear_cached_lines_per_cycle_per_slice,7.59
+ctc_slice-fastclear,bench_clear_hit_latency_max_cycles,55
+ctc_slice-fastclear,bench_clear_hit_latency_mean_cycles,30.1
+ctc_slice-fastclear,bench_clear_lines_per_cycle_per_slice,4.55
+ctc_slice-fastclear,bench_clear_slice0_gbps,54.89
+ctc_slice-fastclear,bench_clear_slice1_gbps,55.59
+ctc_slice-fastclear,bench_clear_slice2_gbps,55.59
+ctc_slice-fastclear,bench_clear_slice3_gbps,55.01
+ctc_slice-fastclear,bench_clear_slice_gbps,54.89
+ctc_slice-fastclear,bench_clear_traffic_busy_cycles,1200
+ctc_slice-fastclear,bench_clear_traffic_lines_per_cycle_per_slice,3.41
 ctc_slice-fastclear,bench_four_port_gbps,128
 ctc_slice-fastclear,bench_hit_latency_cycles,9
 ctc_slice-fastclear,bench_one_port_gbps,128
@@ -48,6 +61,19 @@ ctc_top-base,setup_slack_ns,0.047528
 ctc_top-base,synth_cells,25209
 ctc_top-base,timed_endpoints,33958
 ctc_top-base,wire_length_um,358665
+ctc_top-fastclear,bench_clear_busy_cycles,900
+ctc_top-fastclear,bench_clear_cached_busy_cycles,540
+ctc_top-fastclear,bench_clear_cached_lines_per_cycle_per_slice,7.59
+ctc_top-fastclear,bench_clear_hit_latency_max_cycles,55
+ctc_top-fastclear,bench_clear_hit_latency_mean_cycles,30.1
+ctc_top-fastclear,bench_clear_lines_per_cycle_per_slice,4.55
+ctc_top-fastclear,bench_clear_slice0_gbps,54.89
+ctc_top-fastclear,bench_clear_slice1_gbps,55.59
+ctc_top-fastclear,bench_clear_slice2_gbps,55.59
+ctc_top-fastclear,bench_clear_slice3_gbps,55.01
+ctc_top-fastclear,bench_clear_slice_gbps,54.89
+ctc_top-fastclear,bench_clear_traffic_busy_cycles,1200
+ctc_top-fastclear,bench_clear_traffic_lines_per_cycle_per_slice,3.41
 ctc_top-fastclear,bench_four_port_gbps,128
 ctc_top-fastclear,bench_hit_latency_cycles,9
 ctc_top-fastclear,bench_one_port_gbps,128

@@ -69,7 +69,7 @@ done
 step eco-gds make eco-gds
 
 # SIGN-OFF
-# The two slices side by side, then one top at a time with nothing beside it. A top's sign-off at
+# The two slices side by side, then one top at a time with nothing beside it, the ECO's first. A top's sign-off at
 # four threads runs its RTL proof (21 GB), its mutants' survivor proof (20 GB) and its routing
 # check (8 GB) together, with the command's own process (3 to 20 GB) beside them, which is most
 # of the machine's 47 GB (runs/memory.rst).
@@ -77,9 +77,9 @@ step eco-gds make eco-gds
 step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6 &
 step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6 &
 wait
+step eco-top-signoff signoff run signoff/ctc_top_eco.toml $(record ctc_top-eco) -j 4
 step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j 4
 step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j 4
-step eco-top-signoff signoff run signoff/ctc_top_eco.toml $(record ctc_top-eco) -j 4
 grep -h '^SIGNOFF' "$out"/*-signoff.log
 
 # OWN CHECKS
