@@ -771,11 +771,15 @@ Performance
    * - peak rate per client port
      - one request per cycle
    * - clear rate per slice (fast-clear revision), nothing else running
-     - up to one clear command per cycle on cached lines; a clear that
+     - up to one partial clear command per cycle on cached lines; a
+       whole-line clear of a cached line waits until the write buffer has
+       drained, about one metadata line in 3 to 4 cycles; a clear that
        installs a line goes through the fill path, one line at a time, with
        the write-back of a dirty victim
-   * - hit latency during a clear
-     - the same 9 cycles once the request is at the head of its crossbar
-       queue; the round robin may put one clear command ahead of it at each
-       slice, and a request to a metadata line that a clear holds waits for
-       the clear
+   * - hit latency and client rate during a clear
+     - no bound; the same 9 cycles once the request is at the head of its
+       crossbar queue, but the round robin may put one clear command ahead
+       of it at each slice, a request to a metadata line that a clear holds
+       waits for the clear, and a slice serves its clients at about half
+       its peak rate while its share of a whole-line clear runs, so the
+       queues in front of it fill

@@ -30,7 +30,8 @@ function_group() {
   step top-function signoff run signoff/ctc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-top"
 }
 
-# The fast-clear revision's function checks, and sign-off's early checks on its synthesized netlists
+# The fast-clear revision's function checks, and sign-off's early checks on its synthesized netlists;
+# the same for the APB reset ECO's patched top
 fastclear_group() {
   local config=(-D variant=fastclear -D build=build/fastclear)
   step fastclear-slice-function signoff run signoff/ctc_slice.toml "${config[@]}" --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-fastclear-slice"
@@ -39,6 +40,10 @@ fastclear_group() {
   step fastclear-slice-early signoff run signoff/ctc_slice.toml "${config[@]}" --early build/fastclear/ctc_slice/synth.v --out "$out/early-fastclear-slice"
   step fastclear-top-synth make VARIANT=fastclear ctc_top-synth
   step fastclear-top-early signoff run signoff/ctc_top.toml "${config[@]}" --early build/fastclear/ctc_top/synth.v --out "$out/early-fastclear-top"
+  step eco-src make eco-src
+  step eco-function signoff run signoff/ctc_top_eco.toml --only lock,design,bench -j 4 --out "$out/signoff-eco"
+  step eco-synth make eco-synth
+  step eco-early signoff run signoff/ctc_top_eco.toml --early build/eco/ctc_top/synth.v --out "$out/early-eco"
 }
 
 # LAYOUT
