@@ -1042,9 +1042,9 @@ top, the new register excepted from the clock tree. Scan chain 16 grows from
 85 to 86 flops.
 
 Timing. The new paths run on ``pclk`` (10 ns) from the APB inputs and the
-slave's own registers. At placement the ECO stage reads at least 58 ps of
-hold slack at FF and 5.5 ns of setup slack at SS on them, so no hold buffer
-was needed.
+slave's own registers. After routing the ECO stage reads at least 77 ps of
+hold slack at FF on them and 21 ps on the new register's scan input, and
+more than 5 ns of setup slack at SS, so no hold buffer was needed.
 
 The ECO stage writes the chain lengths that it traces in the routed
 database, and the scan check of the ECO's layout takes them from there.
