@@ -1042,7 +1042,7 @@ top, the new register excepted from the clock tree. Scan chain 16 grows from
 85 to 86 flops.
 
 Timing. The new paths run on ``pclk`` (10 ns) from the APB inputs and the
-slave's own registers. After routing the ECO stage reads at least 77 ps of
+slave's own registers. At placement the ECO stage reads at least 77 ps of
 hold slack at FF on them and 21 ps on the new register's scan input, and
 more than 5 ns of setup slack at SS, so no hold buffer was needed.
 
