@@ -1023,9 +1023,10 @@ simulation, on the synthesized and the routed netlist from three random
 starts and from all ones, and drew mutants and measured coverage at both
 levels of both revisions. All passed.
 
-* The fast-clear entries take 22 to 28 seconds of CPU time in Verilator at
-  loads of 5 to 10, under the sign-off command's limit of 40. ``apb_pulse``
-  adds about 6 seconds in the ECO's bench.
+* The fast-clear entries take 20 to 28 seconds of simulation time in
+  Verilator at loads of 5 to 10, under the sign-off command's limit of 40.
+  The ECO's entries, with ``apb_pulse``, took 30.7 seconds in its sign-off
+  run of the release 1.1 run, which leaves less margin.
 * The DR19 sweep lets the fill through -4 to 8 cycles after the requests.
   We have not traced which of these offsets reach the collision in the
   slice, because the specification gives no timing for a clear's replay.

@@ -61,6 +61,36 @@ ctc_top-base,setup_slack_ns,0.047528
 ctc_top-base,synth_cells,25209
 ctc_top-base,timed_endpoints,33958
 ctc_top-base,wire_length_um,358665
+ctc_top-eco,bench_clear_busy_cycles,880
+ctc_top-eco,bench_clear_cached_busy_cycles,560
+ctc_top-eco,bench_clear_cached_lines_per_cycle_per_slice,7.31
+ctc_top-eco,bench_clear_hit_latency_max_cycles,49
+ctc_top-eco,bench_clear_hit_latency_mean_cycles,30.73
+ctc_top-eco,bench_clear_lines_per_cycle_per_slice,4.65
+ctc_top-eco,bench_clear_slice0_gbps,56.61
+ctc_top-eco,bench_clear_slice1_gbps,55.88
+ctc_top-eco,bench_clear_slice2_gbps,56
+ctc_top-eco,bench_clear_slice3_gbps,56
+ctc_top-eco,bench_clear_slice_gbps,55.88
+ctc_top-eco,bench_clear_traffic_busy_cycles,1200
+ctc_top-eco,bench_clear_traffic_lines_per_cycle_per_slice,3.41
+ctc_top-eco,bench_four_port_gbps,128
+ctc_top-eco,bench_hit_latency_cycles,9
+ctc_top-eco,bench_one_port_gbps,128
+ctc_top-eco,bench_slice_gbps,127.46
+ctc_top-eco,cell_area_um2,6065.79
+ctc_top-eco,core_area_um2,132694
+ctc_top-eco,die_area_um2,134369
+ctc_top-eco,excepted_endpoints,1644
+ctc_top-eco,exceptions,9
+ctc_top-eco,hold_slack_ns,0.008234
+ctc_top-eco,max_delays_ns,1
+ctc_top-eco,period_ns,1
+ctc_top-eco,power_mw,187.277
+ctc_top-eco,setup_slack_ns,0.06794
+ctc_top-eco,synth_cells,28909
+ctc_top-eco,timed_endpoints,36632
+ctc_top-eco,wire_length_um,386157
 ctc_top-fastclear,bench_clear_busy_cycles,900
 ctc_top-fastclear,bench_clear_cached_busy_cycles,540
 ctc_top-fastclear,bench_clear_cached_lines_per_cycle_per_slice,7.59
