@@ -102,10 +102,14 @@ eco-abstract-check: eco-gds
 	eco-floorplan-check eco-abstract-check
 
 # THE ECO'S BENCH RUN
-# apb_pulse must fail on the released RTL, which is the ECO's reason, and pass on the patched RTL
+# apb_pulse must fail on the released RTL with the bench's own verdict, which is the ECO's reason,
+# and pass on the patched RTL
 eco_bench_sources = tb/ctc_ref_model.sv $(ECO_SRC)/tb/ctc_tb.sv
 eco-bench-released: eco-src
-	! $(MAKE) VARIANT=fastclear BUILD=$(ECO_BUILD)/released bench BENCH_RUNS=apb_pulse BENCH_SOURCES="$(eco_bench_sources)"
+	mkdir -p $(ECO_BUILD)/released
+	! $(MAKE) VARIANT=fastclear BUILD=$(ECO_BUILD)/released bench BENCH_RUNS=apb_pulse BENCH_SOURCES="$(eco_bench_sources)" \
+		> $(ECO_BUILD)/released/bench.log 2>&1
+	grep '^FAIL apb_pulse: BENCH FAIL' $(ECO_BUILD)/released/bench.log
 eco-bench: eco-src
 	$(MAKE) VARIANT=fastclear BUILD=$(ECO_BUILD) FILES_ctc_top=$(ECO_BUILD)/ctc_top_eco.f bench \
 		BENCH_RUNS=apb_pulse BENCH_SOURCES="$(eco_bench_sources)"

@@ -104,7 +104,7 @@ router rewired 63 nets, with no violation after its second pass.
    * - worst hold at FF, the stage's extraction
      - +8.6 ps
      - +8.6 ps
-   * - hold at FF on the new paths
+   * - hold at FF on the new paths, at placement
      - n/a
      - +77.8 ps (``u_apb.pready``), +21.3 ps on ``u_apb.armed``'s scan input
    * - flat timing, func SS setup and func FF hold
@@ -119,6 +119,19 @@ shift simulation through all 17 chains, flat timing in both modes at SS
 and FF, the four-state reset simulation of the patched RTL, and the
 abstract check against the released fast-clear top's pins and slice
 placement.
+
+Sign-off
+--------
+
+The ECO's configuration gave SIGNOFF PASS with 30 checks passed in the
+release 1.1 run (``release11.rst``): the frozen check found no change of
+ports, pins, pin order, outline, placement or clock tree beyond the six
+removed cells and the new register that it lists, the goals held (31 cells
+added of at most 37, 6 removed of at most 10, 63 nets rerouted of at most
+86), equivalence with the patched RTL's synthesis and the RTL proof passed,
+and the bench with ``apb_pulse`` passed on RTL and in gate-level simulation.
+Setup slack is +67.9 ps at SS and hold slack +8.2 ps at FF, IR drop 1.556%
+on VDD and 1.451% on VSS.
 
 What went wrong on the way
 --------------------------

@@ -139,9 +139,27 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - 0 judged
      - both levels SIGNOFF PASS (the top in a second run, its first RTL proof killed for memory)
 
+   * - ``APB reset ECO`` on the released fast-clear top
+     - GDS, whole sign-off in the release 1.1 run
+     - +67.9 top, flat +45.5
+     - 0
+     - +8.2 top, flat +8.6 (FF)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS; 31 cells added, 6 removed, 63 nets rerouted
+   * - ``release 1.1`` ``make signoff``, clean checkout of ``ef185d9``
+     - GDS, whole sign-off of both levels of both revisions and the ECO
+     - base +55.5 / +47.5, fast clear +51.1 / +68.2, ECO +67.9
+     - 0
+     - base +9.1 / +8.8, fast clear +10.3 / +8.2, ECO +8.2 (FF)
+     - 0
+     - 0 judged
+     - five configurations SIGNOFF PASS, 38 of 38 steps, 223 minutes
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
-``base_top_items.rst``, ``fastclear.rst``, ``release.rst``; sign-off
+``base_top_items.rst``, ``fastclear.rst``, ``release.rst``,
+``clock_arrival.rst``, ``eco_apb_reset.rst``, ``memory.rst``,
+``release11.rst``; sign-off
 excerpts of the release run in ``ctc_slice_signoff.txt``,
 ``ctc_top_signoff.txt``, ``ctc_slice_fastclear_signoff.txt`` and
 ``ctc_top_fastclear_signoff.txt``.

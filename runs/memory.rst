@@ -1,0 +1,100 @@
+Memory of make signoff
+======================
+
+A clean ``make signoff`` of release 1.0's files passed on a 15-core machine
+with 47 GB of memory only because the machine had a swap file: memory use
+reached 47.9 GB with 3.3 GB of swap during the fast-clear top's sign-off.
+Without swap that run is killed, as the release run's first attempt was.
+
+Measurement
+-----------
+
+We ran the fast-clear top's sign-off at four threads on the release 1.0
+layout with ``scripts/memory_sample.py`` beside it, which adds up the
+resident memory of each check's processes every 3 seconds. Other work
+shared the machine during the run (an ECO layout run and bench simulations
+of at most four threads), so the machine's total below includes them. The
+checks' own figures do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - running (s from start)
+     - peak resident memory
+   * - ``rtl`` (the RTL read and proof)
+     - 342 to 868
+     - 21.0 GB
+   * - ``mutants`` (the survivor's equivalence proof)
+     - 366 to 2,652
+     - 19.9 GB
+   * - the sign-off command's own process
+     - all through
+     - 3 GB at first, 19.5 GB during the DRC deck
+   * - ``routing``
+     - 12 to 2,108, in bursts
+     - 7.7 GB
+   * - ``timing``, ``ir``, ``grid``
+     - in parts
+     - 4.6, 3.2 and 3.0 GB
+   * - ``drc`` (deck windows)
+     - 402 to the end
+     - 1.7 GB
+
+At 665 s the checks held 43.2 GB (``rtl`` 19.9, ``mutants`` 13.6,
+``routing`` 6.1, the command's process 3.1, ``timing`` 0.4), and the
+machine was at 47.2 GB with 6.3 GB of swap. From about 750 s to 1,100 s the
+command's own process (up to 18.7 GB) and the mutants' proof (19 GB) held
+about 40 GB together.
+
+The release 1.1 run
+-------------------
+
+The release 1.1 run (``runs/release11.rst``) ran each top's sign-off with
+nothing beside it, and the sampler ran beside the whole of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the run
+     - machine at its peak, with swap
+     - the largest checks then
+   * - the two slices' sign-offs side by side
+     - 18.7 GB
+     - routing 5.3 GB, the command's processes 5.6 GB
+   * - the ECO's top
+     - 46.6 GB and 4.0 GB of swap
+     - ``mutants`` 21.4 GB, the command's own process 19.3 GB; ``rtl``
+       reached 21.7 GB earlier
+   * - the base top
+     - 18.8 GB
+     - routing 8.5 GB; ``rtl`` and ``mutants`` stayed under 2 GB
+   * - the fast-clear top
+     - 47.1 GB and 3.9 GB of swap
+     - the command's own process 18.3 GB, ``mutants`` 18.1 GB, ``routing``
+       7.7 GB
+
+Cause and fix
+-------------
+
+The peak belongs to the fast-clear tops, the released one and the ECO's.
+Their RTL proof (about 22 GB) and their mutants' survivor proof (about 21
+GB) are each ten times the base top's, and the sign-off command's own
+process holds up to 20 GB while the later checks run. At four threads the
+proofs run beside each other and beside that process. The survivor is the
+equivalent mutant of the clear engine (``signoff/pending``), whose proof
+runs to its time limit, so the base top, whose mutants are all caught, has
+no such proof. ``make signoff`` also ran the other revision's own checks
+beside each top's sign-off. Those take a few minutes at the start of the
+run, before the proofs begin, so they were not the cause, but any other run
+on the machine adds to the peak.
+
+``make signoff`` now runs each top's sign-off with nothing beside it and the
+own checks after all sign-offs. That is not enough on its own: the ECO's
+top still reached 50.6 GB and the fast-clear top 51.0 GB, about 4 GB of
+each in swap. So ``make signoff`` needs a
+machine with more than 47 GB, or a swap file of at least 8 GB beside the 47
+GB, and the README says so. Two threads for the fast-clear tops would keep
+the two proofs apart only if the command never runs them together, which we
+have not measured, and would stretch the DRC deck, which already runs for
+more than an hour at four threads.
