@@ -72,4 +72,14 @@ flat-timing-bad-input:
 	! ( FLAT_MODE=shift FLAT_CORNER=SS FLAT_OUT=$(BUILD)/flat/bad.txt FLAT_EDIT=tests/cases/flat_timing_fast_clock.tcl \
 	  $(call pnr,scripts/flat_timing.tcl,$(BUILD)/flat/bad.log) ) > /dev/null
 	@head -1 $(BUILD)/flat/bad.txt
-.PHONY: flat-timing flat-timing-bad-input
+
+# CLOCK ARRIVAL
+# Each register's clock arrival and the worst paths between the levels, from the flat design
+flat-clock:
+	@mkdir -p $(BUILD)/flat
+	for corner in SS FF; do \
+	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/clock_$$corner.txt \
+	    $(call pnr,scripts/flat_clock.tcl,$(BUILD)/flat/clock_$$corner.log) || exit 1; \
+	  head -3 $(BUILD)/flat/clock_$$corner.txt; \
+	done
+.PHONY: flat-timing flat-timing-bad-input flat-clock

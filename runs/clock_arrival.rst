@@ -25,9 +25,10 @@ SS and FF:
   slew measured at the pins and no driving cell.
 - ``scripts/flat_clock.tcl``, which reads both routed netlists and both
   levels' parasitics as ``scripts/flat_timing.tcl`` does and reports the
-  arrival at every register and the worst paths by direction. It is run the
-  way ``make flat-timing`` runs the flat timing, with ``FLAT_MODE``,
-  ``FLAT_CORNER``, ``FLAT_OUT`` and ``BUILD`` set.
+  arrival at every register and the worst paths by direction. ``make
+  flat-clock`` runs it at func SS and FF (``BUILD=build/fastclear`` for the
+  fast-clear revision). Both scripts take the design from
+  ``scripts/flat_design.tcl``.
 
 The flat figures reproduce the release's flat timing (setup +45.4 ps base,
 hold +9.5 ps base and +8.6 ps fast clear).
