@@ -155,6 +155,7 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - 0
      - 0 judged
      - five configurations SIGNOFF PASS, 38 of 38 steps, 223 minutes
+
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
 ``base_top_items.rst``, ``fastclear.rst``, ``release.rst``,
@@ -162,4 +163,5 @@ Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``release11.rst``; sign-off
 excerpts of the release run in ``ctc_slice_signoff.txt``,
 ``ctc_top_signoff.txt``, ``ctc_slice_fastclear_signoff.txt`` and
-``ctc_top_fastclear_signoff.txt``.
+``ctc_top_fastclear_signoff.txt``, and of the ECO's sign-off in the release
+1.1 run in ``ctc_top_eco_signoff.txt``.
