@@ -83,3 +83,27 @@ flat-clock:
 	  head -3 $(BUILD)/flat/clock_$$corner.txt; \
 	done
 .PHONY: flat-timing flat-timing-bad-input flat-clock
+
+# PERIOD STUDY
+# A built revision's routed layouts timed at another functional period as they are, each level and
+# both levels flat, at SS in the functional mode, with the failing endpoints sorted by path class.
+# The slice keeps the port budgets that it was built for (STUDY_BUDGETS, in ps of period).
+# The speed grade's first study: make period-study STUDY_BUILD=build/fastclear STUDY_PERIOD=888
+STUDY_BUILD ?= build/fastclear
+STUDY_PERIOD ?= 888
+STUDY_BUDGETS ?= 1000
+STUDY_DIR = $(STUDY_BUILD)/study_$(STUDY_PERIOD)
+period-study:
+	@mkdir -p $(STUDY_DIR)
+	for view in ctc_slice ctc_top flat; do \
+	  LEVEL=$$view CORNER=SS CLK_PERIOD=$(STUDY_PERIOD) BUDGET_PERIOD=$(STUDY_BUDGETS) STUDY_OUT=$(STUDY_DIR)/$$view.tsv \
+	    $(call pnr_in,$(STUDY_BUILD),scripts/period_study.tcl,$(STUDY_DIR)/$$view.log) || exit 1; \
+	done
+	python3 scripts/period_classes.py --detail $(STUDY_DIR) $(foreach view,ctc_slice ctc_top flat,$(view)=$(STUDY_DIR)/$(view).tsv) \
+		> $(STUDY_DIR)/classes.txt
+	for view in ctc_slice ctc_top flat; do \
+	  LEVEL=$$view CORNER=SS CLK_PERIOD=$(STUDY_PERIOD) BUDGET_PERIOD=$(STUDY_BUDGETS) STUDY_OUT=$(STUDY_DIR)/$$view.tsv STUDY_DETAIL=$(STUDY_DIR)/$$view.detail \
+	    $(call pnr_in,$(STUDY_BUILD),scripts/period_study.tcl,$(STUDY_DIR)/$$view.log) || exit 1; \
+	done
+	cat $(STUDY_DIR)/classes.txt
+.PHONY: period-study

@@ -11,7 +11,16 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCK
-set period [expr {$mode eq "func" ? 1000.0 : 10000.0}]
+# The functional period in ps: 1000 as released, or a speed grade's, which make passes in CLK_PERIOD
+# and the grade's sign-off modes set as a variable (888 for speed grade 1125)
+if {[info exists ::CLK_PERIOD]} {
+  set func_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+  set func_period $::env(CLK_PERIOD)
+} else {
+  set func_period 1000.0
+}
+set period [expr {$mode eq "func" ? $func_period : 10000.0}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -45,6 +54,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Delays outside the slice in ps, by functional period: xb_* in, xb_ready and idle out,
+# mc_* in and out, rst_n in
+set budgets {
+  1000 {xb_in 300 xb_out 500 mc_in 450 mc_out 450 rst_in 400}
+}
+# A period study times a layout at another period with the budgets it was built for (BUDGET_PERIOD)
+set budget_period [expr {[info exists ::env(BUDGET_PERIOD)] ? $::env(BUDGET_PERIOD) : int($func_period)}]
+if {![dict exists $budgets $budget_period]} {
+  error "ctc_slice.sdc: no port budgets for a $budget_period ps period"
+}
+set budget [dict get $budgets $budget_period]
+
 set xb_inputs [get_ports {xb_valid xb_data[*]}]
 set mc_inputs [get_ports {mc_cmd_credit mc_fill_req_ready mc_fill_valid mc_fill_data[*] mc_wb_ready}]
 set mc_outputs [get_ports {mc_cmd_valid mc_cmd[*] mc_fill_req_valid mc_fill_req_addr[*] mc_fill_ready mc_wb_valid mc_wb_addr[*] mc_wb_data[*]}]
@@ -54,11 +75,11 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 if {$mode eq "func"} {
-  set_input_delay {*}$outside -max 300 $xb_inputs
-  set_output_delay {*}$outside -max 500 [get_ports {xb_ready idle}]
-  set_input_delay {*}$outside -max 450 $mc_inputs
-  set_output_delay {*}$outside -max 450 $mc_outputs
-  set_input_delay {*}$outside -max 400 [get_ports rst_n]
+  set_input_delay {*}$outside -max [dict get $budget xb_in] $xb_inputs
+  set_output_delay {*}$outside -max [dict get $budget xb_out] [get_ports {xb_ready idle}]
+  set_input_delay {*}$outside -max [dict get $budget mc_in] $mc_inputs
+  set_output_delay {*}$outside -max [dict get $budget mc_out] $mc_outputs
+  set_input_delay {*}$outside -max [dict get $budget rst_in] [get_ports rst_n]
   set_input_delay {*}$outside -max 500 $test_inputs
   set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
 } else {

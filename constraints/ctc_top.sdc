@@ -11,7 +11,16 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCKS
-set period [expr {$mode eq "func" ? 1000.0 : 10000.0}]
+# The functional period in ps: 1000 as released, or a speed grade's, which make passes in CLK_PERIOD
+# and the grade's sign-off modes set as a variable (888 for speed grade 1125)
+if {[info exists ::CLK_PERIOD]} {
+  set func_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+  set func_period $::env(CLK_PERIOD)
+} else {
+  set func_period 1000.0
+}
+set period [expr {$mode eq "func" ? $func_period : 10000.0}]
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
@@ -82,16 +91,16 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 
 # ASYNCHRONOUS RESETS
 # rst_n and presetn are asynchronous at the pins and reach only their synchronizers, or every
-# flop of their domain through the test bypass in shift. Their delay is bounded at one core
-# period so that a reset edge lands within a cycle, and hold has no meaning without a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# flop of their domain through the test bypass in shift. Their delay is bounded at one functional
+# core period in both modes so that a reset edge lands within a cycle, and hold has no meaning without a clock.
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB AND CORE CROSSINGS
 # pclk and clk are asynchronous. Requests and acknowledges cross through two-flop synchronizers and
 # the address, write data and read data are held stable while they are sampled, so the delay of
 # every crossing is bounded at one core period and hold has no meaning between the clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
