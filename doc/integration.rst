@@ -366,8 +366,8 @@ Notes on the views:
   cells. The one with power connections keeps every cell, for chip-level
   LVS.
 - The SDC in the repository counts each port delay from the clock arrival at
-  a register near the mean arrival, found by a helper of the sign-off
-  command. The hand-off SDC adds that arrival into each delay as a plain
+  a register near the mean arrival, which the sign-off command's SDC
+  procedure ``at_mean_arrival`` finds. The hand-off SDC adds that arrival into each delay as a plain
   value and sources nothing. Because the arrival depends on the corner,
   each mode has an SDC per corner, and a comment in it names the register
   and gives its early and late arrival. A ``-max`` input and a ``-min``
