@@ -1,5 +1,30 @@
 .DEFAULT_GOAL := place
 
+# SPEED GRADE
+# GRADE=1125 builds speed grade 1125: the fast-clear revision with the APB reset patch applied to a
+# copy of the files it names, from synthesis at a functional period of 888 ps, in build/1125.
+# Every stage script and the constraints read the period from CLK_PERIOD.
+GRADE ?=
+ifneq ($(GRADE),)
+ifneq ($(GRADE),1125)
+$(error GRADE=$(GRADE): the only speed grade is 1125)
+endif
+VARIANT := fastclear
+BUILD ?= build/$(GRADE)
+CLK_PERIOD := 888
+export CLK_PERIOD GRADE VARIANT
+GRADE_PATCH = eco/apb_reset.patch
+grade_src := $(shell scripts/patched_copy.sh $(GRADE_PATCH) $(BUILD)/src)
+ifeq ($(grade_src),)
+$(error GRADE=$(GRADE): $(GRADE_PATCH) does not apply)
+endif
+grade_patched := $(shell sed -n 's|^+++ b/||p' $(GRADE_PATCH))
+else
+# The released revisions are built at 1000 ps whatever the caller's environment holds
+unexport CLK_PERIOD
+endif
+grade_list = $(foreach file,$(filter rtl/%,$(grade_patched)),-e 's|^$(file)$$|$(grade_src)/$(file)|')
+
 # REVISION
 # VARIANT selects the revision: base, or fastclear with the fast-clear engine. Each has its own
 # build folder, and its file lists name its own revision package.
@@ -10,12 +35,18 @@ else
 BUILD ?= build/$(VARIANT)
 endif
 variant_list = $(if $(filter base,$(VARIANT)),$(1),$(shell mkdir -p $(BUILD)/files \
-	&& sed 's|rtl/variant/ctc_variant_base.sv|rtl/variant/ctc_variant_$(VARIANT).sv|' $(1) > $(BUILD)/files/$(notdir $(1)) \
+	&& sed -e 's|rtl/variant/ctc_variant_base.sv|rtl/variant/ctc_variant_$(VARIANT).sv|' $(grade_list) $(1) > $(BUILD)/files/$(notdir $(1)) \
 	&& echo $(BUILD)/files/$(notdir $(1))))
 FILES_ctc_slice := $(call variant_list,rtl/ctc_slice.f)
 FILES_ctc_top := $(call variant_list,rtl/ctc_top.f)
 
 include tools/tools.mk
+
+# A speed grade's period is part of every stage's input hash
+ifneq ($(GRADE),)
+SYNTH_VERSION += period=$(CLK_PERIOD)
+PNR_VERSION += period=$(CLK_PERIOD)
+endif
 
 # FROZEN OUTLINE AND PINS
 # Every revision's slice takes die, rows, SRAM places and pins from the frozen slice floorplan,
@@ -36,6 +67,7 @@ endif
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/grade.mk
 include tests/tests.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -52,10 +84,15 @@ ci:
 .PHONY: ci
 
 # FULL SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command at each level and the own checks
+# Every level from a clean checkout to GDS, the sign-off command at each level and the own checks:
+# the released configurations (base, fast clear, APB reset ECO), speed grade 1125, or both
 signoff:
-	scripts/signoff_all.sh
-.PHONY: signoff
+	scripts/signoff_all.sh all
+signoff-released:
+	scripts/signoff_all.sh released
+signoff-1125:
+	scripts/signoff_all.sh 1125
+.PHONY: signoff signoff-released signoff-1125
 
 # FLAT TIMING
 # Both levels' routed netlists with each slice's parasitics by instance, one mode and corner a session

@@ -55,9 +55,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Delays outside the slice in ps, by functional period: xb_* in, xb_ready and idle out,
-# mc_* in and out, rst_n in
+# mc_* in and out, rst_n in. At 888 ps (speed grade 1125) the crossbar's wires and the reset keep
+# their released delays, and the controller ports give the top 100 ps in and 80 ps out beside
+# the 400 ps outside it, where the released top's port paths needed up to 97 ps and the slice
+# rebuilt at 888 ps had 67 ps to spare on them (the design plan, section Speed grade 1125).
 set budgets {
   1000 {xb_in 300 xb_out 500 mc_in 450 mc_out 450 rst_in 400}
+  888  {xb_in 300 xb_out 500 mc_in 500 mc_out 480 rst_in 400}
 }
 # A period study times a layout at another period with the budgets it was built for (BUDGET_PERIOD)
 set budget_period [expr {[info exists ::env(BUDGET_PERIOD)] ? $::env(BUDGET_PERIOD) : int($func_period)}]

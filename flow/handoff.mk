@@ -6,6 +6,7 @@ VARIANT ?= base
 revision_build_base = build
 revision_build_fastclear = build/fastclear
 revision_build_eco = build/eco
+revision_build_1125 = build/1125
 
 # HAND-OFF VIEWS
 # Written from a routed build as it stands. No rule here names a stage's output, so a hand-off
@@ -26,11 +27,12 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=base BUILD=$(revision_build_base)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=fastclear BUILD=$(revision_build_fastclear)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=eco BUILD=$(revision_build_eco)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views GRADE=1125 BUILD=$(revision_build_1125)
 
 handoff-views: override THREADS = 4
 handoff-views:
-	@test "$(BUILD)" = "$(revision_build_$(VARIANT))" \
-		|| { echo "handoff: BUILD=$(BUILD) is not the build folder of VARIANT=$(VARIANT)"; exit 1; }
+	@test "$(BUILD)" = "$(revision_build_$(or $(GRADE),$(VARIANT)))" \
+		|| { echo "handoff: BUILD=$(BUILD) is not the build folder of $(or $(GRADE),$(VARIANT))"; exit 1; }
 	@missing=0; for file in $(handoff_inputs); do \
 		test -s $$file || { echo "handoff: no $$file"; missing=1; }; \
 	done; test $$missing -eq 0

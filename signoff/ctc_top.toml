@@ -11,6 +11,14 @@ synth = "$build/ctc_top/synth.v"
 def = "$build/ctc_top/final.def"
 gds = "$build/ctc_top/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/ctc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctc_top.sdc"]
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable", "pprot"]

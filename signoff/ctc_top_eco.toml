@@ -12,6 +12,14 @@ synth = "$build/ctc_top/synth.v"       # the patched RTL's synthesis
 def = "$build/ctc_top/final.def"
 gds = "$build/ctc_top/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/ctc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctc_top.sdc"]
+
 # The APB reset ECO adds the APB slave's armed register, changes five of its endpoints (both state
 # bits, request, pready and the holding registers' clock gate) and gives penable its port buffer. Everything else stays where
 # the released routed top has it.

@@ -15,14 +15,6 @@ sources.VSS = [
   ["M9", 25.38, 225.0], ["M9", 73.98, 225.0], ["M9", 122.58, 225.0], ["M9", 176.58, 225.0], ["M9", 225.18, 225.0], ["M9", 273.78, 225.0], ["M9", 322.38, 225.0]
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/ctc_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ctc_top.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]

@@ -7,6 +7,13 @@ BENCH_PERIOD_NS := 1
 BENCH_CELLS := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 BENCH_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv $(BENCH_CELLS)
 BENCH_SOURCES := tb/ctc_ref_model.sv tb/ctc_tb.sv
+
+# A speed grade runs the patched bench, with the patch's own run, at its period
+ifneq ($(GRADE),)
+BENCH_RUNS += apb_pulse
+BENCH_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CLK_PERIOD) / 1000 }')
+BENCH_SOURCES := tb/ctc_ref_model.sv $(grade_src)/tb/ctc_tb.sv
+endif
 BENCH_RTL_FILES := $(FILES_ctc_top) $(shell sed -e 's/\#.*//' -e '/^[-+]/d' $(FILES_ctc_top))
 
 .PHONY: bench reset-check
