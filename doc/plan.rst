@@ -1049,6 +1049,91 @@ more than 5 ns of setup slack at SS, so no hold buffer was needed.
 The ECO stage writes the chain lengths that it traces in the routed
 database, and the scan check of the ECO's layout takes them from there.
 
+Speed grade 1125
+----------------
+
+GDDR7 devices of 36 Gb/s per pin deliver 144 GB/s on a 32-bit controller,
+and one 128-byte line a cycle per slice then needs a core clock of
+1.125 GHz. Speed grade 1125 is the fast-clear revision with the APB reset
+change (the released RTL with ``eco/apb_reset.patch`` applied to a copy),
+built from synthesis at a ``clk`` period of 888 ps in ``func``, in the
+released slice outline, slice placement, top outline and pin lists. Ports,
+registers, modes, scan chains, resets, ``shift`` at 10 ns and ``pclk`` at
+10 ns are those of the fast-clear revision with the patch, cycle for cycle.
+The base, fast-clear and ECO configurations stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - configurations
+     - ``signoff/ctc_slice_1125.toml`` and ``signoff/ctc_top_1125.toml``,
+       each including its ``NAME.limits.toml``
+   * - build folder
+     - ``build/1125``
+   * - make
+     - ``GRADE=1125``, which sets ``VARIANT=fastclear``, the build folder,
+       ``CLK_PERIOD=888`` for every stage and the patched copy in
+       ``build/1125/src``
+
+Budgets at 888 ps, SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty:
+
+* Ports. The outside delays are absolute and stay: client ports 500 ps,
+  controller ports 400 ps, APB 4 ns on ``pclk``. After the 30 ps setup
+  uncertainty a client port keeps 358 ps inside the top (470 ps at
+  1.0 GHz) and a controller port 458 ps (570 ps). A client port ends in P1
+  beside its pins, so all 358 ps are the top's.
+* Slice. A controller port runs through the top's port buffer and strip
+  wire into the slice, so its 458 ps are split. The released slice left the
+  top 50 ps on each side; the released top's controller inputs needed up to
+  97 ps at 888 ps, and its ``mc_cmd`` outputs 60 ps (first timing of the
+  released layouts). The grade gives the top 100 ps in and 80 ps out, so
+  the slice's ``mc_`` budgets are 500 ps in (358 ps left in the slice) and
+  480 ps out (378 ps). The crossbar's wires into the slice are as long as
+  before, so ``xb_valid`` and ``xb_data`` keep 300 ps outside (558 ps left
+  in the slice), ``xb_ready`` and ``idle`` 500 ps (358 ps), and ``rst_n``
+  keeps 400 ps (458 ps). The slice rebuilt at 888 ps with the released
+  budgets had 67 ps to spare on its controller paths, which pays for the
+  moved 50 and 30 ps.
+* SRAM paths. An SRAM read leaves 218 ps after the clock edge in the
+  typical-only model, which sign-off derates by 10% to 240 ps, and a write
+  needs 50 ps of setup. A path from one SRAM through logic into another
+  (tag read to the data SRAM's enable in T) has (888 - 30 - 240 - 50) /
+  1.05 = 541 ps of underated logic and wire, against 648 ps at 1.0 GHz. An
+  SRAM-to-register path has 888 - 30 - 240 = 618 ps less the flop's setup,
+  before OCV. All SRAM path figures are estimates.
+* APB. The crossings between ``pclk`` and ``clk`` and the asynchronous
+  resets are bounded at one core period, 888 ps, in both modes.
+* IR. Each SRAM is taken at 2.81 mW (2.5 mW at 1.0 GHz scaled with the
+  access rate); the split stays 1% in the slice and 2% at the top.
+  Power is reported at TT on the sustained workload, as released.
+* Throughput. The bench's ``slice_gbps`` counts 128-byte lines a cycle at
+  1 ns, whatever the period, so its goal stays at least 126.7; the second
+  goal ``slice_gbps_at_clock`` divides it by the period (at least
+  142.6 GB/s against a 144.1 GB/s peak). Hit latency stays 9 cycles (the
+  locked bench checks exactly 9; the limit is 11).
+* Area. SLVT at most 25% of each level's cells; slice utilization in the
+  frozen outline at most 57%; cells at most 50,000 a slice and 34,000 for
+  the top's own logic.
+
+Order of work. The released fast-clear layouts were timed at 888 ps first,
+as they are (``runs/grade1125_first_timing.rst``): the slice missed by
+66.5 ps over 1,136 endpoints, mostly SRAM reads into the tag state, the
+command queue's counts and the write buffer, the pending table's compare
+into the issue decision, and the write-back address against the miss
+table's order; the top missed by 46.9 ps only at its controller inputs into
+the slices and by 17.7 ps on the descriptor read into P3; client ports and
+register paths between the levels passed. All classes are logic that was
+mapped for 1,000 ps with 3.5% SLVT, so the grade starts with synthesis at
+888 ps in the released flow, shared with the other revisions, and then
+closes with what the reports call for: SLVT within its share, sizing,
+placement against the data flow, useful skew where the clock report shows
+room, and the slice budgets moved where the boundary paths show slack on
+one side. An RTL change is a patch on the grade's copy, made only for a
+path that the reports show cannot close otherwise; it moves or duplicates
+logic between existing stages and adds no cycle at any port (review DR32).
+
 Targets
 -------
 
