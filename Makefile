@@ -35,8 +35,8 @@ else
 BUILD ?= build/$(VARIANT)
 endif
 variant_list = $(if $(filter base,$(VARIANT)),$(1),$(shell mkdir -p $(BUILD)/files \
-	&& sed -e 's|rtl/variant/ctc_variant_base.sv|rtl/variant/ctc_variant_$(VARIANT).sv|' $(grade_list) $(1) > $(BUILD)/files/$(notdir $(1)) \
-	&& echo $(BUILD)/files/$(notdir $(1))))
+	&& sed -e 's|rtl/variant/ctc_variant_base.sv|rtl/variant/ctc_variant_$(VARIANT).sv|' $(grade_list) $(1) > $(BUILD)/files/$(notdir $(1)).$$$$ \
+	&& mv -f $(BUILD)/files/$(notdir $(1)).$$$$ $(BUILD)/files/$(notdir $(1)) && echo $(BUILD)/files/$(notdir $(1))))
 FILES_ctc_slice := $(call variant_list,rtl/ctc_slice.f)
 FILES_ctc_top := $(call variant_list,rtl/ctc_top.f)
 

@@ -45,3 +45,22 @@ reset-check: $(BENCH_DIR)/bench.f tests/ctc_reset_tb.sv
 	$(call simulate,$(BENCH_DIR)/reset.f,ctc_reset_tb,,$(BENCH_DIR)/reset.log) || { tail -n 5 $(BENCH_DIR)/reset.log; exit 1; }
 	grep -q 'RESET CHECK PASS' $(BENCH_DIR)/reset.log
 	@grep 'RESET CHECK' $(BENCH_DIR)/reset.log
+
+# PERIOD SWEEP
+# Bench runs over a list of clk periods with pclk at 10 ns, which moves the phase between the two
+# clocks; lists the periods that fail. A probe outside the landing checks: its misses are listed in
+# the verification notes.
+SWEEP_RUNS ?= flush_miss
+SWEEP_PERIODS ?= $(shell awk 'BEGIN { for (p = 880; p <= 1120; p += 2) printf "%.3f ", p / 1000 }')
+SWEEP_JOBS ?= 4
+SWEEP_DIR = $(BENCH_DIR)/sweep
+bench-sweep: $(BENCH_DIR)/bench.f $(BENCH_SOURCES)
+	@mkdir -p $(SWEEP_DIR)
+	@printf '%s\n' $(SWEEP_PERIODS) | xargs -P $(SWEEP_JOBS) -I @P@ sh -c \
+	  '$(MAKE) --no-print-directory bench BENCH_RUNS="$(SWEEP_RUNS)" BENCH_PERIOD_NS=@P@ BENCH_DIR=$(SWEEP_DIR)/@P@ \
+	    > $(SWEEP_DIR)/@P@.txt 2>&1; echo "@P@ $$(grep -c "^FAIL [a-z_]*: BENCH FAIL" $(SWEEP_DIR)/@P@.txt) $$(grep -c "^PASS" $(SWEEP_DIR)/@P@.txt)"' \
+	  | sort -n > $(SWEEP_DIR)/summary.txt
+	@awk -v runs=$(words $(SWEEP_RUNS)) '$$3 + $$2 != runs { print "no bench verdict for every run at " $$1; bad = 1 } \
+	  $$2 > 0 { printf "%s ", $$1; failed++ } \
+	  END { printf "\n%d of %d periods fail\n", failed, NR; exit (failed > 0 || bad) }' $(SWEEP_DIR)/summary.txt
+.PHONY: bench-sweep
