@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, in three groups that run side by side; prints "N passed, N failed" last.
+# Landing checks, in four groups that run side by side; prints "N passed, N failed" last.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -46,6 +46,19 @@ fastclear_group() {
   step eco-early signoff run signoff/ctc_top_eco.toml --early build/eco/ctc_top/synth.v --out "$out/early-eco"
 }
 
+# SPEED GRADE 1125
+# The grade's lock, design and bench checks at 0.888 ns on its patched copy, and sign-off's early
+# checks on its levels synthesized at 888 ps
+grade_group() {
+  step 1125-src make GRADE=1125 grade-src
+  step 1125-slice-function signoff run signoff/ctc_slice_1125.toml --only lock,design,bench -j 2 --out "$out/signoff-1125-slice"
+  step 1125-top-function signoff run signoff/ctc_top_1125.toml --only lock,design,bench -j 2 --out "$out/signoff-1125-top"
+  step 1125-slice-synth make GRADE=1125 ctc_slice-synth
+  step 1125-slice-early signoff run signoff/ctc_slice_1125.toml --early build/1125/ctc_slice/synth.v --out "$out/early-1125-slice"
+  step 1125-top-synth make GRADE=1125 ctc_top-synth
+  step 1125-top-early signoff run signoff/ctc_top_1125.toml --early build/1125/ctc_top/synth.v --out "$out/early-1125-top"
+}
+
 # LAYOUT
 # The slice through placement, its equivalence with the RTL, the placed, scan and floorplan checks
 # with their bad inputs, sign-off's early checks on both levels, and the four-state reset check
@@ -73,9 +86,10 @@ patch -s -d "$out/reset-copy" -p1 < tests/cases/reset_lost.patch
 
 function_group > "$out/function.txt" 2>&1 &
 fastclear_group > "$out/fastclear.txt" 2>&1 &
+grade_group > "$out/grade.txt" 2>&1 &
 layout_group
 wait
-cat "$out/function.txt" "$out/fastclear.txt"
+cat "$out/function.txt" "$out/fastclear.txt" "$out/grade.txt"
 
 passed=$(cat "$out"/*.verdict | grep -c '^PASS')
 failed=$(cat "$out"/*.verdict | grep -c '^FAIL')
