@@ -186,7 +186,10 @@ Software bring-up
 #. Before changing any hash mask later, stop client traffic, write
    ``CTRL.FLUSH`` and wait until ``STATUS.FLUSH_BUSY`` is 0 and
    ``STATUS.IDLE`` is 1. A new mask moves data lines to other channels, so
-   no metadata may stay cached or in flight under the old one.
+   no metadata may stay cached or in flight under the old one. The read
+   that first shows ``FLUSH_BUSY`` = 0 can still show ``IDLE`` = 0 for a
+   cycle's lag (verification notes, section Open), so keep polling until
+   both hold.
 
 In the fast-clear revision software clears the compression state of a
 range of data lines with the clear registers at 0x040 to 0x054 (interface

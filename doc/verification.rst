@@ -951,6 +951,9 @@ readings:
 * With no other traffic, the ``STATUS`` read that first returns
   ``FLUSH_BUSY`` = 0 also returns ``IDLE`` = 1, because every slice has been
   idle after its walk and nothing else is in flight.
+  The RTL does not always keep to this reading: ``IDLE`` is registered one
+  ``clk`` cycle after ``FLUSH_BUSY`` falls, so a read decoded in that cycle
+  returns 0 for both (section Open).
 * A request transferred 60 cycles or more before a clear starts has been
   taken by its slice, provided the slice's tables and command queue have room.
   Such a request is older than the clear. Only the four requests waiting for
@@ -1079,6 +1082,28 @@ levels of both revisions. All passed.
   read, and no test at the ports can tell them apart. The sign-off
   command's equivalence proof of its survivors had not finished within its
   time limit.
+* ``STATUS.IDLE`` comes from a register loaded one ``clk`` cycle after the
+  term it shares with ``FLUSH_BUSY`` and ``CLEAR_BUSY``, which are read
+  directly. A ``STATUS`` read decoded in the cycle after the last slice
+  leaves its flush walk returns ``FLUSH_BUSY`` = 0 and ``IDLE`` = 0, against
+  the interpretation above. ``flush_miss`` fails on it when the ``pclk``
+  edges fall so that a poll is decoded in that cycle. ``make bench-sweep``
+  runs it over clk periods of 0.880 to 1.120 ns in 2 ps steps with
+  ``pclk`` at 10 ns: 30 of 121 periods fail in both released revisions
+  (among them 0.998 and 1.004 ns), and 9 on speed grade 1125. A probe with a
+  scratch copy of the bench that moved ``pclk``'s first edge at exactly
+  1.0 ns failed at 5 of 100 phases in both revisions. The clocks are
+  asynchronous in the chip, so this is a fault of every released
+  configuration that the bench's own phase does not show. A combinational
+  ``idle`` in ``ctc_regs`` passed every period and the whole bench in a
+  scratch copy; it changes ``STATUS.IDLE`` by one cycle at the port and has
+  not been applied (``runs/grade1125_bench.rst``).
+* ``clear_traffic`` gives each port 2,800 requests to keep the workload up
+  until ``CLEAR_BUSY`` falls. On speed grade 1125, whose APB accesses take
+  up to two ``pclk`` cycles more (the ECO) and whose ``pclk`` cycle holds
+  more ``clk`` cycles, port 0 runs dry first at 40 of the 121 periods of
+  the sweep, 0.888 ns among them. The clear's own length in cycles is the
+  released one.
 * With these cases the mutation checks gave the results below, on the draws
   of the sign-off command's default seed. The fast-clear top's draw was
   made again with the bench of the clear figures (a sign-off run of the
