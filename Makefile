@@ -85,14 +85,21 @@ ci:
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level and the own checks:
-# the released configurations (base, fast clear, APB reset ECO), speed grade 1125, or both
+# the base revision, the fast-clear revision, the APB reset ECO, those three, speed grade 1125,
+# or all of them
 signoff:
 	scripts/signoff_all.sh all
+signoff-base:
+	scripts/signoff_all.sh base
+signoff-fastclear:
+	scripts/signoff_all.sh fastclear
+signoff-eco:
+	scripts/signoff_all.sh eco
 signoff-released:
 	scripts/signoff_all.sh released
 signoff-1125:
 	scripts/signoff_all.sh 1125
-.PHONY: signoff signoff-released signoff-1125
+.PHONY: signoff signoff-base signoff-fastclear signoff-eco signoff-released signoff-1125
 
 # FLAT TIMING
 # Both levels' routed netlists with each slice's parasitics by instance, one mode and corner a session

@@ -27,7 +27,7 @@ gds_cells_ctc_top = $(BUILD)/ctc_slice/final.gds $(kit_cell_gds)
 views_ctc_top = $(BUILD)/ctc_slice/abstract/ctc_slice.lef $(BUILD)/ctc_slice/abstract/ctc_slice_SS.lib $(BUILD)/ctc_slice/abstract/ctc_slice_FF.lib
 
 # A later revision's pictures carry its name
-picture_suffix = $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+picture_suffix = $(if $(GRADE),_$(GRADE),$(if $(filter-out base,$(VARIANT)),_$(VARIANT)))
 
 # Each stage has a hash of its inputs' contents, rewritten only when it changes, so
 # a stage is redone when what it reads changes and not when a file is only touched.

@@ -1,21 +1,27 @@
 #!/usr/bin/env bash
 # Each level to GDS, the sign-off command at each level, then the project's own checks, for a part:
-#   released  the base and fast-clear revisions and the APB reset ECO (make signoff-released)
-#   1125      speed grade 1125, with the released fast-clear layouts it is compared with (make signoff-1125)
-#   all       both, one after the other (make signoff)
-# Each part runs in well under five hours on 15 cores; a release records a run of each part from
-# clean checkouts of one commit.
+#   base       the base revision (make signoff-base)
+#   fastclear  the fast-clear revision (make signoff-fastclear)
+#   eco        the APB reset ECO on the released fast-clear top (make signoff-eco)
+#   released   these three (make signoff-released)
+#   1125       speed grade 1125, with the released fast-clear layouts it is compared with (make signoff-1125)
+#   all        every part, one after the other (make signoff)
+# A release records a run of each part from clean checkouts of one commit, each under five hours
+# on 15 cores.
 set -u
 cd "$(dirname "$0")/.."
 part=${1:-all}
 case "$part" in
-  released|1125|all) ;;
-  *) echo "signoff_all: unknown part $part (released, 1125 or all)"; exit 2 ;;
+  base|fastclear|eco|released|1125|all) ;;
+  *) echo "signoff_all: unknown part $part (base, fastclear, eco, released, 1125 or all)"; exit 2 ;;
 esac
 out=build/signoff-$part
 
-# Threads of each top's sign-off run, which runs with nothing beside it (runs/memory.rst)
+# Threads of each top's sign-off run. The fast-clear tops' RTL proof and mutant survivor proof
+# overlap at any thread count, and with the command's own process they reach 51 GB at four threads
+# and 41 GB at two, so these two run at two threads with nothing beside them (runs/memory.rst).
 TOP_JOBS=${TOP_JOBS:-4}
+FASTCLEAR_TOP_JOBS=${FASTCLEAR_TOP_JOBS:-2}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -71,42 +77,40 @@ eco_checks() {
   step eco-bench-released make eco-bench-released
 }
 
-released() {
-  # LAYOUT
-  # One revision after the other, because the fast-clear top takes its west pins from the base's;
-  # the ECO then patches the fast-clear top
-  for variant in base fastclear; do
-    step $variant-slice-gds make $(revision $variant) ctc_slice-gds
-    step $variant-slice-views make $(revision $variant) ctc_slice-abstract
-    step $variant-top-gds make $(revision $variant) ctc_top-gds
-  done
-  step eco-gds make eco-gds
-
-  # SIGN-OFF
-  # The two slices side by side, then one top at a time with nothing beside it, the ECO's first. A top's sign-off at
-  # four threads runs its RTL proof (21 GB), its mutants' survivor proof (20 GB) and its routing
-  # check (8 GB) together, with the command's own process (3 to 20 GB) beside them, which is most
-  # of the machine's 47 GB (runs/memory.rst).
-  # OPEN (every miss on the pending list) exits 0 and counts here as run; the verdict line says which.
-  step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6 &
-  step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6 &
+# BASE REVISION
+base() {
+  step base-slice-gds make $(revision base) ctc_slice-gds
+  step base-slice-views make $(revision base) ctc_slice-abstract
+  step base-top-gds make $(revision base) ctc_top-gds
+  # The base top's proofs are small (under 19 GB at its peak), so its slice runs beside it
+  step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 4 &
+  step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j $TOP_JOBS &
   wait
-  step eco-top-signoff signoff run signoff/ctc_top_eco.toml $(record ctc_top-eco) -j $TOP_JOBS
-  step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j $TOP_JOBS
-  step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j $TOP_JOBS
-
-  # OWN CHECKS
-  own_checks base &
-  own_checks fastclear &
-  wait
-  eco_checks
-
+  own_checks base
   step flat-timing-bad-input make flat-timing-bad-input
+}
 
-  # The fast-clear revision keeps the base's slice outline, pins and slice placement, and top pins
+# FAST-CLEAR REVISION
+# The fast-clear top takes its west pins from the base's top floorplan, and the abstract check
+# compares both revisions, so the base's layouts are built here too when they are missing
+fastclear() {
+  step base-layout make $(revision base) ctc_top-gds
+  step fastclear-slice-gds make $(revision fastclear) ctc_slice-gds
+  step fastclear-slice-views make $(revision fastclear) ctc_slice-abstract
+  step fastclear-top-gds make $(revision fastclear) ctc_top-gds
+  step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6
+  step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j $FASTCLEAR_TOP_JOBS
+  own_checks fastclear
   step abstract-check make abstract-check
   step abstract-check-bad-input make abstract-check-bad-input
+}
 
+# APB RESET ECO
+# Built from the released fast-clear top, which make builds first when it is missing
+eco() {
+  step eco-gds make eco-gds
+  step eco-top-signoff signoff run signoff/ctc_top_eco.toml $(record ctc_top-eco) -j $FASTCLEAR_TOP_JOBS
+  eco_checks
 }
 
 # SPEED GRADE 1125
@@ -132,9 +136,12 @@ grade() {
 }
 
 case "$part" in
-  released) released ;;
+  base) base ;;
+  fastclear) fastclear ;;
+  eco) eco ;;
+  released) base; fastclear; eco ;;
   1125) grade ;;
-  all) released; grade ;;
+  all) base; fastclear; eco; grade ;;
 esac
 grep -h '^SIGNOFF' "$out"/*-signoff.log
 
