@@ -156,12 +156,43 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - 0 judged
      - five configurations SIGNOFF PASS, 38 of 38 steps, 223 minutes
 
+   * - ``period study``: released fast-clear layouts at 0.888 ns as they
+       are
+     - timing only, both levels and flat
+     - -66.5 slice, -46.9 top, flat -66.5
+     - 4,330 endpoints flat
+     - n/m
+     - n/m
+     - n/m
+     - SRAM reads, same-line check and issue, miss bookkeeping and the
+       controller inputs fail; client ports and level boundary pass
+   * - ``speed grade 1125`` first build, released budgets
+     - final, slice
+     - +48.2 (flow)
+     - 0
+     - +10.7 (FF, flow)
+     - 223 tracks (the released slice 23), routed clean
+     - 0
+     - 25,244 cells, 7.6% SLVT at placement
+   * - ``speed grade 1125`` with the controller budgets moved, both levels
+     - GDS, whole sign-off of both levels (bench items open)
+     - +40.7 / +16.6, flat +6.4
+     - 0
+     - +9.4 / +7.4, flat +7.5 (FF)
+     - 223 / 7 tracks, routed clean
+     - 0 judged
+     - both SIGNOFF OPEN: the locked bench fails ``flush_miss`` and
+       ``clear_traffic`` at 0.888 ns, with gate-level runs, coverage and
+       mutants that need it
+
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
 ``base_top_items.rst``, ``fastclear.rst``, ``release.rst``,
 ``clock_arrival.rst``, ``eco_apb_reset.rst``, ``memory.rst``,
-``release11.rst``; sign-off
+``release11.rst``, ``grade1125_first_timing.rst``, ``grade1125.rst``,
+``grade1125_bench.rst``; sign-off
 excerpts of the release run in ``ctc_slice_signoff.txt``,
 ``ctc_top_signoff.txt``, ``ctc_slice_fastclear_signoff.txt`` and
 ``ctc_top_fastclear_signoff.txt``, and of the ECO's sign-off in the release
-1.1 run in ``ctc_top_eco_signoff.txt``.
+1.1 run in ``ctc_top_eco_signoff.txt``, and of the grade's in
+``ctc_slice_1125_signoff.txt`` and ``ctc_top_1125_signoff.txt``.

@@ -1,4 +1,20 @@
 name,figure,value
+ctc_slice-1125,bench_four_port_gbps,128
+ctc_slice-1125,bench_hit_latency_cycles,9
+ctc_slice-1125,bench_one_port_gbps,128
+ctc_slice-1125,bench_slice_gbps,127.6
+ctc_slice-1125,cell_area_um2,4732.64
+ctc_slice-1125,core_area_um2,8048.16
+ctc_slice-1125,die_area_um2,12611.1
+ctc_slice-1125,excepted_endpoints,0
+ctc_slice-1125,exceptions,1
+ctc_slice-1125,hold_slack_ns,0.00939
+ctc_slice-1125,period_ns,0.888
+ctc_slice-1125,power_mw,41.8608
+ctc_slice-1125,setup_slack_ns,0.040683
+ctc_slice-1125,synth_cells,25470
+ctc_slice-1125,timed_endpoints,26204
+ctc_slice-1125,wire_length_um,248801
 ctc_slice-base,bench_four_port_gbps,128
 ctc_slice-base,bench_hit_latency_cycles,9
 ctc_slice-base,bench_one_port_gbps,128
@@ -44,6 +60,24 @@ ctc_slice-fastclear,setup_slack_ns,0.051113
 ctc_slice-fastclear,synth_cells,25322
 ctc_slice-fastclear,timed_endpoints,26204
 ctc_slice-fastclear,wire_length_um,231041
+ctc_top-1125,bench_four_port_gbps,128
+ctc_top-1125,bench_hit_latency_cycles,9
+ctc_top-1125,bench_one_port_gbps,128
+ctc_top-1125,bench_slice_gbps,127.6
+ctc_top-1125,cell_area_um2,6066.14
+ctc_top-1125,core_area_um2,132694
+ctc_top-1125,die_area_um2,134369
+ctc_top-1125,excepted_endpoints,1644
+ctc_top-1125,exceptions,9
+ctc_top-1125,hold_slack_ns,0.00743
+ctc_top-1125,max_delays_ns,0.888
+ctc_top-1125,period_ns,0.888
+ctc_top-1125,power_mw,209.156
+ctc_top-1125,setup_slack_ns,0.016613
+ctc_top-1125,slice_gbps_at_clock,143.694
+ctc_top-1125,synth_cells,29638
+ctc_top-1125,timed_endpoints,36632
+ctc_top-1125,wire_length_um,391426
 ctc_top-base,bench_four_port_gbps,128
 ctc_top-base,bench_hit_latency_cycles,9
 ctc_top-base,bench_one_port_gbps,128
