@@ -98,3 +98,58 @@ GB, and the README says so. Two threads for the fast-clear tops would keep
 the two proofs apart only if the command never runs them together, which we
 have not measured, and would stretch the DRC deck, which already runs for
 more than an hour at four threads.
+
+Two threads
+-----------
+
+The fast-clear top's sign-off was run again at two threads
+(``signoff run signoff/ctc_top.toml -D variant=fastclear -D
+build=build/fastclear -j 2``) on the release 1.1 layout, with
+``scripts/memory_sample.py`` every 3 seconds. The machine was not left to
+it: the grade's builds, two partial and two whole sign-off runs of the
+grade and bench sweeps of four simulations ran beside it, so the machine's
+total and its swap below include them, and the run's time is longer than
+the check alone would take. The checks' own figures do not include them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - running (s from start)
+     - peak resident memory
+   * - ``rtl``
+     - 736 to 1,393
+     - 21.0 GB
+   * - ``mutants`` (the survivor's equivalence proof)
+     - 445 to 2,313
+     - 20.1 GB
+   * - the sign-off command's own process
+     - all through
+     - 4.6 GB at first, 19.7 GB from about 1,800 s to the DRC deck's end
+   * - ``routing``
+     - in bursts
+     - 7.7 GB
+
+At two threads the command still runs the RTL proof and the survivor's
+proof together: the run's own processes held 41.4 GB at 982 s (``mutants``
+19.7, ``rtl`` 17.1, the command 4.6), their peak. After the proofs, the
+command's process (19.7 GB) and ``routing`` stayed under 27 GB. So two
+threads keep the run about 10 GB under four threads' 51 GB, and under the
+47 GB of the machine with about 5 GB to spare. The machine itself reached
+47.2 GB and 7.3 GB of swap during the proofs only because of the other
+runs beside it.
+
+The run took 9,153 s against 4,074 s at four threads in the release 1.1
+run, most of it in the DRC deck (to 9,077 s) and the mutants' bench runs
+(to 7,079 s), on a machine with up to three other sign-off runs. We have
+not measured two threads on an idle machine. It ended with two failures
+that come from running outside ``build/signoff``: ``levels`` found no
+run of the slice's own for this GDS, and with no slice power the top's
+``power_mw`` read 37.43 mW against the recorded 187.36 mW.
+
+``make signoff`` now runs in parts (``make signoff-base``,
+``signoff-fastclear``, ``signoff-eco``, ``signoff-1125``), each of which a
+release runs from a clean checkout of one commit, and the fast-clear and
+ECO tops run at two threads with nothing beside them. Each of those parts
+holds one fast-clear top, so it fits in 47 GB without swap on the figures
+above, at the cost of a longer run that has not been measured alone.
