@@ -5,7 +5,9 @@ The review was made on the plan before design work by reviewers who had only
 the requirements and the plan. Each finding below gives the case that fails,
 and each fix is now part of the design plan. Bench runs are named by their
 ``+test`` argument, the Murphi models in ``model/`` run with ``make model``,
-and placed timing runs are recorded in ``runs/``.
+and placed timing runs are recorded in ``runs/``. DR31 to DR35 come from the
+review of the plan's section on speed grade 1125, by one reviewer who had
+the requirements, the plan and the released design's figures.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +399,48 @@ gained a sweep for each case of DR27.
      - note
      - The interface specification gives the cost for both cases.
      - ``+test=apb_pulse`` (completion edges measured for each kind)
+   * - DR31
+     - Speed grade 1125 asked ``bench_slice_gbps`` of at least 142.5, but the
+       bench counts lines a cycle times 128 and never reads the period, so
+       the released RTL reads about 127.4 at 0.888 ns and fails whatever the
+       layout.
+     - high, fixed
+     - The goal on ``bench_slice_gbps`` stays at least 126.7, and a second
+       goal ``slice_gbps_at_clock`` divides it by the period (at least
+       142.6 GB/s).
+     - the grade top's sign-off goals (127.6 and 143.7 GB/s,
+       ``runs/grade1125.rst``)
+   * - DR32
+     - A register added after the descriptor read to close the top's SRAM
+       path would make a hit 10 cycles, and the locked bench checks exactly
+       9.
+     - medium, fixed
+     - The grade keeps the fast-clear revision's cycles at every port; an
+       RTL change may only move or duplicate logic between stages. The grade
+       closed with no RTL change.
+     - ``+test=latency`` on the grade's RTL and both netlists in its
+       sign-off runs (9 cycles)
+   * - DR33
+     - The port budgets inside the top left out the 30 ps setup
+       uncertainty (388 and 488 ps), so a 370 ps client path met the plan
+       and failed sign-off.
+     - medium, fixed
+     - 358 ps for a client port and 458 ps for a controller port, and the
+       slice's controller budgets derived from them (plan, section Speed
+       grade 1125).
+     - the grade top's sign-off timing and port checks; the grade's flat
+       timing (+6.4 ps at func SS)
+   * - DR34
+     - The SRAM path budget took the 218 ps read without sign-off's 10%
+       derate on the typical-only SRAM arcs.
+     - medium, fixed
+     - 541 ps of underated logic and wire from SRAM to SRAM, and 618 ps less
+       setup from an SRAM to a register.
+     - the first timing of the released layouts at 0.888 ns by path class
+       (``runs/grade1125_first_timing.rst``) and the grade slice's sign-off
+   * - DR35
+     - The grade top's cell ceiling of 58,000 would let a 40,000-cell top
+       pass the grade and fail the released limits.
+     - medium, fixed
+     - The grade top keeps 34,000.
+     - the grade top's size check

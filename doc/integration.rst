@@ -295,6 +295,39 @@ timed with a doubled derate, and its power is the 2.5 mW per SRAM that the
 specification gives. The IR figures assume the bump sites named above. The
 activity comes from a zero-delay simulation, so glitch power is left out.
 
+Speed grade 1125
+----------------
+
+Speed grade 1125 is the fast-clear revision with the APB reset change,
+built for a ``clk`` period of 0.888 ns. For the chip it changes the
+following, and nothing else.
+
+* Clock. ``clk`` runs at 1.125 GHz in ``func``; ``shift`` and ``pclk``
+  stay at 10 ns, and the uncertainty stays 30 ps setup and 10 ps hold.
+* Port timing. The outside delays in the table above are absolute and stay
+  (500 ps on the client ports, 400 ps on the controller ports, 4 ns on
+  APB), so the chip's logic and wires in front of and behind the block
+  keep the same budget inside a shorter cycle. The crossings between
+  ``pclk`` and ``clk`` and the resets are bounded at 0.888 ns.
+* Views. Both levels have new netlists, layouts, Liberty views, SPEF and
+  SDC; the grade's hand-off SDC gives a period of 888 ps and the port
+  delays at that period. The slice's Liberty views come from the slice
+  built with controller budgets of 500 ps in and 480 ps out, against
+  450 ps as released, so a chip that uses the slice alone must give it
+  those.
+* Pins. No pin, pin shape, pin order, outline or slice place changes. The
+  grade's abstract check compares the slice LEF pin for pin and the top's
+  pins and slice places with the released fast-clear layouts.
+* Power and IR. Each SRAM is taken at 2.81 mW. On the sustained workload
+  at TT each slice takes 41.9 mW against 37.5 mW as released and the
+  whole block 209.2 mW against 187.4 mW. Static IR drop is 0.66% on VDD and
+  0.63% on VSS in the slice (0.59% and 0.56% as released) and 1.74% and
+  1.62% at the top (1.56% and 1.45%), within the 1% and 2% shares.
+
+``STATUS.IDLE`` lags ``FLUSH_BUSY`` and ``CLEAR_BUSY`` by one ``clk`` cycle
+in this grade as in every revision, so software polls until ``FLUSH_BUSY``
+is 0 and ``IDLE`` is 1 in the same read.
+
 Hand-off views
 --------------
 
