@@ -32,7 +32,8 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 1.0 GHz; every port but APB is sampled on its rising edge
+     - core clock, 1.0 GHz (1.125 GHz in speed grade 1125); every port but
+       APB is sampled on its rising edge
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous at the pin; must stay low for at
@@ -766,7 +767,8 @@ Performance
    * - hit latency, client port to controller port, no contention
      - 9 cycles (limit 11)
    * - peak rate per slice, all hits
-     - one request per cycle (128 GB/s of 128-byte lines at 1.0 GHz), unless
+     - one request per cycle (128 GB/s of 128-byte lines at 1.0 GHz, 144 GB/s
+       at 1.125 GHz), unless
        state-changing hits all fall in one way, which can halve it
    * - peak rate per client port
      - one request per cycle
