@@ -1100,7 +1100,7 @@ Budgets at 888 ps, SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty:
   typical-only model, which sign-off derates by 10% to 240 ps, and a write
   needs 50 ps of setup. A path from one SRAM through logic into another
   (tag read to the data SRAM's enable in T) has (888 - 30 - 240 - 50) /
-  1.05 = 541 ps of underated logic and wire, against 648 ps at 1.0 GHz. An
+  1.05 = 541 ps of un-derated logic and wire, against 648 ps at 1.0 GHz. An
   SRAM-to-register path has 888 - 30 - 240 = 618 ps less the flop's setup,
   before OCV. All SRAM path figures are estimates.
 * APB. The crossings between ``pclk`` and ``clk`` and the asynchronous
@@ -1125,7 +1125,7 @@ into the issue decision, and the write-back address against the miss
 table's order; the top missed by 46.9 ps only at its controller inputs into
 the slices and by 17.7 ps on the descriptor read into P3; client ports and
 register paths between the levels passed. All classes are logic that was
-mapped for 1,000 ps with 3.5% SLVT, so the grade starts with synthesis at
+mapped for 1,000 ps with 5.6% SLVT, so the grade starts with synthesis at
 888 ps in the released flow, shared with the other revisions, and then
 closes with what the reports call for: SLVT within its share, sizing,
 placement against the data flow, useful skew where the clock report shows

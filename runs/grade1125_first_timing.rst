@@ -118,7 +118,7 @@ Plan of attack that follows
 
 * The slice decides the grade: SRAM read paths, the same-line check and
   the miss bookkeeping miss by 55 to 67 ps, spread over 1,136 endpoints.
-  The logic was mapped for 1,000 ps (3.5% SLVT), so the first attempt is
+  The logic was mapped for 1,000 ps (5.6% SLVT at placement), so the first attempt is
   synthesis at 888 ps with the released flow, before any change of
   placement or clock.
 * The top misses by at most 18 ps inside its own logic; its controller
