@@ -82,15 +82,14 @@ routing, power, IR, DRC and LVS. The bench fails ``flush_miss`` and
 ``clear_traffic`` at 0.888 ns (``runs/grade1125_bench.rst``), and with them
 the gate-level runs of those entries; coverage and mutants do not run,
 because they need every bench entry to pass. These items stand in
-``signoff/pending``, so the slice's run ends SIGNOFF OPEN. The top's run
-ended FAIL on ``levels`` alone, because it read an earlier slice run that
-had ended FAIL before these items were listed; run again with
-``--only levels`` against the slice's recorded run, it gave OPEN. The
-frozen check found no change of ports, pins, pin order, outline or slice
-places against the released top, and all four goals pass
-(``bench_slice_gbps`` 127.6, ``slice_gbps_at_clock`` 143.69, hit latency
-9, die area). See the excerpts in
-``ctc_slice_1125_signoff.txt`` and ``ctc_top_1125_signoff.txt``.
+``signoff/pending``, so both runs end SIGNOFF OPEN (in the working runs
+the top's ``levels`` check read an earlier slice run that had ended FAIL
+before these items were listed; in the clean run below it reads the slice's
+OPEN run and is open too). The frozen check found no change of ports,
+pins, pin order, outline or slice places against the released top, and all
+four goals pass (``bench_slice_gbps`` 127.6, ``slice_gbps_at_clock``
+143.69, hit latency 9, die area). The excerpts ``ctc_slice_1125_signoff.txt`` and
+``ctc_top_1125_signoff.txt`` are those of the clean run below.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +130,30 @@ then the budgets moved once. No SLVT limit, placement change, useful skew
 or RTL change was called for, and the 25% SLVT share was not approached.
 The smallest margins are the flat controller inputs (+6.4 ps) and hold at
 the top (+7.4 ps at FF).
+
+From a clean checkout
+---------------------
+
+``make signoff-1125`` was run in a fresh clone of commit ``6ee7ee8``
+with an empty build folder and ``scripts/memory_sample.py`` beside it, with
+``make ci`` (33 of 33 passed, about 26 minutes) beside its first half. All
+16 steps passed in 98 minutes: it built the base slice and the base top's
+floorplan, the released fast-clear layouts and the grade, ran both grade
+sign-offs (slice 995 s at six threads, top 4,130 s at four) and the
+grade's own checks. Both sign-offs ended SIGNOFF OPEN on the bench items
+alone, with the figures of the working runs (record 18 of 18 and 20 of 20
+within 2%). The grade's netlists, DEFs and slice Liberty came out byte for
+byte those of the working build above.
+
+The grade top's own processes reached 46 GB at four threads (the
+``mutants`` check's RTL read 21.8 GB, the command's process 16 to 19 GB,
+``routing`` 7.6 GB, ``ir`` 2.7 GB), with 5.8 GB of swap, while nothing else
+ran. The parts of ``make signoff`` now run it at two threads, like the
+fast-clear tops (``runs/memory.rst``).
+
+In the same clone ``make gds`` and ``make eco-gds`` then rebuilt the base
+revision and the ECO. With the constraints now taking the period as a
+variable, every released layout came out as in the release 1.1 run:
+netlists and DEFs byte for byte, and each GDS equal record for record except
+for the dates in its library and cell headers (compared by a short script
+outside the repository).

@@ -153,3 +153,14 @@ release runs from a clean checkout of one commit, and the fast-clear and
 ECO tops run at two threads with nothing beside them. Each of those parts
 holds one fast-clear top, so it fits in 47 GB without swap on the figures
 above, at the cost of a longer run that has not been measured alone.
+
+The grade's top at four threads
+-------------------------------
+
+In the clean run of ``make signoff-1125`` (``runs/grade1125.rst``), with
+nothing else on the machine, the grade top's sign-off at four threads held
+46 GB of its own at its peak: its ``mutants`` check reads the RTL into a
+21.8 GB process before it finds that the bench does not pass, beside the
+command's own process (16 to 19 GB), ``routing`` (7.6 GB) and ``ir``
+(2.7 GB). The machine used 5.8 GB of swap. Its top now runs at two threads
+like the fast-clear tops; that setting has not been measured on it.

@@ -185,6 +185,16 @@ not yet measured (n/m). Routed figures are the sign-off command's.
        ``clear_traffic`` at 0.888 ns, with gate-level runs, coverage and
        mutants that need it
 
+   * - ``make signoff-1125``, clean checkout of ``6ee7ee8``
+     - GDS, whole sign-off of the grade and its own checks
+     - +40.7 / +16.6, flat +6.4
+     - 0
+     - +9.4 / +7.4, flat +7.5 (FF)
+     - as the working build
+     - 0 judged
+     - 16 of 16 steps in 98 minutes; both SIGNOFF OPEN on the bench items;
+       layouts byte for byte the working build's
+
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
 ``base_top_items.rst``, ``fastclear.rst``, ``release.rst``,

@@ -19,7 +19,8 @@ out=build/signoff-$part
 
 # Threads of each top's sign-off run. The fast-clear tops' RTL proof and mutant survivor proof
 # overlap at any thread count, and with the command's own process they reach 51 GB at four threads
-# and 41 GB at two, so these two run at two threads with nothing beside them (runs/memory.rst).
+# and 41 GB at two; the grade's top reached 46 GB at four. These three run at two threads with
+# nothing beside them (runs/memory.rst).
 TOP_JOBS=${TOP_JOBS:-4}
 FASTCLEAR_TOP_JOBS=${FASTCLEAR_TOP_JOBS:-2}
 rm -rf "$out"
@@ -123,7 +124,7 @@ grade() {
   step 1125-top-gds make GRADE=1125 ctc_top-gds
   step 1125-frozen make GRADE=1125 grade-frozen
   step 1125-slice-signoff signoff run signoff/ctc_slice_1125.toml $(record ctc_slice-1125) -j 6
-  step 1125-top-signoff signoff run signoff/ctc_top_1125.toml $(record ctc_top-1125) -j $TOP_JOBS
+  step 1125-top-signoff signoff run signoff/ctc_top_1125.toml $(record ctc_top-1125) -j $FASTCLEAR_TOP_JOBS
   step 1125-slice-floorplan make GRADE=1125 ctc_slice-check
   step 1125-top-floorplan make GRADE=1125 ctc_top-check
   step 1125-slice-scan make GRADE=1125 ctc_slice-scan-check SCAN_STAGE=final
