@@ -818,6 +818,11 @@ does the same for the fast-clear revision, in its own build folder. With the
 present bench the base passed 22 of 22 runs in 25 seconds and the fast-clear
 revision 22 of 22 in 31 seconds, at a load of about 7. The sign-off command builds the bench in Verilator
 (``--binary --timing``) and runs its twelve entries.
+``make GRADE=1125 bench`` runs the patched bench at 0.888 ns with
+``apb_pulse`` as a 23rd run (21 pass; section Open), and ``make
+bench-sweep`` runs chosen entries (``SWEEP_RUNS``) over ``clk`` periods of
+0.880 to 1.120 ns, four simulations at a time, and lists the periods at
+which a run fails; it is a probe outside CI.
 
 We measured the entries of both revisions in two sign-off bench runs of the
 top level, made back to back at a load of 5 to 7 on 15 cores, the base
@@ -1029,7 +1034,8 @@ levels of both revisions. All passed.
 * The fast-clear entries take 20 to 28 seconds of simulation time in
   Verilator at loads of 5 to 10, under the sign-off command's limit of 40.
   The ECO's entries, with ``apb_pulse``, took 30.7 seconds in its sign-off
-  run of the release 1.1 run, which leaves less margin.
+  run of the release 1.1 run, which leaves less margin, and speed grade
+  1125's took 28.5 seconds in its clean run of ``make signoff-1125``.
 * The DR19 sweep lets the fill through -4 to 8 cycles after the requests.
   We have not traced which of these offsets reach the collision in the
   slice, because the specification gives no timing for a clear's replay.
