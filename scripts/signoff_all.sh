@@ -83,12 +83,22 @@ base() {
   step base-slice-gds make $(revision base) ctc_slice-gds
   step base-slice-views make $(revision base) ctc_slice-abstract
   step base-top-gds make $(revision base) ctc_top-gds
-  # The base top's proofs are small (under 19 GB at its peak), so its slice runs beside it
-  step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 4 &
-  step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j $TOP_JOBS &
-  wait
+  # The top's levels check reads the slice's own finished run on the same GDS, and its power
+  # adds the slice's, so the slice is signed off first (runs/release12.rst)
+  step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6
+  step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j $TOP_JOBS
   own_checks base
   step flat-timing-bad-input make flat-timing-bad-input
+}
+
+# The fast-clear slice's sign-off, which the fast-clear top and the ECO's top both need first;
+# run once in a part
+fastclear_slice_signed=0
+fastclear_slice_signoff() {
+  if [ $fastclear_slice_signed = 0 ]; then
+    step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6
+    fastclear_slice_signed=1
+  fi
 }
 
 # FAST-CLEAR REVISION
@@ -99,7 +109,7 @@ fastclear() {
   step fastclear-slice-gds make $(revision fastclear) ctc_slice-gds
   step fastclear-slice-views make $(revision fastclear) ctc_slice-abstract
   step fastclear-top-gds make $(revision fastclear) ctc_top-gds
-  step fastclear-slice-signoff signoff run signoff/ctc_slice.toml $(config fastclear) $(record ctc_slice-fastclear) -j 6
+  fastclear_slice_signoff
   step fastclear-top-signoff signoff run signoff/ctc_top.toml $(config fastclear) $(record ctc_top-fastclear) -j $FASTCLEAR_TOP_JOBS
   own_checks fastclear
   step abstract-check make abstract-check
@@ -107,9 +117,11 @@ fastclear() {
 }
 
 # APB RESET ECO
-# Built from the released fast-clear top, which make builds first when it is missing
+# Built from the released fast-clear top, which make builds first when it is missing. Its slices
+# are the fast-clear slice, whose own run the top's levels check needs.
 eco() {
   step eco-gds make eco-gds
+  fastclear_slice_signoff
   step eco-top-signoff signoff run signoff/ctc_top_eco.toml $(record ctc_top-eco) -j $FASTCLEAR_TOP_JOBS
   eco_checks
 }
