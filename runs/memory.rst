@@ -164,3 +164,53 @@ nothing else on the machine, the grade top's sign-off at four threads held
 command's own process (16 to 19 GB), ``routing`` (7.6 GB) and ``ir``
 (2.7 GB). The machine used 5.8 GB of swap. Its top now runs at two threads
 like the fast-clear tops; that setting has not been measured on it.
+
+Two threads in a part run
+-------------------------
+
+In the first part runs of ``02b9b6f`` (``runs/release12.rst``), ``make
+signoff-fastclear`` ran its top at two threads, with ``make
+signoff-base`` beside it from its 48th minute to its end. The top's
+sign-off began 2,166 s into the part. With ``scripts/memory_sample.py``
+every 3 seconds, counted from the part's start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of the fast-clear top
+     - running (s from the part's start)
+     - peak resident memory
+   * - ``rtl``
+     - 3,229 to 3,990
+     - 21.1 GB
+   * - ``mutants`` (the survivor's proof and the mutants' bench runs)
+     - 3,229 to 9,944
+     - 19.9 GB
+   * - the sign-off command's own process
+     - all through
+     - 19.9 GB
+   * - ``routing``
+     - 2,178 to 8,590, in bursts
+     - 7.7 GB
+
+The top's own processes peaked at 40.7 GB at 3,865 s (``mutants`` 19.9,
+``rtl`` 19.2), as in the first two-thread run, and the machine, with the
+base part's sign-offs beside it, at 47.1 GB and up to 4.3 GB of swap.
+
+Two threads are too slow for a part. The DRC deck runs the top's 271
+windows two at a time. Its windows took a median of 103 s (the base top's
+at four threads, beside it, 69 s, 24,384 s in all), and the first two,
+started beside the proofs, 1,376 and 2,148 s. After 2 hours 43 minutes of
+the deck, at 14:43 UTC, 100 of the 271 windows had ended, so the deck
+alone would run about five hours at two threads and the fast-clear part
+about six on this machine, against the five hours that a part may take.
+On this machine the base top took 7,115 s at four threads (3,360 s in the
+release 1.1 run) and the fast-clear slice 1,481 s at six (1,076 s), so it
+is slower than the release 1.1 machine by about a half to a factor of two.
+The run was stopped at the session's end, before its DRC deck finished.
+
+``make signoff`` therefore runs the fast-clear, ECO and grade tops at four
+threads again, each with nothing beside it. That needs swap: 51 GB at the
+peak for the fast-clear tops (release 1.1 run) and 46 GB of the grade top's
+own with 5.8 GB of swap, so the README asks for a swap file of at least
+8 GB beside 47 GB of memory. Three threads were not measured.

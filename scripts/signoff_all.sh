@@ -19,10 +19,11 @@ out=build/signoff-$part
 
 # Threads of each top's sign-off run. The fast-clear tops' RTL proof and mutant survivor proof
 # overlap at any thread count, and with the command's own process they reach 51 GB at four threads
-# and 41 GB at two; the grade's top reached 46 GB at four. These three run at two threads with
-# nothing beside them (runs/memory.rst).
+# and 41 GB at two; the grade's top reached 46 GB at four. At two threads the DRC deck runs two of
+# the top's 271 windows at a time, which takes a part past five hours, so these three run at four
+# threads with nothing beside them and need a swap file of at least 8 GB (runs/memory.rst).
 TOP_JOBS=${TOP_JOBS:-4}
-FASTCLEAR_TOP_JOBS=${FASTCLEAR_TOP_JOBS:-2}
+FASTCLEAR_TOP_JOBS=${FASTCLEAR_TOP_JOBS:-4}
 rm -rf "$out"
 mkdir -p "$out"
 
