@@ -195,12 +195,35 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - 16 of 16 steps in 98 minutes; both SIGNOFF OPEN on the bench items;
        layouts byte for byte the working build's
 
+   * - ``make signoff-base``, clean checkout of ``02b9b6f``
+     - GDS, whole sign-off of both base levels and their own checks
+     - +55.5 / +47.5, flat +45.4
+     - 0
+     - +9.1 / +8.8, flat +9.5 (FF)
+     - as release 1.1
+     - 0 judged
+     - 14 of 14 steps in 158 minutes, both SIGNOFF PASS with the lock not
+       compared (clone outside the working repository's folder); at
+       ``6ee7ee8`` the top had failed ``levels`` and ``record`` with its
+       slice signed off beside it
+   * - ``make signoff-fastclear``, clean checkout of ``02b9b6f``, top at two
+       threads
+     - sign-off of the top, unfinished
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 100 of 271 DRC windows
+     - slice SIGNOFF PASS; the top's DRC deck ran two windows at a time and
+       would have taken the part to about six hours: tops back to four
+       threads
+
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
 ``base_top_items.rst``, ``fastclear.rst``, ``release.rst``,
 ``clock_arrival.rst``, ``eco_apb_reset.rst``, ``memory.rst``,
 ``release11.rst``, ``grade1125_first_timing.rst``, ``grade1125.rst``,
-``grade1125_bench.rst``; sign-off
+``grade1125_bench.rst``, ``release12.rst``; sign-off
 excerpts of the release run in ``ctc_slice_signoff.txt``,
 ``ctc_top_signoff.txt``, ``ctc_slice_fastclear_signoff.txt`` and
 ``ctc_top_fastclear_signoff.txt``, and of the ECO's sign-off in the release
