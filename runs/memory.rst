@@ -207,7 +207,7 @@ about six on this machine, against the five hours that a part may take.
 On this machine the base top took 7,115 s at four threads (3,360 s in the
 release 1.1 run) and the fast-clear slice 1,481 s at six (1,076 s), so it
 is slower than the release 1.1 machine by about a half to a factor of two.
-The run was stopped at the session's end, before its DRC deck finished.
+The run was stopped by hand at 14:45 UTC, with 103 windows done.
 
 ``make signoff`` therefore runs the fast-clear, ECO and grade tops at four
 threads again, each with nothing beside it. That needs swap: 51 GB at the

@@ -93,8 +93,8 @@ passed, lock not applicable). Its top's sign-off, at two threads, passed
 ``ir``, ``bench``, ``coverage``, ``gatesim`` among them), and its ``mutants``
 check, whose processes the sampler last saw at about 9,950 s into the
 part, had not reported. Its DRC deck had ended 100 of the top's 271
-windows at 14:43 UTC, after 2 hours 43 minutes, and the run was stopped
-with the session, unfinished. Two threads would have taken the part to
+windows at 14:43 UTC, after 2 hours 43 minutes, and 103 when the run was
+stopped by hand at 14:45, unfinished. Two threads would have taken the part to
 about six hours, so ``make signoff`` runs these tops at four threads again
 (``runs/memory.rst``).
 
