@@ -85,11 +85,15 @@ eco-gds: eco-src $(ECO_BUILD)/ctc_top/final.gds
 # The top's checks read the ECO's folder, whose slice is the released fast-clear slice
 eco-flat-timing: eco-gds
 	$(MAKE) BUILD=$(ECO_BUILD) flat-timing
-eco-scan-check: eco-gds
+# The top's floorplan and scan checks read the slice's chain lengths, which the slice's own
+# floorplan check writes; a part that signs off only the ECO runs no other check of that slice
+eco-slice-check: eco-gds
+	$(MAKE) VARIANT=fastclear BUILD=$(ECO_START) ctc_slice-check
+eco-scan-check: eco-gds eco-slice-check
 	$(MAKE) BUILD=$(ECO_BUILD) ctc_top-scan-check SCAN_STAGE=final SCAN_TOP_STITCH=$(ECO_BUILD)/ctc_top/final.log
 eco-reset-check: eco-src
 	$(MAKE) BUILD=$(ECO_BUILD) VARIANT=fastclear FILES_ctc_top=$(ECO_BUILD)/ctc_top_eco.f reset-check
-eco-floorplan-check: eco-gds
+eco-floorplan-check: eco-gds eco-slice-check
 	LEVEL=ctc_top VARIANT=fastclear CHECK_DB=$(ECO_BUILD)/ctc_top/final.odb \
 		$(call pnr_in,$(ECO_BUILD),scripts/check_floorplan.tcl,$(ECO_BUILD)/ctc_top/check_floorplan.log)
 	@tail -3 $(ECO_BUILD)/ctc_top/check_floorplan.log
@@ -98,8 +102,8 @@ eco-abstract-check: eco-gds
 		--lef $(call abstract_lef,$(ECO_START)) $(call abstract_lef,$(ECO_START)) \
 		--def $(call abstract_def,$(ECO_START)) $(ECO_BUILD)/ctc_top/final.def
 
-.PHONY: eco-src eco-synth eco-patch eco-final eco-gds eco-flat-timing eco-scan-check eco-reset-check \
-	eco-floorplan-check eco-abstract-check
+.PHONY: eco-src eco-synth eco-patch eco-final eco-gds eco-slice-check eco-flat-timing eco-scan-check \
+	eco-reset-check eco-floorplan-check eco-abstract-check
 
 # THE ECO'S BENCH RUN
 # apb_pulse must fail on the released RTL with the bench's own verdict, which is the ECO's reason,
