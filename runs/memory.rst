@@ -214,3 +214,55 @@ threads again, each with nothing beside it. That needs swap: 51 GB at the
 peak for the fast-clear tops (release 1.1 run) and 46 GB of the grade top's
 own with 5.8 GB of swap, so the README asks for a swap file of at least
 8 GB beside 47 GB of memory. Three threads were not measured.
+
+Four and eight threads in the part runs of bc18211
+---------------------------------------------------
+
+In the part runs of commit ``bc18211`` (``runs/release12.rst``), with
+``scripts/memory_sample.py`` every 3 seconds, ``make signoff-fastclear``
+ran its top at four threads with the base part beside it, and ``make
+signoff-eco`` ran its top at eight (``FASTCLEAR_TOP_JOBS=8`` in the
+environment) with nothing else on the machine. Seconds are counted from
+each part's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fast-clear top, four threads (from 2,817 s)
+     - ECO's top, eight threads (from 2,338 s)
+   * - ``rtl``
+     - 3,291 to 4,022 s, 21.1 GB
+     - 2,608 to 3,411 s, 21.0 GB
+   * - ``mutants``
+     - 4,186 to 7,201 s, 20.1 GB
+     - 2,757 to 4,894 s, 19.6 GB
+   * - ``routing``
+     - 2,839 to 6,770 s, in bursts, 7.7 GB
+     - 2,356 to 4,697 s, in bursts, 7.5 GB
+   * - DRC deck (271 windows)
+     - 3,769 to 10,510 s
+     - 3,623 to 6,165 s
+   * - the top's sign-off
+     - 7,785 s
+     - 3,929 s
+   * - the machine at its peak
+     - 46.3 GB and 4.5 GB of swap, with the base part's slice beside it
+     - 47.2 GB and 13.0 GB of swap, alone
+
+At four threads the two proofs did not overlap in this run: the top's own
+checks peaked at 27.1 GB, and the machine's peak came with ``mutants``
+(19.9 GB) and the command's own process (19.4 GB) beside the base slice's
+sign-off. At eight they overlapped from 2,757 to 3,411 s, and the top's own
+checks reached 41.8 GB at 3,408 s (``mutants`` 18.1, ``rtl`` 15.8,
+``routing`` 6.8 GB) with the command's process at 3.8 GB; swap stayed above
+5 GB from 2,999 to 3,923 s and the run passed every check. Whether the
+proofs overlap depends on when the command starts them, so the four-thread
+figure of the release 1.1 run (51 GB) stands as that setting's peak.
+
+At eight threads the DRC deck ran eight windows at a time and ended in 42
+minutes against 112 at four, and the top's sign-off took half as long.
+``make signoff`` now runs the fast-clear, ECO and grade tops at eight
+threads, each with nothing beside it during its proofs, and the README asks
+for a swap file of at least 16 GB beside 47 GB of memory. Three and six
+threads were not measured.

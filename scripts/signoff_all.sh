@@ -18,12 +18,13 @@ esac
 out=build/signoff-$part
 
 # Threads of each top's sign-off run. The fast-clear tops' RTL proof and mutant survivor proof
-# overlap at any thread count, and with the command's own process they reach 51 GB at four threads
-# and 41 GB at two; the grade's top reached 46 GB at four. At two threads the DRC deck runs two of
-# the top's 271 windows at a time, which takes a part past five hours, so these three run at four
-# threads with nothing beside them and need a swap file of at least 8 GB (runs/memory.rst).
+# overlap at any thread count, and with the command's own process they reach 41 GB at two threads,
+# 51 GB at four and 60 GB at eight. The DRC deck (271 windows at the top) runs as many windows at a
+# time as there are threads: the ECO's top took 3,929 s at eight threads, the fast-clear top 7,785 s
+# at four with the base part beside it, so these three run at eight with nothing beside them at their peak and need a swap file
+# of at least 16 GB on a 47 GB machine (runs/memory.rst).
 TOP_JOBS=${TOP_JOBS:-4}
-FASTCLEAR_TOP_JOBS=${FASTCLEAR_TOP_JOBS:-4}
+FASTCLEAR_TOP_JOBS=${FASTCLEAR_TOP_JOBS:-8}
 rm -rf "$out"
 mkdir -p "$out"
 
