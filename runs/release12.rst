@@ -98,6 +98,68 @@ stopped by hand at 14:45, unfinished. Two threads would have taken the part to
 about six hours, so ``make signoff`` runs these tops at four threads again
 (``runs/memory.rst``).
 
-Still to run for the release: every part, the ECO part and the grade's
-part included, from clones next to the working repository of one commit
-that runs the heavy tops at four threads (``b88b401`` or later).
+The runs at bc18211
+-------------------
+
+Three parts were run in fresh clones of commit ``bc18211`` next to the
+working repository, each with an empty ``build/`` and the sampler beside
+it. There the sign-off command found the locked copy: ``lock`` passed in
+each of the five sign-offs (3 of 3 items at the slices and the two
+revisions' tops, 2 of 2 at the ECO's top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (UTC)
+     - steps
+     - sign-offs
+     - own checks
+   * - ``make signoff-fastclear``, 15:59 to 18:57 (2 h 58 min), the base
+       part beside it from 16:49
+     - 16 of 16 passed: base layout 445 s, slice to GDS 190 s, slice views
+       34 s, top to GDS 276 s
+     - ``ctc_slice-fastclear`` SIGNOFF PASS (29 passed, record 31 of 31),
+       1,872 s at six threads; ``ctc_top-fastclear`` SIGNOFF PASS (30
+       passed, ``levels`` among them, record 32 of 32), 7,785 s at four
+     - pass; flat func SS setup +45.5 ps, func FF hold +8.6 ps; abstract
+       check and its bad input pass
+   * - ``make signoff-base``, 16:49 to 19:19 (2 h 29 min)
+     - 14 of 14 passed: slice to GDS 288 s, views 29 s, top to GDS 244 s
+     - ``ctc_slice-base`` SIGNOFF PASS (29 passed, record 18 of 18), 1,847
+       s at six threads; ``ctc_top-base`` SIGNOFF PASS (30 passed, record 19
+       of 19), 6,487 s at four
+     - pass; flat func SS setup +45.4 ps, func FF hold +9.5 ps; flat timing
+       on a bad input fails as it should
+   * - ``make signoff-eco`` with ``FASTCLEAR_TOP_JOBS=8``, 18:49 to 20:35
+       (1 h 46 min), alone from 19:19
+     - 8 of 10: the ECO to GDS 747 s
+     - ``ctc_slice-fastclear`` SIGNOFF PASS (29 passed, record 31 of 31),
+       1,591 s at six threads; ``ctc_top-eco`` SIGNOFF PASS (31 passed,
+       ``frozen`` 7 of 7, ``levels``, record 32 of 32), 3,929 s at eight
+     - flat timing (+45.5 / +8.6 ps), four-state reset, abstract check and
+       both bench runs pass; **the top's floorplan and scan checks fail**
+
+The figures are those of release 1.1 in every configuration: slices +55.5
+and +51.1 ps setup, +9.1 and +10.3 ps hold, 37.11 and 37.48 mW; tops +47.5,
++68.2 and +67.9 ps setup, +8.8, +8.2 and +8.2 ps hold, 184.42, 187.36 and
+187.28 mW with the slices; hit latency 9 cycles, 127.44 GB/s (127.46 for
+the ECO), and the ECO's clear 880 cycles.
+
+The two failures of the ECO part have one cause: "check_floorplan: cannot
+read the slice's chains in build/eco/ctc_slice/check_chains.txt", and the
+scan check's "cannot open" on the same file. The top's floorplan and scan
+checks read the slice's chain lengths, which the slice's own floorplan
+check writes. In the whole ``make signoff`` of release 1.1 the fast-clear
+part's own checks had written it before the ECO's ran; the ECO part alone
+runs no check of that slice. Commit ``bed0daa`` makes
+``eco-floorplan-check`` and ``eco-scan-check`` run the fast-clear slice's
+floorplan check first. With that change in the same clone, both passed:
+the slice 13 of 13, the ECO's top 24 of 24, and the scan shift through all
+17 chains (2,003 to 2,017 flops, chain 16 86).
+
+So ``bc18211`` is not release 1.2 either. The ECO's top at eight threads
+took half the time of the fast-clear top at four and passed every check,
+with 13 GB of swap at its peak (``runs/memory.rst``), so ``67aae2a`` runs
+the fast-clear, ECO and grade tops at eight threads. Still to run for the
+release: all four parts again from clones of one commit of ``67aae2a`` or
+later, next to the working repository.

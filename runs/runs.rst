@@ -217,6 +217,38 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - slice SIGNOFF PASS; the top's DRC deck ran two windows at a time and
        would have taken the part to about six hours: tops back to four
        threads
+   * - ``make signoff-fastclear``, clean checkout of ``bc18211`` next to
+       the working repository, top at four threads
+     - GDS, whole sign-off of both fast-clear levels and their own checks
+     - +51.1 / +68.2, flat +45.5
+     - 0
+     - +10.3 / +8.2, flat +8.6 (FF)
+     - as release 1.1
+     - 0 judged
+     - 16 of 16 steps in 2 h 58 min, both SIGNOFF PASS with the lock
+       compared; top 7,785 s
+   * - ``make signoff-base``, clean checkout of ``bc18211`` next to the
+       working repository
+     - GDS, whole sign-off of both base levels and their own checks
+     - +55.5 / +47.5, flat +45.4
+     - 0
+     - +9.1 / +8.8, flat +9.5 (FF)
+     - as release 1.1
+     - 0 judged
+     - 14 of 14 steps in 2 h 29 min, both SIGNOFF PASS with the lock
+       compared
+   * - ``make signoff-eco``, clean checkout of ``bc18211`` next to the
+       working repository, top at eight threads
+     - the ECO to GDS, sign-off of the fast-clear slice and the ECO's top,
+       own checks
+     - +67.9, flat +45.5
+     - 0
+     - +8.2, flat +8.6 (FF)
+     - as release 1.1
+     - 0 judged
+     - both SIGNOFF PASS, top 3,929 s at 60 GB with 13 GB of swap; 8 of 10
+       steps: the top's floorplan and scan checks found no slice chain
+       lengths (fixed at ``bed0daa``); tops to eight threads at ``67aae2a``
 
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
