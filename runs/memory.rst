@@ -266,3 +266,13 @@ minutes against 112 at four, and the top's sign-off took half as long.
 threads, each with nothing beside it during its proofs, and the README asks
 for a swap file of at least 16 GB beside 47 GB of memory. Three and six
 threads were not measured.
+
+The base top's sign-off was then run once more at eight threads in the
+base part's clone of ``bc18211`` (``signoff run signoff/ctc_top.toml -D
+variant=base -D build=build -j 8`` with its own output folder), with
+``make ci`` beside it for its first 33 minutes: SIGNOFF PASS (30 passed,
+lock and record 19 of 19 among them) in 3,334 s, against 6,487 s at four
+threads in the base part, and the machine peaked at 37.9 GB with no swap.
+The sampler did not split that run's memory by check, since its folder lay
+outside ``build/signoff``. ``make signoff`` runs the base top at eight
+threads too since then.

@@ -22,8 +22,9 @@ out=build/signoff-$part
 # 51 GB at four and 60 GB at eight. The DRC deck (271 windows at the top) runs as many windows at a
 # time as there are threads: the ECO's top took 3,929 s at eight threads, the fast-clear top 7,785 s
 # at four with the base part beside it, so these three run at eight with nothing beside them at their peak and need a swap file
-# of at least 16 GB on a 47 GB machine (runs/memory.rst).
-TOP_JOBS=${TOP_JOBS:-4}
+# of at least 16 GB on a 47 GB machine (runs/memory.rst). The base top, without those proofs, took
+# 3,334 s at eight threads against 6,487 s at four, and the machine stayed under 38 GB.
+TOP_JOBS=${TOP_JOBS:-8}
 FASTCLEAR_TOP_JOBS=${FASTCLEAR_TOP_JOBS:-8}
 rm -rf "$out"
 mkdir -p "$out"
