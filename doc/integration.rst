@@ -218,7 +218,7 @@ sticky and cleared by writing 1.
 Controller obligations
 ----------------------
 
-Each controller has four obligations toward its slice.
+Each controller has five obligations toward its slice.
 
 * It never returns more command credits than the commands it has been sent
   (the slice starts with 16 after reset), and it takes every command sent,
@@ -228,6 +228,9 @@ Each controller has four obligations toward its slice.
 * It completes an accepted write-back ahead of any later fill request for
   the same address, and write-backs of one address in the order it
   accepts them.
+* It accepts write-backs and returns command credits without waiting for
+  the slice to take fill data, because the slice can hold
+  ``mc_fill_ready`` at 0 until a write-back is accepted or credits return.
 * It is reset with the core, because the slice restarts its credits and
   drops write-backs not yet accepted when ``rst_n`` is applied.
 

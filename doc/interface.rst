@@ -59,6 +59,7 @@ Client ports
 Each client port N (0 to 3) is a valid/ready port. A request transfers on a
 rising edge of ``clk`` at which ``clN_valid`` and ``clN_ready`` are both 1.
 ``clN_req`` must stay stable while ``clN_valid`` is 1 and ``clN_ready`` is 0.
+A request withdrawn (``clN_valid`` lowered) before it transfers has no effect.
 ``clN_ready`` does not depend combinationally on ``clN_valid``.
 
 .. list-table:: Client request ``clN_req[79:0]``
@@ -81,7 +82,8 @@ rising edge of ``clk`` at which ``clN_valid`` and ``clN_ready`` are both 1.
      - see the table of request opcodes
    * - [79:56]
      - ``txn``
-     - transaction ID, returned unchanged in the command
+     - transaction ID, any value and not necessarily unique, returned
+       unchanged in the command
 
 .. list-table:: Request opcodes
    :header-rows: 1
@@ -329,7 +331,9 @@ and ``mc_fill_req_addr[35:0]`` (the ``mline``), a valid/ready port. The
 controller returns the 128-bit line on ``mc_fill_valid``, ``mc_fill_ready`` and
 ``mc_fill_data[127:0]``, one transfer a fill request, in the order of the fill
 requests. The slice may hold ``mc_fill_ready`` at 0 for many cycles while it
-installs a fill and replays the requests that waited for it. On this port and
+installs a fill and replays the requests that waited for it, and while the
+fill's dirty victim waits for the write-back port or its replays wait for
+command credits. On this port and
 on the write-back port the slice, once it raises valid, holds valid and the
 payload until the transfer.
 
@@ -563,7 +567,8 @@ stays 0 for several ``pclk`` cycles. An access completes with ``pslverr`` = 1
 and no effect when:
 
 * the address is not in the register map;
-* a write has ``pstrb`` other than 4'b1111;
+* a write has ``pstrb`` other than 4'b1111, whatever the address (read-only
+  and reserved registers included);
 * the core is in reset or initializing its descriptor tables when the access
   reaches it (``STATUS.READY`` = 0);
 * (fast-clear revision) a write of 1 to ``CLEAR_START`` that section Fast
@@ -611,7 +616,10 @@ Register map
        fast-clear revision, 0 in the base); bit 8 ``ERR_OPCODE`` (W1C,
        sticky): a client sent
        a reserved, flush or clear opcode; bit 9 ``ERR_NONCOMP`` (W1C, sticky):
-       a compressed write to a surface that is not compressible
+       a compressed write to a surface that is not compressible. An error
+       bit is set as its request passes the port's opcode decode
+       (``ERR_OPCODE``) or descriptor read (``ERR_NONCOMP``), which can be
+       many cycles after the client transfer while the port stalls.
    * - 0x008
      - ``VERSION``
      - R
@@ -688,7 +696,8 @@ Register map
 
 Reads of ``DESC_LO_e`` and ``DESC_HI_e`` return the stored entry (from port 0's
 table), not the staging register. One staging register serves every entry,
-and it resets to 0 with the core. A write to a read-only register or bit
+and it resets to 0 with the core. A ``DESC_HI_e`` write does not change it.
+A write to a read-only register or bit
 completes with ``pslverr`` = 0 and has no effect. ``STATUS`` bits 31 to 10 and 7 to 4 read 0, and bit 3 reads 0 in the base revision.
 All status bits but the error bits reset to the state of the block.
 
