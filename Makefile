@@ -67,6 +67,7 @@ endif
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/mend.mk
 include flow/grade.mk
 include tests/tests.mk
 -include model/model.mk

@@ -141,7 +141,7 @@ proc eco_leaf {name kind args} {
       lassign $args inst pin
       set net [pin_net [register_inst $inst] $pin]
     }
-    named {
+    named - macro {
       lassign $args inst pin
       set net [pin_net [db_inst $inst] $pin]
     }
