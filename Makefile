@@ -86,8 +86,8 @@ ci:
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level and the own checks:
-# the base revision, the fast-clear revision, the APB reset ECO, those three, speed grade 1125,
-# or all of them
+# the base revision, the fast-clear revision, the APB reset ECO, those three, the register block
+# mend on the three released tops, speed grade 1125, or all of them
 signoff:
 	scripts/signoff_all.sh all
 signoff-base:
@@ -98,9 +98,11 @@ signoff-eco:
 	scripts/signoff_all.sh eco
 signoff-released:
 	scripts/signoff_all.sh released
+signoff-mend:
+	scripts/signoff_all.sh mend
 signoff-1125:
 	scripts/signoff_all.sh 1125
-.PHONY: signoff signoff-base signoff-fastclear signoff-eco signoff-released signoff-1125
+.PHONY: signoff signoff-base signoff-fastclear signoff-eco signoff-released signoff-mend signoff-1125
 
 # FLAT TIMING
 # Both levels' routed netlists with each slice's parasitics by instance, one mode and corner a session

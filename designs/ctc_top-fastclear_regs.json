@@ -76,11 +76,10 @@
       "+test=crossbar,port_stream,clear_start",
       "+test=opcodes,clear_errors",
       "+test=registers",
-      "+test=flush,flush_miss",
-      "+test=core_reset",
+      "+test=flush,flush_miss,flush_idle",
+      "+test=core_reset,reset_acked",
       "+test=apb_reset,clear_reset",
-      "+test=random,clear_traffic",
-      "+test=reset_acked,flush_idle"
+      "+test=random,clear_traffic"
     ],
     "timescale": "1ns/1ps"
   },

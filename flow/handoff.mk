@@ -7,6 +7,9 @@ revision_build_base = build
 revision_build_fastclear = build/fastclear
 revision_build_eco = build/eco
 revision_build_1125 = build/1125
+revision_build_base_regs = build/base_regs
+revision_build_fastclear_regs = build/fastclear_regs
+revision_build_eco_regs = build/eco_regs
 
 # HAND-OFF VIEWS
 # Written from a routed build as it stands. No rule here names a stage's output, so a hand-off
@@ -28,6 +31,13 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=fastclear BUILD=$(revision_build_fastclear)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=eco BUILD=$(revision_build_eco)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views GRADE=1125 BUILD=$(revision_build_1125)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-mend
+
+# The three tops with the register block mend, on their released slices
+handoff-mend:
+	for top in base fastclear eco; do \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(handoff_makefile) handoff-views VARIANT=$${top}_regs BUILD=build/$${top}_regs || exit 1; \
+	done
 
 handoff-views: override THREADS = 4
 handoff-views:
@@ -75,7 +85,7 @@ handoff-views:
 	grep -n -E '^\s*source|reference_pin' $(handoff_sdc); test $$? -eq 1
 	@cd $(handoff_dir) && stat -c '%12s  %n' *.*
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-mend handoff-views
 
 # SLICE PIN TABLE
 # Rewrites the table in the integration notes from the slice's LEF

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, in four groups that run side by side; prints "N passed, N failed" last.
+# Landing checks, in five groups that run side by side; prints "N passed, N failed" last.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -46,6 +46,17 @@ fastclear_group() {
   step eco-early signoff run signoff/ctc_top_eco.toml --early build/eco/ctc_top/synth.v --out "$out/early-eco"
 }
 
+# REGISTER BLOCK MEND
+# Each mended top's lock, design and bench checks on its patched copy, and the mend's bench runs
+# failing on the RTL that the released top was built from
+mend_group() {
+  for top in base fastclear eco; do
+    step mend-$top-src make mend-src-$top
+    step mend-$top-function signoff run signoff/ctc_top_${top}_regs.toml --only lock,design,bench -j 2 --out "$out/signoff-mend-$top"
+    step mend-$top-bench-released make mend-bench-released-$top
+  done
+}
+
 # SPEED GRADE 1125
 # The grade's lock, design and bench checks at 0.888 ns on its patched copy, and sign-off's early
 # checks on its levels synthesized at 888 ps
@@ -87,9 +98,10 @@ patch -s -d "$out/reset-copy" -p1 < tests/cases/reset_lost.patch
 function_group > "$out/function.txt" 2>&1 &
 fastclear_group > "$out/fastclear.txt" 2>&1 &
 grade_group > "$out/grade.txt" 2>&1 &
+mend_group > "$out/mend.txt" 2>&1 &
 layout_group
 wait
-cat "$out/function.txt" "$out/fastclear.txt" "$out/grade.txt"
+cat "$out/function.txt" "$out/fastclear.txt" "$out/grade.txt" "$out/mend.txt"
 
 passed=$(cat "$out"/*.verdict | grep -c '^PASS')
 failed=$(cat "$out"/*.verdict | grep -c '^FAIL')

@@ -4,6 +4,7 @@
 #   fastclear  the fast-clear revision (make signoff-fastclear)
 #   eco        the APB reset ECO on the released fast-clear top (make signoff-eco)
 #   released   these three (make signoff-released)
+#   mend       the register block mend on each of the three released tops (make signoff-mend)
 #   1125       speed grade 1125, with the released fast-clear layouts it is compared with (make signoff-1125)
 #   all        every part, one after the other (make signoff)
 # A release records a run of each part from clean checkouts of one commit, each under five hours
@@ -12,8 +13,8 @@ set -u
 cd "$(dirname "$0")/.."
 part=${1:-all}
 case "$part" in
-  base|fastclear|eco|released|1125|all) ;;
-  *) echo "signoff_all: unknown part $part (base, fastclear, eco, released, 1125 or all)"; exit 2 ;;
+  base|fastclear|eco|released|mend|1125|all) ;;
+  *) echo "signoff_all: unknown part $part (base, fastclear, eco, released, mend, 1125 or all)"; exit 2 ;;
 esac
 out=build/signoff-$part
 
@@ -88,14 +89,21 @@ base() {
   step base-top-gds make $(revision base) ctc_top-gds
   # The top's levels check reads the slice's own finished run on the same GDS, and its power
   # adds the slice's, so the slice is signed off first (runs/release12.rst)
-  step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6
+  base_slice_signoff
   step base-top-signoff signoff run signoff/ctc_top.toml $(config base) $(record ctc_top-base) -j $TOP_JOBS
   own_checks base
   step flat-timing-bad-input make flat-timing-bad-input
 }
 
-# The fast-clear slice's sign-off, which the fast-clear top and the ECO's top both need first;
-# run once in a part
+# Each slice's sign-off, which every top built on it needs first; run once in a part
+base_slice_signed=0
+base_slice_signoff() {
+  if [ $base_slice_signed = 0 ]; then
+    step base-slice-signoff signoff run signoff/ctc_slice.toml $(config base) $(record ctc_slice-base) -j 6
+    base_slice_signed=1
+  fi
+}
+
 fastclear_slice_signed=0
 fastclear_slice_signoff() {
   if [ $fastclear_slice_signed = 0 ]; then
@@ -129,6 +137,28 @@ eco() {
   eco_checks
 }
 
+# REGISTER BLOCK MEND
+# Built from each released top, which make builds first when it is missing, on that top's slice
+mend() {
+  for top in base fastclear eco; do
+    step mend-$top-gds make mend-gds-$top
+  done
+  base_slice_signoff
+  fastclear_slice_signoff
+  for top in base fastclear eco; do
+    step mend-$top-top-signoff signoff run signoff/ctc_top_${top}_regs.toml $(record ctc_top-${top}_regs) -j $FASTCLEAR_TOP_JOBS
+  done
+  for top in base fastclear eco; do
+    step mend-$top-top-floorplan make mend-floorplan-check-$top
+    step mend-$top-top-scan make mend-scan-check-$top
+    step mend-$top-flat-timing make mend-flat-timing-$top
+    step mend-$top-reset make mend-reset-check-$top
+    step mend-$top-abstract-check make mend-abstract-check-$top
+    step mend-$top-bench make mend-bench-$top
+    step mend-$top-bench-released make mend-bench-released-$top
+  done
+}
+
 # SPEED GRADE 1125
 # The grade's layouts at 888 ps (the released fast-clear layouts first, which the grade's frozen
 # tables and abstract check compare with), its two sign-off runs one after the other, and its own checks
@@ -156,8 +186,9 @@ case "$part" in
   fastclear) fastclear ;;
   eco) eco ;;
   released) base; fastclear; eco ;;
+  mend) mend ;;
   1125) grade ;;
-  all) base; fastclear; eco; grade ;;
+  all) base; fastclear; eco; mend; grade ;;
 esac
 grep -h '^SIGNOFF' "$out"/*-signoff.log
 
