@@ -311,7 +311,7 @@ for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} 
   set net [[$block findBTerm scan_in\[$index\]] getNet]
   set count 0
   while {$net ne "NULL"} {
-    set input [next_scan_input $net 6]
+    set input [next_scan_input $net 16]
     if {$input eq "NULL"} break
     incr count
     set net [[[$input getInst] findITerm QN] getNet]
