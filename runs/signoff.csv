@@ -95,6 +95,23 @@ ctc_top-base,setup_slack_ns,0.047528
 ctc_top-base,synth_cells,25209
 ctc_top-base,timed_endpoints,33958
 ctc_top-base,wire_length_um,358665
+ctc_top-base_regs,bench_four_port_gbps,128
+ctc_top-base_regs,bench_hit_latency_cycles,9
+ctc_top-base_regs,bench_one_port_gbps,128
+ctc_top-base_regs,bench_slice_gbps,127.44
+ctc_top-base_regs,cell_area_um2,5360.93
+ctc_top-base_regs,core_area_um2,132694
+ctc_top-base_regs,die_area_um2,134369
+ctc_top-base_regs,excepted_endpoints,1430
+ctc_top-base_regs,exceptions,9
+ctc_top-base_regs,hold_slack_ns,0.00881
+ctc_top-base_regs,max_delays_ns,1
+ctc_top-base_regs,period_ns,1
+ctc_top-base_regs,power_mw,184.419
+ctc_top-base_regs,setup_slack_ns,0.046976
+ctc_top-base_regs,synth_cells,25231
+ctc_top-base_regs,timed_endpoints,33962
+ctc_top-base_regs,wire_length_um,359871
 ctc_top-eco,bench_clear_busy_cycles,880
 ctc_top-eco,bench_clear_cached_busy_cycles,560
 ctc_top-eco,bench_clear_cached_lines_per_cycle_per_slice,7.31
@@ -125,6 +142,36 @@ ctc_top-eco,setup_slack_ns,0.06794
 ctc_top-eco,synth_cells,28909
 ctc_top-eco,timed_endpoints,36632
 ctc_top-eco,wire_length_um,386157
+ctc_top-eco_regs,bench_clear_busy_cycles,880
+ctc_top-eco_regs,bench_clear_cached_busy_cycles,560
+ctc_top-eco_regs,bench_clear_cached_lines_per_cycle_per_slice,7.31
+ctc_top-eco_regs,bench_clear_hit_latency_max_cycles,49
+ctc_top-eco_regs,bench_clear_hit_latency_mean_cycles,30.73
+ctc_top-eco_regs,bench_clear_lines_per_cycle_per_slice,4.65
+ctc_top-eco_regs,bench_clear_slice0_gbps,56.61
+ctc_top-eco_regs,bench_clear_slice1_gbps,55.88
+ctc_top-eco_regs,bench_clear_slice2_gbps,56
+ctc_top-eco_regs,bench_clear_slice3_gbps,56
+ctc_top-eco_regs,bench_clear_slice_gbps,55.88
+ctc_top-eco_regs,bench_clear_traffic_busy_cycles,1200
+ctc_top-eco_regs,bench_clear_traffic_lines_per_cycle_per_slice,3.41
+ctc_top-eco_regs,bench_four_port_gbps,128
+ctc_top-eco_regs,bench_hit_latency_cycles,9
+ctc_top-eco_regs,bench_one_port_gbps,128
+ctc_top-eco_regs,bench_slice_gbps,127.46
+ctc_top-eco_regs,cell_area_um2,6072.35
+ctc_top-eco_regs,core_area_um2,132694
+ctc_top-eco_regs,die_area_um2,134369
+ctc_top-eco_regs,excepted_endpoints,1648
+ctc_top-eco_regs,exceptions,9
+ctc_top-eco_regs,hold_slack_ns,0.00934
+ctc_top-eco_regs,max_delays_ns,1
+ctc_top-eco_regs,period_ns,1
+ctc_top-eco_regs,power_mw,187.282
+ctc_top-eco_regs,setup_slack_ns,0.066516
+ctc_top-eco_regs,synth_cells,28938
+ctc_top-eco_regs,timed_endpoints,36640
+ctc_top-eco_regs,wire_length_um,388419
 ctc_top-fastclear,bench_clear_busy_cycles,900
 ctc_top-fastclear,bench_clear_cached_busy_cycles,540
 ctc_top-fastclear,bench_clear_cached_lines_per_cycle_per_slice,7.59
@@ -155,3 +202,33 @@ ctc_top-fastclear,setup_slack_ns,0.068171
 ctc_top-fastclear,synth_cells,28907
 ctc_top-fastclear,timed_endpoints,36628
 ctc_top-fastclear,wire_length_um,385247
+ctc_top-fastclear_regs,bench_clear_busy_cycles,900
+ctc_top-fastclear_regs,bench_clear_cached_busy_cycles,540
+ctc_top-fastclear_regs,bench_clear_cached_lines_per_cycle_per_slice,7.59
+ctc_top-fastclear_regs,bench_clear_hit_latency_max_cycles,55
+ctc_top-fastclear_regs,bench_clear_hit_latency_mean_cycles,30.1
+ctc_top-fastclear_regs,bench_clear_lines_per_cycle_per_slice,4.55
+ctc_top-fastclear_regs,bench_clear_slice0_gbps,54.89
+ctc_top-fastclear_regs,bench_clear_slice1_gbps,55.59
+ctc_top-fastclear_regs,bench_clear_slice2_gbps,55.59
+ctc_top-fastclear_regs,bench_clear_slice3_gbps,55.01
+ctc_top-fastclear_regs,bench_clear_slice_gbps,54.89
+ctc_top-fastclear_regs,bench_clear_traffic_busy_cycles,1200
+ctc_top-fastclear_regs,bench_clear_traffic_lines_per_cycle_per_slice,3.41
+ctc_top-fastclear_regs,bench_four_port_gbps,128
+ctc_top-fastclear_regs,bench_hit_latency_cycles,9
+ctc_top-fastclear_regs,bench_one_port_gbps,128
+ctc_top-fastclear_regs,bench_slice_gbps,127.44
+ctc_top-fastclear_regs,cell_area_um2,6070.49
+ctc_top-fastclear_regs,core_area_um2,132694
+ctc_top-fastclear_regs,die_area_um2,134369
+ctc_top-fastclear_regs,excepted_endpoints,1646
+ctc_top-fastclear_regs,exceptions,9
+ctc_top-fastclear_regs,hold_slack_ns,0.009318
+ctc_top-fastclear_regs,max_delays_ns,1
+ctc_top-fastclear_regs,period_ns,1
+ctc_top-fastclear_regs,power_mw,187.367
+ctc_top-fastclear_regs,setup_slack_ns,0.067971
+ctc_top-fastclear_regs,synth_cells,28892
+ctc_top-fastclear_regs,timed_endpoints,36636
+ctc_top-fastclear_regs,wire_length_um,387507
