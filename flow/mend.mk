@@ -18,6 +18,8 @@ mend_start.eco = $(ECO_BUILD)
 mend_slice.base = build
 mend_slice.fastclear = $(ECO_START)
 mend_slice.eco = $(ECO_START)
+# The ECO's folder reaches its slice through a link, which the ECO's sources make
+mend_start_link.eco = $(ECO_BUILD)/ctc_slice
 mend_variant.base = base
 mend_variant.fastclear = fastclear
 mend_variant.eco = fastclear
@@ -72,7 +74,7 @@ $(call mend_build,$(1))/ctc_top/patch.tcl: $(mend_start.$(1))/ctc_top/synth.v $(
 # LAYOUT
 $(call mend_build,$(1))/ctc_top/final.hash: $(mend_start.$(1))/ctc_top/final.odb $(call mend_build,$(1))/ctc_top/patch.tcl FORCE
 	@$$(call input_hash,$(mend_start.$(1))/ctc_top/final.odb $(call mend_build,$(1))/ctc_top/patch.tcl $$(call abstract_lef,$(mend_slice.$(1))) flow/eco_function.tcl flow/open.tcl flow/ctc_top.tcl constraints/ctc_top.sdc,$$(PNR_VERSION) $(MEND_PREFIX))
-$(call mend_build,$(1))/ctc_top/final.odb $(call mend_build,$(1))/ctc_top/final.def $(call mend_build,$(1))/ctc_top/final.v &: $(call mend_build,$(1))/ctc_top/final.hash
+$(call mend_build,$(1))/ctc_top/final.odb $(call mend_build,$(1))/ctc_top/final.def $(call mend_build,$(1))/ctc_top/final.v &: $(call mend_build,$(1))/ctc_top/final.hash | $(mend_start_link.$(1))
 	rm -f $(call mend_build,$(1))/ctc_top/final_timing.txt
 	LEVEL=ctc_top ECO_OUT=$(call mend_build,$(1))/ctc_top ECO_PATCH=$(call mend_build,$(1))/ctc_top/patch.tcl ECO_PREFIX=$(MEND_PREFIX) \
 		$$(call pnr_in,$(mend_start.$(1)),flow/eco_function.tcl,$(call mend_build,$(1))/ctc_top/final.log)
