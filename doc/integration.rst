@@ -186,10 +186,7 @@ Software bring-up
 #. Before changing any hash mask later, stop client traffic, write
    ``CTRL.FLUSH`` and wait until ``STATUS.FLUSH_BUSY`` is 0 and
    ``STATUS.IDLE`` is 1. A new mask moves data lines to other channels, so
-   no metadata may stay cached or in flight under the old one. The read
-   that first shows ``FLUSH_BUSY`` = 0 can still show ``IDLE`` = 0 for a
-   cycle's lag (verification notes, section Open), so keep polling until
-   both hold.
+   no metadata may stay cached or in flight under the old one.
 
 In the fast-clear revision software clears the compression state of a
 range of data lines with the clear registers at 0x040 to 0x054 (interface
@@ -327,10 +324,6 @@ following, and nothing else.
   0.63% on VSS in the slice (0.59% and 0.56% as released) and 1.74% and
   1.62% at the top (1.56% and 1.45%), within the 1% and 2% shares.
 
-``STATUS.IDLE`` lags ``FLUSH_BUSY`` and ``CLEAR_BUSY`` by one ``clk`` cycle
-in this grade as in every revision, so software polls until ``FLUSH_BUSY``
-is 0 and ``IDLE`` is 1 in the same read.
-
 Hand-off views
 --------------
 
@@ -338,9 +331,13 @@ Each revision's views are written from its routed and signed-off layout
 (``final.odb``, ``final.def`` and ``final.gds`` of each level) into
 ``handoff/`` of its build folder, which is ``build/`` for the base revision,
 ``build/fastclear/`` for the fast-clear revision and ``build/eco/`` for the
-fast-clear revision with the APB reset ECO. ``make handoff`` writes all
-three, and ``make handoff-views VARIANT=base`` (or ``fastclear``, or ``eco``
-with ``BUILD=build/eco``) writes one. The ECO's slice views are those of the
+fast-clear revision with the APB reset ECO, and ``build/base_regs/``,
+``build/fastclear_regs/`` and ``build/eco_regs/`` for the three with the
+register block mend. ``make handoff`` writes all of them and the speed
+grade's, ``make handoff-mend`` the three mended tops', and ``make
+handoff-views VARIANT=base`` (or ``fastclear``, or ``eco`` with
+``BUILD=build/eco``, or ``eco_regs`` with ``BUILD=build/eco_regs``) writes
+one. The ECO's slice views are those of the
 fast-clear revision. Neither target starts a flow stage, so both
 levels must have been built to GDS first, and a missing layout stops the
 run. In the paths below, ``LEVEL`` is ``ctc_slice`` or ``ctc_top``,
@@ -443,6 +440,31 @@ Both revisions are handed over with the same views.
      - the fast-clear top with 31 cells added and 6 removed in the APB
        slave; ``presetn`` may be a pulse of any length, and an APB access
        takes up to two ``pclk`` cycles more
+
+Each of the three tops is delivered with the register block mend, an ECO
+of the core register block made on its routed layout. It changes no pin,
+no slice, no outline and no cycle count that software can see. The
+mended tops' layouts, sign-off configurations and hand-off views are in
+``build/base_regs/``, ``build/fastclear_regs/`` and ``build/eco_regs/``,
+on the slices of the top each one starts from, and ``make
+mend-abstract-check-TOP`` compares their pins and slice places with that
+top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mended top
+     - cells added and removed
+     - nets rerouted
+   * - base
+     - 71 added, 9 removed
+     - 160
+   * - fast clear
+     - 110 added, 26 removed
+     - 271
+   * - fast clear with the APB reset ECO
+     - 106 added, 26 removed
+     - 266
 
 The fast-clear revision keeps the slices' outlines, pins and positions and
 the top's outline and pins, so the chip's floorplan and wiring are the same

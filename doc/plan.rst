@@ -1049,6 +1049,81 @@ more than 5 ns of setup slack at SS, so no hold buffer was needed.
 The ECO stage writes the chain lengths that it traces in the routed
 database, and the scan check of the ECO's layout takes them from there.
 
+Register block mend
+-------------------
+
+Every top, base, fast clear and fast clear with the APB reset ECO, is
+delivered with a functional ECO of the core register block ``ctc_regs``.
+It keeps two rules of the interface specification on every top: an access
+whose acknowledge had reached the APB side before a core reset completes
+with the core's answer (section Reset and initialization), and a
+``STATUS`` read takes ``IDLE`` and the busy bits from one cycle (section
+Register map).
+
+Change. The request synchronizer is not reset, so that neither side's
+reset bends the other's level, and the APB side holds ``request`` high
+until it has seen the acknowledge. A core reset therefore leaves the state
+machine and ``acknowledge`` alone while the state is ``CORE_ACK`` and the
+synchronized request is still high. The access then finishes its handshake as it would without the
+reset, the result registers are not loaded again, and an access that
+reaches the core during the reset or the table clear is still refused. At
+power-up the APB reset holds ``request`` low, so the synchronizer is 0
+within two cycles and the state resets. ``FLUSH_BUSY`` and ``CLEAR_BUSY``
+are read from registers loaded in the same cycle as ``idle``, from the
+same terms. They move one ``clk`` cycle later at the port, which no access
+can see, because an APB access spans more than 20 ``clk`` cycles. The base
+revision has no clear register.
+
+Build. ``eco/core_regs.patch`` holds the RTL change and the bench runs
+``reset_acked`` and ``flush_idle``, and make applies it to a copy, after
+``eco/apb_reset.patch`` for the ECO's top. The copy is synthesized, and
+the ECO stage of the APB reset ECO takes each changed cone into the
+released routed top (``build/base_regs``, ``build/fastclear_regs``,
+``build/eco_regs``, each with its released slice). The ECO's top starts
+from the routed top of the APB reset ECO, so the cones are compared with
+the synthesis that it was patched from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - changed endpoints
+     - cells added (cones and registers)
+     - cells removed
+     - nets whose pins change
+   * - base
+     - 4: ``state[2]``, ``acknowledge``, ``result_data[2]`` and the new
+       ``status_flush_busy``
+     - 71 (70 and 1)
+     - 9
+     - 114
+   * - fast clear
+     - 6: also ``result_data[3]`` and the new ``status_clearing``
+     - 110 (108 and 2)
+     - 26
+     - 179
+   * - fast clear with the APB reset ECO
+     - 6, as the fast clear
+     - 106 (104 and 2)
+     - 26
+     - 175
+
+The result data's cones are copied whole, with the read data of port 0's
+descriptor table as a leaf, which is why the patch holds far more cells
+than the change. The bounds allow one hold buffer for each changed
+endpoint beyond the patch's cells and registers, no more cells removed
+than the patch adds, and the router one neighbour's wire for each net
+whose pins change. The three sign-off configurations
+(``signoff/ctc_top_base_regs.toml`` and its two siblings) hold these as
+goals, with pins, outline, placement and clock tree frozen to their start
+and the removed cells and new registers excepted.
+
+Timing. At placement the ECO stage reads at least 152 ps of setup slack at
+SS on the new paths and 18 ps of hold slack at FF, on the scan input
+beside a new register, so no hold buffer was added. The new registers join
+scan chain 12 of the fast-clear tops (490 flops of the top's own against
+488) and chain 14 of the base (447 against 446).
+
 Speed grade 1125
 ----------------
 

@@ -559,6 +559,44 @@ first of them. The sweeps are:
 * a pulse that the master sees at edge k and the slave's synchronizer at
   edge k+1.
 
+The register block mend's runs
+------------------------------
+
+``reset_acked`` and ``flush_idle`` belong to the register block mend and
+stand in its patch (``eco/core_regs.patch``), which adds them to a copy of
+the bench, after the APB reset patch for the ECO's top. The mended tops'
+sign-off configurations run them in the entries ``core_reset,reset_acked``
+and ``flush,flush_miss,flush_idle``. ``make mend-bench-TOP`` runs them on
+the patched RTL and ``make mend-bench-released-TOP`` on the RTL that the
+released top was built from, where both must fail (``TOP`` is ``base``,
+``fastclear`` or ``eco``). Both use the ports alone, because the same bench
+runs on the netlists.
+
+* ``reset_acked`` times five accesses once without a reset at the same
+  ``clk`` phase: reads of ``VERSION``, of a hash mask and of a descriptor
+  low word, and writes of a hash mask and of a descriptor high word. The
+  acknowledge is at the APB side's synchronizer output from the ``pclk``
+  edge two cycles before the completing edge. Each trial then repeats an
+  access with ``rst_n`` falling 0.25 to 9.85 ns after that edge, in steps
+  of 0.4 ns over the five kinds, and low for 3 to 9 cycles, with
+  ``presetn`` high. Every access must complete with ``pslverr`` = 0, and
+  every read with its value from before the reset; the run waits for
+  ``READY`` after each of its 224 trials.
+* ``flush_idle`` makes 0 to 3 dirty lines in the last sets of one slice,
+  writes ``CTRL.FLUSH`` with no client traffic, and reads ``STATUS`` back to
+  back until ``FLUSH_BUSY`` is 0. The reads start 1 to N ``pclk`` cycles
+  after the write, N being one read's length in ``pclk`` cycles, and the
+  write-backs are held 4 to 13 cycles, so the end of the flush walk falls
+  in every ``clk`` cycle of a read for each dirty count from 1 to 3. Every
+  read must complete without ``pslverr`` and with ``READY``, never show
+  ``IDLE`` with ``FLUSH_BUSY``, and the read that shows ``FLUSH_BUSY`` and
+  ``CLEAR_BUSY`` at 0 must show ``IDLE`` (155 flushes, 217 on the ECO's
+  top).
+
+On the released RTL of all three tops ``reset_acked`` fails 29 of its 224
+trials and ``flush_idle`` 3 of its flushes, each with the first fault in
+its message. With the patch both pass.
+
 Protocol model counterexamples
 ------------------------------
 
@@ -956,9 +994,6 @@ readings:
 * With no other traffic, the ``STATUS`` read that first returns
   ``FLUSH_BUSY`` = 0 also returns ``IDLE`` = 1, because every slice has been
   idle after its walk and nothing else is in flight.
-  The RTL does not always keep to this reading: ``IDLE`` is registered one
-  ``clk`` cycle after ``FLUSH_BUSY`` falls, so a read decoded in that cycle
-  returns 0 for both (section Open).
 * A request transferred 60 cycles or more before a clear starts has been
   taken by its slice, provided the slice's tables and command queue have room.
   Such a request is older than the clear. Only the four requests waiting for
@@ -1088,22 +1123,26 @@ levels of both revisions. All passed.
   read, and no test at the ports can tell them apart. The sign-off
   command's equivalence proof of its survivors had not finished within its
   time limit.
-* ``STATUS.IDLE`` comes from a register loaded one ``clk`` cycle after the
-  term it shares with ``FLUSH_BUSY`` and ``CLEAR_BUSY``, which are read
-  directly. A ``STATUS`` read decoded in the cycle after the last slice
-  leaves its flush walk returns ``FLUSH_BUSY`` = 0 and ``IDLE`` = 0, against
-  the interpretation above. ``flush_miss`` fails on it when the ``pclk``
-  edges fall so that a poll is decoded in that cycle. ``make bench-sweep``
-  runs it over clk periods of 0.880 to 1.120 ns in 2 ps steps with
-  ``pclk`` at 10 ns: 30 of 121 periods fail in both released revisions
-  (among them 0.998 and 1.004 ns), and 9 on speed grade 1125. A probe with a
-  scratch copy of the bench that moved ``pclk``'s first edge at exactly
-  1.0 ns failed at 5 of 100 phases in both revisions. The clocks are
-  asynchronous in the chip, so this is a fault of every released
-  configuration that the bench's own phase does not show. A combinational
-  ``idle`` in ``ctc_regs`` passed every period and the whole bench in a
-  scratch copy; it changes ``STATUS.IDLE`` by one cycle at the port and has
-  not been applied (``runs/grade1125_bench.rst``).
+* Speed grade 1125 is built from the RTL without the register block mend.
+  Its ``STATUS.IDLE`` is registered one ``clk`` cycle after the term it
+  shares with ``FLUSH_BUSY`` and ``CLEAR_BUSY``, which it reads directly, so
+  a ``STATUS`` read decoded in the cycle after the last slice leaves its
+  flush walk returns ``FLUSH_BUSY`` = 0 and ``IDLE`` = 0. ``flush_miss``
+  fails on it at 0.888 ns, where the ``pclk`` edges land a poll in that
+  cycle (``runs/grade1125_bench.rst``).
+* ``reset_acked`` fails on the released RTL only where the reset is short
+  and falls early: its 29 faults have offset and low time together under
+  about 6.5 ns, so the trials with ``rst_n`` low for 7 to 9 cycles check the
+  mend alone. A reset one ``pclk`` cycle earlier, with the acknowledge in
+  the APB side's first synchronizer stage, is outside the run's window. A
+  trial copy of the run with offsets of -9.75 to -0.15 ns failed 825 of
+  875 trials on the released base RTL and passed all of them with the
+  mend, but it was not kept.
+* ``flush_idle`` meets the released fault window once for each dirty count
+  from 1 to 3, so 3 of its flushes fail there; a flush of no dirty line
+  always ends at the same ``clk`` phase and cannot meet it. The sweep moves
+  the end of the walk by holding write-backs, so a change that lengthened
+  the walk's tail beyond about 4 cycles would leave some phases unswept.
 * ``clear_traffic`` gives each port 2,800 requests to keep the workload up
   until ``CLEAR_BUSY`` falls. On speed grade 1125, whose APB accesses take
   up to two ``pclk`` cycles more (the ECO) and whose ``pclk`` cycle holds
