@@ -110,6 +110,16 @@ mend-abstract-check-$(1): mend-gds-$(1)
 		--lef $$(call abstract_lef,$(mend_slice.$(1))) $$(call abstract_lef,$(mend_slice.$(1))) \
 		--def $$(call abstract_def,$(mend_start.$(1))) $(call mend_build,$(1))/ctc_top/final.def
 
+# PICTURE
+# The routed top with the mend's cells circled, since the change is too small to see otherwise
+mend-picture-$(1): mend-gds-$(1)
+	LEVEL=ctc_top BUILD=$(call mend_build,$(1)) PICTURE_DEF=$(call mend_build,$(1))/ctc_top/final.def \
+		PICTURE=$(call mend_build,$(1))/ctc_top/routed_full.png PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(call mend_build,$(1))/ctc_top/routed_picture.log 2>&1
+	python3 scripts/mark_cells.py --def $(call mend_build,$(1))/ctc_top/final.def --prefix $(MEND_PREFIX) \
+		--image $(call mend_build,$(1))/ctc_top/routed_full.png --out $(call mend_build,$(1))/ctc_top/routed_marked.png
+	convert $(call mend_build,$(1))/ctc_top/routed_marked.png -resize 800x800 -colors 64 PNG8:runs/ctc_top_routed_$(1)_regs.png
+
 # THE MEND'S BENCH RUNS
 # Its runs must fail on the RTL that the top was built from, with the bench's own verdict, and pass
 # with the patch
@@ -125,6 +135,7 @@ mend-bench-released-$(1): mend-src-$(1) $(if $(filter eco,$(1)),eco-src)
 	test $$$$(grep -c '^FAIL [a-z_]*: BENCH FAIL' $(call mend_build,$(1))/released/bench.log) -eq $(words $(MEND_RUNS))
 
 .PHONY: mend-src-$(1) mend-patch-$(1) mend-gds-$(1) mend-slice-check-$(1) mend-floorplan-check-$(1) mend-scan-check-$(1) \
-	mend-flat-timing-$(1) mend-reset-check-$(1) mend-abstract-check-$(1) mend-bench-$(1) mend-bench-released-$(1)
+	mend-flat-timing-$(1) mend-reset-check-$(1) mend-abstract-check-$(1) mend-picture-$(1) mend-bench-$(1) \
+	mend-bench-released-$(1)
 endef
 $(foreach top,$(MEND_TOPS),$(eval $(call mend_rules,$(top))))

@@ -16,11 +16,14 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins, without supply straps, names or routing tracks, and with the signal
 # and clock wires of a routed layout. The image is drawn at three times its final size, since
-# cells smaller than a pixel are left out.
+# cells smaller than a pixel are left out. The image spans the die exactly, so that cells can be
+# marked on it from their DEF places.
 set wires [expr {[info exists ::env(PICTURE_WIRES)] ? "true" : "false"}]
 set die [[ord::get_db_block] getDieArea]
 set size [expr {max([$die dx], [$die dy])}]
 save_image -resolution [expr {[ord::dbu_to_microns $size] / 2400.0}] \
+  -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   -display_option [list Nets/Signal $wires] \
   -display_option [list Nets/Clock $wires] \
   -display_option {Nets/Power false} \
