@@ -708,7 +708,9 @@ Core reset (``rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` is synchronized to ``clk`` (2 cycles) and then resets every core
-flip-flop synchronously. While it is low, every ``clN_ready``, ``xb_ready``,
+flip-flop synchronously, except that the core's side of an APB access
+already acknowledged keeps its handshake until the APB side has dropped
+its request. While it is low, every ``clN_ready``, ``xb_ready``,
 ``mc_cmd_valid``, ``mc_fill_req_valid``, ``mc_fill_ready`` and ``mc_wb_valid``
 is 0 within 3 cycles. Cached metadata, dirty lines included, is discarded;
 write-backs not yet accepted are lost. Credits restart at 16, so the

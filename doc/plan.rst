@@ -1068,7 +1068,8 @@ synchronized request is still high. The access then finishes its handshake as it
 reset, the result registers are not loaded again, and an access that
 reaches the core during the reset or the table clear is still refused. At
 power-up the APB reset holds ``request`` low, so the synchronizer is 0
-within two cycles and the state resets. ``FLUSH_BUSY`` and ``CLEAR_BUSY``
+within two cycles and the handshake leaves ``CORE_ACK``, by the reset or,
+if the core reset has already ended, by its normal path. ``FLUSH_BUSY`` and ``CLEAR_BUSY``
 are read from registers loaded in the same cycle as ``idle``, from the
 same terms. They move one ``clk`` cycle later at the port, which no access
 can see, because an APB access spans more than 20 ``clk`` cycles. The base

@@ -581,7 +581,13 @@ runs on the netlists.
   of 0.4 ns over the five kinds, and low for 3 to 9 cycles, with
   ``presetn`` high. Every access must complete with ``pslverr`` = 0, and
   every read with its value from before the reset; the run waits for
-  ``READY`` after each of its 224 trials.
+  ``READY`` after each of its 224 trials. On the fast-clear tops it then
+  times a clear start and resets it every 2 ns from ``psel`` rising until
+  its acknowledge reaches the APB side (12 more trials, 22 on the ECO's
+  top), with the clear registers at their reset values. The core holds a
+  clear start in a state of its own while the engine checks it, and these
+  starts may be refused, but each must complete and leave ``CLEAR_BUSY``
+  at 0.
 * ``flush_idle`` makes 0 to 3 dirty lines in the last sets of one slice,
   writes ``CTRL.FLUSH`` with no client traffic, and reads ``STATUS`` back to
   back until ``FLUSH_BUSY`` is 0. The reads start 1 to N ``pclk`` cycles
@@ -593,9 +599,12 @@ runs on the netlists.
   ``CLEAR_BUSY`` at 0 must show ``IDLE`` (155 flushes, 217 on the ECO's
   top).
 
-On the released RTL of all three tops ``reset_acked`` fails 29 of its 224
-trials and ``flush_idle`` 3 of its flushes, each with the first fault in
-its message. With the patch both pass.
+On the released RTL of all three tops ``reset_acked`` fails 29 of its
+trials, all among the first 224, and ``flush_idle`` 3 of its flushes, each
+with the first fault in its message. With the patch both pass. A copy of
+the patched RTL whose core reset never resets the handshake state and
+``acknowledge`` fails ``reset_acked`` on both fast-clear tops, where a
+clear start reset in its checking state never completes.
 
 Protocol model counterexamples
 ------------------------------
@@ -1138,6 +1147,22 @@ levels of both revisions. All passed.
   trial copy of the run with offsets of -9.75 to -0.15 ns failed 825 of
   875 trials on the released base RTL and passed all of them with the
   mend, but it was not kept.
+* On the base top the same copy, which never resets the handshake state
+  and ``acknowledge``, passes ``reset_acked``, the whole bench and the reset
+  check. Every handshake state of the base leads back to ``CORE_IDLE``
+  within a few cycles without a reset, so we know of no port behaviour that
+  tells it apart from the mend.
+* The mend leaves an access in ``CORE_ACK`` through a core reset while the
+  synchronized request is 1. At power-up the handshake can start in that
+  state, and it then leaves only once ``presetn`` has dropped ``request``,
+  so it relies on both resets being applied at power-up, as the integration
+  notes ask. A trial that forced this start state showed it leave when
+  ``presetn`` had acted, but no kept run starts from it, since the bench
+  may not reach inside the design.
+* ``flush_idle`` runs no clear, so no run tells a registered
+  ``CLEAR_BUSY`` from one read directly. We know of no read that could,
+  because when the clear engine's busy term falls the crossbar still holds
+  the last clear commands and ``IDLE`` is 0 in that read anyway.
 * ``flush_idle`` meets the released fault window once for each dirty count
   from 1 to 3, so 3 of its flushes fail there; a flush of no dirty line
   always ends at the same ``clk`` phase and cannot meet it. The sweep moves

@@ -98,7 +98,7 @@
            CORE_IDLE: begin
 --- a/tb/ctc_tb.sv
 +++ b/tb/ctc_tb.sv
-@@ -3225,6 +3225,277 @@
+@@ -3225,6 +3225,315 @@
        pass();
      endtask
  
@@ -110,14 +110,22 @@
 +    // must still complete with pslverr 0 and, for a read, the data from before the reset. Kind k takes
 +    // offsets from 0.25 + 0.4 (k mod 4) ns in steps of 1.6 ns, so that any four kinds in a row cover
 +    // the cycle in steps of 0.4 ns.
++    //
++    // In the fast-clear revision the core handshake holds a clear start in a state of its own while
++    // the engine checks it. A clear start is reset at every point before its acknowledge reaches the
++    // APB side, where it may be refused, and must then complete and leave CLEAR_BUSY at 0. These
++    // starts find the clear registers at their reset values, since the engine checks every start.
 +    localparam int ACKED_KINDS = 5;
 +    localparam int ACKED_VERSION = 0;
 +    localparam int ACKED_MASK_READ = 1;
 +    localparam int ACKED_DESC_READ = 2;
 +    localparam int ACKED_MASK_WRITE = 3;
 +    localparam int ACKED_DESC_WRITE = 4;
-+    localparam string ACKED_KIND [ACKED_KINDS] = '{
-+      "VERSION read", "hash mask read", "descriptor read", "hash mask write", "descriptor write"};
++    localparam int ACKED_CLEAR_START = 5;
++    localparam string ACKED_KIND [6] = '{
++      "VERSION read", "hash mask read", "descriptor read", "hash mask write", "descriptor write", "clear start"};
++    localparam real EARLY_STEP = 2.0;
++    localparam int EARLY_LOW = 5;
 +    localparam real PCLK_NS = 10.0;
 +    localparam real ACKED_OFFSET_STEP = 1.6;
 +    localparam int ACKED_LOW_FIRST = 3;
@@ -128,7 +136,7 @@
 +    string acked_first = "";
 +
 +    function bit acked_write(int kind);
-+      return kind == ACKED_MASK_WRITE || kind == ACKED_DESC_WRITE;
++      return kind == ACKED_MASK_WRITE || kind == ACKED_DESC_WRITE || kind == ACKED_CLEAR_START;
 +    endfunction
 +
 +    function logic [11:0] acked_address(int kind);
@@ -137,6 +145,7 @@
 +        ACKED_MASK_READ: return hash_register(1, 1);
 +        ACKED_DESC_READ: return desc_register(8'h5c, 1'b0);
 +        ACKED_MASK_WRITE: return hash_register(2, 0);
++        ACKED_CLEAR_START: return REG_CLEAR_START;
 +        default: return desc_register(8'h9d, 1'b1);
 +      endcase
 +    endfunction
@@ -157,6 +166,7 @@
 +        default: apb_write(desc_register(8'h9d, 1'b0), rnd.next());
 +      endcase
 +    endtask
++
 +
 +    // The access starts at the first falling pclk edge of a frame. With low_cycles > 0 rst_n falls
 +    // fall_ns after psel rises. done_ns is the time from psel rising to the pclk edge with pready.
@@ -192,7 +202,7 @@
 +    endtask
 +
 +    task run_reset_acked();
-+      real         settled_ns [ACKED_KINDS];
++      real         settled_ns [ACKED_KINDS + 1];
 +      real         done_ns;
 +      real         offset;
 +      real         fall_ns;
@@ -239,6 +249,34 @@
 +            // The monitor resets the model only for a reset of four clk edges or more
 +            wait_ready();
 +            clear_scoreboard();
++          end
++        end
++      end
++
++      // clear start, reset before its acknowledge reaches the APB side
++      if (HAS_CLEAR) begin
++        configure_surface(S_LOW);
++        write_clear(SURFACE_ID[S_LOW], region_of(S_LOW, mline_in_set(S_LOW, 90, 0)), 256, 4'd3);
++        if (model.start_refused()) fail("bench: the clear start would be refused");
++        void'(model.register_write(REG_CLEAR_START, 32'h0000_0001, 4'hf, flush, start));
++        if (start) on_clear_started();
++        acked_access(ACKED_CLEAR_START, 32'h0000_0001, 0, 0.0, settled_ns[ACKED_CLEAR_START], data, error);
++        if (error !== 1'b0) fail("clear start without a reset ended with pslverr");
++        clear_settled();
++        $display("clear start completes %0.1f ns after psel rises", settled_ns[ACKED_CLEAR_START]);
++
++        for (offset = EARLY_STEP; offset < settled_ns[ACKED_CLEAR_START] - 2.0 * PCLK_NS; offset += EARLY_STEP) begin
++          label = $sformatf("clear start, rst_n low %0.2f ns after psel rises, for %0d cycles", offset, EARLY_LOW);
++          acked_access(ACKED_CLEAR_START, 32'h0000_0001, EARLY_LOW, offset, done_ns, data, error);
++          acked_trials++;
++          wait_ready();
++          clear_scoreboard();
++          apb_read(REG_STATUS, data, error);
++          if (error !== 1'b0 || data[STATUS_CLEAR_BUSY] !== 1'b0) begin
++            fault = $sformatf("%s: STATUS read %h, pslverr %b", label, data, error);
++            $display("reset_acked fault: %s", fault);
++            if (acked_faults == 0) acked_first = fault;
++            acked_faults++;
 +          end
 +        end
 +      end
@@ -376,7 +414,7 @@
      // RUN: HITS STREAMED FROM ONE PORT AND FROM FOUR
      localparam int STREAM_LINES = 64;
      localparam int STREAM_REQUESTS = 1800;
-@@ -5139,10 +5410,17 @@
+@@ -5139,10 +5448,17 @@
  
    bench_sequence runs;
  
@@ -394,7 +432,7 @@
      return 1'b0;
    endfunction
  
-@@ -5345,11 +5623,13 @@
+@@ -5345,11 +5661,13 @@
          "registers": runs.run_registers();
          "flush": runs.run_flush();
          "core_reset": runs.run_core_reset();
