@@ -1119,9 +1119,10 @@ whose pins change. The three sign-off configurations
 goals, with pins, outline, placement and clock tree frozen to their start
 and the removed cells and new registers excepted.
 
-Timing. At placement the ECO stage reads at least 152 ps of setup slack at
-SS on the new paths and 18 ps of hold slack at FF, on the scan input
-beside a new register, so no hold buffer was added. The new registers join
+Timing. At placement the ECO stage reads at least 110 ps of setup slack at
+SS on the new paths (``acknowledge`` on the ECO's top) and 17.7 ps of hold
+slack at FF (the scan input beside a new register), so no hold buffer was
+added. The new registers join
 scan chain 12 of the fast-clear tops (490 flops of the top's own against
 488) and chain 14 of the base (447 against 446).
 
