@@ -249,15 +249,28 @@ not yet measured (n/m). Routed figures are the sign-off command's.
      - both SIGNOFF PASS, top 3,929 s at 60 GB with 13 GB of swap; 8 of 10
        steps: the top's floorplan and scan checks found no slice chain
        lengths (fixed at ``bed0daa``); tops to eight threads at ``67aae2a``
+   * - ``make signoff-mend``, clean checkout of ``b3c5e0b`` next to the
+       working repository, tops at eight threads
+     - the register block mend on the three released tops to GDS, sign-off
+       of both slices and the three mended tops, own checks
+     - base +47.0, fast clear +68.0, ECO +66.5; flat +45.4 / +45.5 / +45.5
+     - 0
+     - +8.8 / +9.3 / +9.3, flat +9.5 (FF)
+     - as released
+     - 0 judged
+     - 29 of 29 steps in 2 h 3 min, all five SIGNOFF PASS with the lock
+       compared; 71, 110 and 106 cells added
 
 Records: ``synthesis.rst``, ``placement.rst``, ``mutants.rst``,
 ``routing.rst``, ``second_pass.rst``, ``signoff_all.rst``,
 ``base_top_items.rst``, ``fastclear.rst``, ``release.rst``,
 ``clock_arrival.rst``, ``eco_apb_reset.rst``, ``memory.rst``,
 ``release11.rst``, ``grade1125_first_timing.rst``, ``grade1125.rst``,
-``grade1125_bench.rst``, ``release12.rst``; sign-off
+``grade1125_bench.rst``, ``release12.rst``, ``mend_core_regs.rst``; sign-off
 excerpts of the release run in ``ctc_slice_signoff.txt``,
 ``ctc_top_signoff.txt``, ``ctc_slice_fastclear_signoff.txt`` and
 ``ctc_top_fastclear_signoff.txt``, and of the ECO's sign-off in the release
 1.1 run in ``ctc_top_eco_signoff.txt``, and of the grade's in
-``ctc_slice_1125_signoff.txt`` and ``ctc_top_1125_signoff.txt``.
+``ctc_slice_1125_signoff.txt`` and ``ctc_top_1125_signoff.txt``, and of the
+mended tops' in ``ctc_top_base_regs_signoff.txt``,
+``ctc_top_fastclear_regs_signoff.txt`` and ``ctc_top_eco_regs_signoff.txt``.
